@@ -29,7 +29,7 @@ SETUP_SCRIPTS := flow/scripts/flow_setup.tcl flow/scripts/strict_sdc.tcl
 SDC_FILES = constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
 SCAN_SWAP := $(wildcard flow/scripts/scan_swap.tcl flow/scripts/scan_clock.tcl)
 SCAN_STITCH := $(wildcard flow/scripts/scan_stitch.tcl flow/scripts/scan_clock.tcl)
-ABSTRACTS := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_slow.lib)
+ABSTRACTS := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef $(foreach corner,slow typical fast,$(BUILD)/$(block)/$(block)_$(corner).lib))
 PARTITION_GDS := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds)
 ROUTE_SETUP := flow/scripts/route_setup.tcl
 TOP_SCRIPTS := flow/scripts/top_outline.tcl flow/scripts/top_pins.tcl flow/scripts/top_power_grid.tcl
@@ -93,7 +93,7 @@ $(eval $(call stage_rule,resize,$(1),resize,gplace,3_1_gplace.odb,3_2_resize.odb
 $(eval $(call stage_rule,dplace,$(1),detail_place,resize,3_2_resize.odb,3_3_place.odb,$(2)))
 $(eval $(call stage_rule,report,$(1),place_report,dplace,3_3_place.odb,reports/place_timing.rpt,flow/scripts/save_image.tcl $(2),:: $$(call STAGE_ENV,$(1)) MODE=shift $$(RUN_OPENROAD) flow/scripts/place_report.tcl))
 
-$(eval $(call stage_rule,cts,$(1),clock_tree,dplace,3_3_place.odb,4_1_cts.odb,$(ROUTE_SETUP) $(2)))
+$(eval $(call stage_rule,cts,$(1),$(if $(filter wewak_nhr,$(1)),top_clock_tree,clock_tree),dplace,3_3_place.odb,4_1_cts.odb,$(ROUTE_SETUP) $(2)))
 $(eval $(call stage_rule,postcts,$(1),cts_repair,cts,4_1_cts.odb,4_2_repair.odb,$(ROUTE_SETUP) $(2)))
 $(eval $(call stage_rule,groute,$(1),global_route,postcts,4_2_repair.odb,5_1_grt.odb,$(ROUTE_SETUP) $(2)))
 $(eval $(call stage_rule,droute,$(1),detail_route,groute,5_1_grt.odb,5_2_route.odb,$(ROUTE_SETUP) $(2)))

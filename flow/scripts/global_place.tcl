@@ -5,8 +5,12 @@ open_stage 2_5_pdn.odb
 
 # Placement settings
 # Cells take up a fifth of the free core, so the target density keeps each
-# pipeline stage compact rather than spreading it over the spine.
-set place_density 0.60
+# pipeline stage compact rather than spreading it over the spine. In the
+# adjacency the liveness words and their clock gates packed at 0.6 left the
+# middle of the logic column without vertical tracks, so it is placed at
+# 0.45 and spreads over more of the column.
+array set block_density {nhr_level 0.60 nhr_adjacency 0.45 wewak_nhr 0.60}
+set place_density $block_density($block)
 
 # Place once without timing, so that chains can be stitched by location
 global_placement -density $place_density -pad_left 1 -pad_right 1

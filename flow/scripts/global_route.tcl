@@ -19,10 +19,13 @@ foreach net [[ord::get_db_block] getNets] {
 puts "Global routing: non-default rules taken off $clock_rules nets"
 
 # Route on the layers that the floorplan recorded
-# Global routing sees every track. With the platform's quarter of each
-# layer held back, the adjacency overflowed by 3,154 at the middle of its
-# logic column; with none held back it routed without overflow.
-set_global_routing_layer_adjustment M2-M7 0.0
+# The level routed without overflow and without router violations with the
+# platform's quarter of each layer held back. The adjacency overflowed by
+# 3,154 with a quarter held back when its liveness logic was placed at a
+# density of 0.6, and with none held back its detailed routing did not
+# converge. It is now placed at a lower density and holds back 15%.
+array set layer_adjustment {nhr_level 0.25 nhr_adjacency 0.15 wewak_nhr 0.25}
+set_global_routing_layer_adjustment M2-M7 $layer_adjustment($block)
 pin_access
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build_dir/reports/congestion.rpt
@@ -34,12 +37,12 @@ report_check_types -max_slew -max_capacitance -violators
 
 # Repair on the routed parasitics, then route the changed nets again
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 17 -cap_margin 10
 if { [sta::worst_slack -max] < 0 } {
   repair_timing -setup -setup_margin 0 -repair_tns 100
 }
 if { [sta::worst_slack -min] < 0 } {
-  repair_timing -hold -hold_margin 5 -repair_tns 100
+  repair_timing -hold -hold_margin 10 -repair_tns 100
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt

@@ -15,9 +15,14 @@ report_corner_slacks "Routed"
 # Routing moved the fast corner's hold by up to 30 ps from the global
 # routes' estimate. New buffers are routed incrementally, and the final
 # stage times the result on fresh parasitics.
-if { [sta::worst_slack -min] < 0 } {
+# Transitions over 150 ps (the A0 target, below the 180 ps limit) are
+# repaired in the same incremental round.
+set slew_misses [sta::max_slew_violation_count]
+puts "Routed: $slew_misses pins over the transition limit"
+if { [sta::worst_slack -min] < 0 || $slew_misses > 0 } {
   global_route -start_incremental
-  repair_timing -hold -hold_margin 5 -repair_tns 100 -max_buffer_percent 10
+  repair_design -slew_margin 17 -cap_margin 10
+  repair_timing -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 10
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build_dir/reports/route_repair_drc.rpt -droute_end_iter 64 -verbose 1
