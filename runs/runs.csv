@@ -30,3 +30,9 @@ level_route_1,nhr_level,sign-off layout checks,func,-51.4,,-23.3,0,0,3208.1,2384
 level_route_2,nhr_level,final,func,-44.5,-146.8,1.5,0,0,3244.1,24340,53.0,hold repair after routing (13 buffers); extracted; hold is the fast corner's
 level_route_2,nhr_level,sign-off layout checks,func,-52.0,,1.5,0,0,3244.1,24340,53.0,signoff SS setup and FF hold; clock slew 125.8 ps at TT on 12 pins; 7 pins over 180 ps slew
 adjacency_route_2,nhr_adjacency,detailed route,func,,,,0,10107,,,,stopped in the fourth iteration after 18872 10660 and 10107 violations
+level_cts_2,nhr_level,post-tree repair,func,-0.5,-0.5,8.2,,,,,,SLVT tree with one transition repair per net and SRAM feed chains; register skew 32.8 ps and 62.9 ps with SRAMs at SS; hold is the fast corner's; placement parasitics
+adjacency_cts_2,nhr_adjacency,post-tree repair,func,1.8,0.0,7.5,,,,,57.0,SLVT tree; register skew 31.1 ps and 51.8 ps with SRAMs at SS; 1563 hold buffers; placement parasitics
+level_route_3,nhr_level,global route,func,-7.8,-108.1,2.7,0,,,,,after repair; quarter of each layer held back; hold is the fast corner's
+adjacency_route_3,nhr_adjacency,global route,func,-16.1,-194.9,-10.6,0,,,,,placement density 0.45; 15% of each layer held back; after repair; hold is the fast corner's
+level_route_3,nhr_level,final,func,-2.4,-2.4,2.6,0,0,3225.5,24110,52.8,extracted; insertion 322.1 ps and skew 73.1 ps with SRAMs at SS; hold is the fast corner's
+level_route_3,nhr_level,signoff whole run,func,-6.6,,2.6,0,0,3225.5,24110,52.8,signoff: setup -6.6 ps at SS on output ecc_uncorrectable[0]; clock slew 34.0 ps at TT; IR 0.531%; DRC 0; power 51.9 mW (estimate)

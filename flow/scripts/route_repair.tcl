@@ -1,4 +1,4 @@
-# Hold repair on the routed block
+# Setup and hold repair on the routed block
 
 source [file join [file dirname [info script]] flow_setup.tcl]
 source $script_dir/route_setup.tcl
@@ -11,21 +11,59 @@ foreach role {slow fast} {
 }
 report_corner_slacks "Routed"
 
-# Repair hold where the routes made it worse
+# Repair what the routes made worse
 # Routing moved the fast corner's hold by up to 30 ps from the global
 # routes' estimate. New buffers are routed incrementally, and the final
 # stage times the result on fresh parasitics.
 # Transitions over 150 ps (the A0 target, below the 180 ps limit) are
-# repaired in the same incremental round.
+# repaired in the same incremental round. Setup is repaired with 10 ps of
+# margin, since sign-off's extraction read the level's worst output path
+# 4 ps worse than the flow's.
 set slew_misses [sta::max_slew_violation_count]
 puts "Routed: $slew_misses pins over the transition limit"
-if { [sta::worst_slack -min] < 0 || $slew_misses > 0 } {
+if { [sta::worst_slack -min] < 5 || [sta::worst_slack -max] < 10 || $slew_misses > 0 } {
+  # Record each cell's master before the repair
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set ::repair_before([$inst getName]) [[$inst getMaster] getName]
+  }
   global_route -start_incremental
   repair_design -slew_margin 17 -cap_margin 10
+  repair_timing -setup -setup_margin 10 -repair_tns 100
   repair_timing -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 10
+  # Only new and resized cells move
+  # Legalizing the adjacency's 618 hold buffers moved routed cells, and one
+  # of them then had a pin without an access point (DRT-1231).
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && [info exists ::repair_before($name)] \
+      && $::repair_before($name) eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   global_route -end_incremental
-  detailed_route -output_drc $build_dir/reports/route_repair_drc.rpt -droute_end_iter 64 -verbose 1
+
+  # Route the changes
+  # Should an untouched pin still lose its access, every signal wire is
+  # taken off and the whole block is routed again from the guides.
+  if { [catch { detailed_route -output_drc $build_dir/reports/route_repair_drc.rpt -droute_end_iter 64 -verbose 1 } message] } {
+    puts "Incremental detailed routing stopped: $message; routing every signal net again"
+    foreach net [[ord::get_db_block] getNets] {
+      if { [$net getSigType] in {POWER GROUND} } {
+        continue
+      }
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route -output_drc $build_dir/reports/route_repair_drc.rpt -droute_end_iter 64 -verbose 1
+  }
 }
 
 # Check that every net is routed
