@@ -32,7 +32,8 @@ SCAN_STITCH := $(wildcard flow/scripts/scan_stitch.tcl flow/scripts/scan_clock.t
 ABSTRACTS := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef $(foreach corner,slow typical fast,$(BUILD)/$(block)/$(block)_$(corner).lib))
 PARTITION_GDS := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds)
 ROUTE_SETUP := flow/scripts/route_setup.tcl
-TOP_SCRIPTS := flow/scripts/top_outline.tcl flow/scripts/top_pins.tcl flow/scripts/top_power_grid.tcl
+TOP_SCRIPTS := flow/scripts/top_outline.tcl flow/scripts/top_pins.tcl flow/scripts/top_power_grid.tcl \
+  flow/scripts/global_place.tcl
 KLAYOUT ?= klayout
 KLAYOUT_STREAM = $(KLAYOUT) -zz -r flow/scripts/stream_gds.py
 STAGE_ENV = env QT_QPA_PLATFORM=offscreen BLOCK=$(1) BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) PROJECT_ROOT=$(CURDIR) \
@@ -88,7 +89,7 @@ $(eval $(call stage_rule,macros,$(1),macro_place,floorplan,2_1_floorplan.odb,2_2
 $(eval $(call stage_rule,pins,$(1),pin_place,macros,2_2_macros.odb,2_3_pins.odb,$(2)))
 $(eval $(call stage_rule,taps,$(1),tapcell,pins,2_3_pins.odb,2_4_taps.odb,$(2)))
 $(eval $(call stage_rule,pdn,$(1),power_grid,taps,2_4_taps.odb,2_5_pdn.odb,$(2)))
-$(eval $(call stage_rule,gplace,$(1),global_place,pdn,2_5_pdn.odb,3_1_gplace.odb,$(SCAN_STITCH) $(2)))
+$(eval $(call stage_rule,gplace,$(1),$(if $(filter wewak_nhr,$(1)),top_global_place,global_place),pdn,2_5_pdn.odb,3_1_gplace.odb,$(SCAN_STITCH) $(2)))
 $(eval $(call stage_rule,resize,$(1),resize,gplace,3_1_gplace.odb,3_2_resize.odb,$(2)))
 $(eval $(call stage_rule,dplace,$(1),detail_place,resize,3_2_resize.odb,3_3_place.odb,$(2)))
 $(eval $(call stage_rule,report,$(1),place_report,dplace,3_3_place.odb,reports/place_timing.rpt,flow/scripts/save_image.tcl $(2),:: $$(call STAGE_ENV,$(1)) MODE=shift $$(RUN_OPENROAD) flow/scripts/place_report.tcl))

@@ -134,3 +134,61 @@ structure, crossings, equiv, rtl and gatesim were not run.
 
 The clock pins over the slew limit sit on one leaf net of the branch
 without a clock gate, whose eight registers are spread over the block.
+
+Routing on the newer RTL (level_route_3)
+----------------------------------------
+
+The level was built again from synthesis on the RTL without the chain-in
+and table-command clock gates, with the SLVT clock tree of the clock tree
+record (cts_2), ``make route-nhr_level THREADS=6``. Global routing held
+back a quarter of each layer (22.0% used, no overflow); detailed routing
+ended with no violation. The first pass of repair on the routed block
+inserted 1,011 hold buffers and 26 buffers on 21 slew misses; the final
+stage read -2.4 ps of setup at SS and +2.6 ps of hold at FF, and the
+whole sign-off run (``build/signoff/nhr_level``, kept as level_signoff_1)
+failed setup on one output::
+
+   fail output_setup/func/SS: -0.006571 ns (at least 0),
+     u_lane0.ecc_uncorrectable[0]$_DFF_P_/QN to ecc_uncorrectable[0]; 1 of 420 endpoints miss
+
+The repair stage then also repaired setup with 10 ps of margin (three cells
+resized). The final stage read +12.4 ps of setup at SS and +2.6 ps of hold
+at FF, and the whole sign-off run passed (level_signoff_3)::
+
+   SIGNOFF PASS nhr_level: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+.. list-table:: level_signoff_3 (SRAM timing is typical-only: estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, function mode, SS / TT / FF
+     - +9.5 / +76.9 / +112.9 ps
+   * - hold slack, function mode, SS / TT / FF
+     - +25.2 / +14.5 / +2.6 ps
+   * - setup slack, shift mode, SS / FF
+     - +3,036.7 / +3,241.3 ps
+   * - hold slack, shift mode, SS / FF
+     - +25.2 / +2.6 ps
+   * - clock latency (mean) / register skew / port skew, SS
+     - 289.8 / 61.5 / 32.3 ps
+   * - worst clock-pin transition, TT
+     - 34.0 ps
+   * - IR drop
+     - 0.531% (3.7 mV)
+   * - DRC (deck) / router violations
+     - 0 / 0
+   * - cells / cell area / utilization
+     - 24,110 / 3,225.5 um2 / 52.8%
+   * - power (workload, typical)
+     - 51.9 mW, of which 47.3 mW in the SRAMs
+   * - wire length / vias
+     - 261,580 um / 211,252
+
+The flow's own clock report (final stage, slow corner) gives a mean of
+289.8 ps, registers from 260.5 to 322.1 ps, SRAMs 20.6 to 40.8 ps ahead of
+the mean and 73.1 ps of skew with the SRAMs; at the fast corner 50.8 ps.
+Hold at FF (+2.6 ps) is below the 10 ps margin that the repair asked for;
+why the repair stopped there was not traced. The B0 forecast of
+``scripts/check_targets`` counts the endpoints that the B0 uncertainty
+would fail.

@@ -50,9 +50,11 @@ if { [sta::worst_slack -min] < 5 || [sta::worst_slack -max] < 10 || $slew_misses
 
   # Route the changes
   # Should an untouched pin still lose its access, every signal wire is
-  # taken off and the whole block is routed again from the guides.
+  # taken off and the block is routed again from fresh global routes. On
+  # the adjacency, routing again from the incremental guides stalled at
+  # 7,548 violations.
   if { [catch { detailed_route -output_drc $build_dir/reports/route_repair_drc.rpt -droute_end_iter 64 -verbose 1 } message] } {
-    puts "Incremental detailed routing stopped: $message; routing every signal net again"
+    puts "Incremental detailed routing stopped: $message; routing the block again"
     foreach net [[ord::get_db_block] getNets] {
       if { [$net getSigType] in {POWER GROUND} } {
         continue
@@ -62,6 +64,10 @@ if { [sta::worst_slack -min] < 5 || [sta::worst_slack -max] < 10 || $slew_misses
         odb::dbWire_destroy $wire
       }
     }
+    # Layer adjustments as in global routing
+    array set layer_adjustment {nhr_level 0.25 nhr_adjacency 0.15 wewak_nhr 0.25}
+    set_global_routing_layer_adjustment M2-M7 $layer_adjustment($block)
+    global_route -congestion_iterations 50 -verbose
     detailed_route -output_drc $build_dir/reports/route_repair_drc.rpt -droute_end_iter 64 -verbose 1
   }
 }

@@ -176,9 +176,10 @@ proc branch_heads {} {
 # Sign-off limits the transition at clock pins to 60 ps at the typical
 # corner. Each clock net whose worst sink sees more than the limit at the
 # slow corner is repaired: a clock gate is upsized to ICGx4, and a buffer's
-# sinks more than 25 um away are moved to a new BUFx12 placed halfway to
-# their centre, which also splits a long wire to a single sink. Returns the
-# number of changes.
+# sinks are cut into runs of at most 40 um, each fed by a new BUFx12. Returns the
+# number of changes. A net is repaired once, and a new buffer's own net is
+# left alone: repairing again stacked six buffers in front of the reset
+# pipeline's registers and clocked them 150 ps late.
 proc repair_clock_slew { limit_ps } {
   global chip_block buffer_master
   set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
@@ -202,6 +203,11 @@ proc repair_clock_slew { limit_ps } {
     if { $worst <= $limit_ps || $driver eq "" } {
       continue
     }
+    if { [string match clock_slew_buf_* [$driver getName]] || [$net getName] in $::clock_slew_repaired } {
+      puts [format "Clock slew: %s %.1f ps, repaired once already" [$net getName] $worst]
+      continue
+    }
+    lappend ::clock_slew_repaired [$net getName]
     set master [[$driver getMaster] getName]
     if { [string match ICGx1_* $master] || [string match ICGx2_* $master] } {
       $driver swapMaster $gate_master
@@ -213,40 +219,60 @@ proc repair_clock_slew { limit_ps } {
       puts [format "Clock slew: %s %.1f ps, driver %s left as it is" [$net getName] $worst $master]
       continue
     }
+    # Cut the sinks into runs of at most 40 um along their longer spread
     lassign [$driver getLocation] dx dy
-    set far {}
-    set sum_x 0.0
-    set sum_y 0.0
+    set points {}
     foreach iterm $sinks {
       set box [$iterm getBBox]
-      set sx [expr { ([$box xMin] + [$box xMax]) / 2 }]
-      set sy [expr { ([$box yMin] + [$box yMax]) / 2 }]
-      if { abs($sx - $dx) + abs($sy - $dy) > 25000 } {
-        lappend far $iterm
-        set sum_x [expr { $sum_x + $sx }]
-        set sum_y [expr { $sum_y + $sy }]
+      lappend points [list $iterm [expr { ([$box xMin] + [$box xMax]) / 2 }] \
+        [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    }
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+    set runs {}
+    set run {}
+    set run_start 0
+    foreach point [lsort -integer -index $axis $points] {
+      set position [lindex $point $axis]
+      if { [llength $run] > 0 && $position - $run_start > 40000 } {
+        lappend runs $run
+        set run {}
+      }
+      if { [llength $run] == 0 } {
+        set run_start $position
+      }
+      lappend run $point
+    }
+    lappend runs $run
+
+    # Feed each run from a BUFx12 at its centre
+    # Every sink of the net then has one stage more, so the net's subtrees
+    # stay balanced. A lone sink further than 40 um gets its buffer halfway.
+    foreach run $runs {
+      set cx [expr { int([tcl::mathop::+ {*}[lmap point $run { lindex $point 1 }]] / [llength $run]) }]
+      set cy [expr { int([tcl::mathop::+ {*}[lmap point $run { lindex $point 2 }]] / [llength $run]) }]
+      if { [llength $run] == 1 && abs($cx - $dx) + abs($cy - $dy) > 40000 } {
+        set cx [expr { ($cx + $dx) / 2 }]
+        set cy [expr { ($cy + $dy) / 2 }]
+      }
+      set index [incr ::clock_slew_repeaters]
+      set repeater [odb::dbInst_create $chip_block $buffer_master clock_slew_buf_$index]
+      set output [odb::dbNet_create $chip_block clock_slew_net_$index]
+      $output setSigType CLOCK
+      $repeater setLocation $cx $cy
+      $repeater setPlacementStatus PLACED
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $output
+      foreach point $run {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $output
       }
     }
-    if { [llength $far] == 0 } {
-      puts [format "Clock slew: %s %.1f ps, no sink beyond 25 um" [$net getName] $worst]
-      continue
-    }
-    set index [incr ::clock_slew_repeaters]
-    set repeater [odb::dbInst_create $chip_block $buffer_master clock_slew_buf_$index]
-    set output [odb::dbNet_create $chip_block clock_slew_net_$index]
-    $output setSigType CLOCK
-    set far_x [expr { $sum_x / [llength $far] }]
-    set far_y [expr { $sum_y / [llength $far] }]
-    $repeater setLocation [expr { int(($dx + $far_x) / 2) }] [expr { int(($dy + $far_y) / 2) }]
-    $repeater setPlacementStatus PLACED
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $output
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    puts [format "Clock slew: %s %.1f ps, %d of %d sinks moved to clock_slew_buf_%d" \
-      [$net getName] $worst [llength $far] [llength $sinks] $index]
+    puts [format "Clock slew: %s %.1f ps, %d sinks in %d runs, each fed by a new buffer" \
+      [$net getName] $worst [llength $sinks] [llength $runs]]
     incr changes
   }
   if { $changes > 0 } {
@@ -256,6 +282,7 @@ proc repair_clock_slew { limit_ps } {
   return $changes
 }
 set ::clock_slew_repeaters 0
+set ::clock_slew_repaired {}
 
 # Legalize new clock cells and time them
 proc legalize_tree {} {
