@@ -123,3 +123,71 @@ track there before routing, for instance a wider core or a lower placement
 density for the liveness logic, and then global routing with the platform's
 quarter held back. Fill, the final stage and the views were not reached, so
 the top could not be placed on routed views.
+
+Routing on the newer RTL (adjacency_route_3)
+--------------------------------------------
+
+The adjacency was built again from synthesis on the newer RTL with
+``make route-nhr_adjacency THREADS=6``, placed at a density of 0.45 instead
+of 0.6 (``global_place.tcl``) and with the SLVT clock tree (cts_2). Global
+routing held back 15% of each layer and ended without overflow, M3 (the
+first vertical layer) the fullest::
+
+   M3              350837        216632           61.75%             0 /  0 /  0
+   M5              336622        149809           44.50%             0 /  0 /  0
+   Total          1489312        496804           33.36%             0 /  0 /  0
+
+Detailed routing converged in 20.6 minutes on six threads: 10,513, 3,031,
+61, 12, 11, 11, 2 and 0 violations.
+
+Repair on the routed block
+--------------------------
+
+Extracted, the routed adjacency missed setup by 62.3 ps at SS (table read
+paths: ``u_table.table_addr[8]`` clocked 73 ps after the capture register,
+through the liveness read multiplexer to ``u_table.tbl_rdata[87]``), hold
+by 8.1 ps at FF (462 endpoints), and 120 pins were over the transition
+limit. The repair stage inserted 618 hold buffers and repaired setup and
+transition, but its routing failed three ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routing after the repair
+     - Result
+   * - incremental detailed route
+     - stopped: ``[ERROR DRT-1231] Pin u_liveness.g_word\[39\].word\[27\]$_DFF_P_/SE does not have access point``
+   * - incremental, untouched cells locked during legalization
+     - stopped on the same pin
+   * - every signal wire removed, routed again from the incremental guides
+     - stalled at 7,548 violations (iterations 3 to 5 unchanged)
+   * - every signal wire removed, fresh global routes, routed again
+     - 17,713, 10,654 and 10,114 violations; stopped
+
+The repair stage now leaves the adjacency's routed database as it is
+(``repair_routed`` in ``route_repair.tcl``), and its final database carries
+the misses of the routed block.
+
+.. list-table:: Final stage, adjacency_route_3 (SRAM timing typical-only: estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup WNS / TNS, SS
+     - -62.3 / -584.1 ps
+   * - hold WNS, SS / FF
+     - +18.8 / -8.1 ps (TNS -339.3 ps at FF)
+   * - clock, SS: mean, earliest, latest register
+     - 320.7, 289.9, 347.9 ps
+   * - register skew / skew with SRAMs, SS
+     - 58.0 / 72.5 ps (fast: 52.9 / 59.4 ps)
+   * - SRAMs ahead of the mean, SS
+     - 8.3 to 45.3 ps
+   * - cells / cell area / utilization
+     - 17,979 / 2,717.8 um2 / 57.4%
+
+Not done: the table read paths need either a two-cycle read with a proof or
+assertion, or a placement that keeps the table registers beside the
+liveness read multiplexer; the hold and transition repair needs a routing
+that keeps pin access, for instance spreading the repair buffers before the
+detailed route of the whole block.

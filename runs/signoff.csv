@@ -8,10 +8,10 @@ nhr_level,core_area_um2,22259.1
 nhr_level,die_area_um2,22533.9
 nhr_level,excepted_endpoints,0
 nhr_level,exceptions,4
-nhr_level,hold_slack_ns,0.002598
+nhr_level,hold_slack_ns,0.002713
 nhr_level,period_ns,0.888889
-nhr_level,power_mw,51.8782
-nhr_level,setup_slack_ns,0.009541
+nhr_level,power_mw,51.8786
+nhr_level,setup_slack_ns,0.008521
 nhr_level,synth_cells,16066
 nhr_level,timed_endpoints,16186
-nhr_level,wire_length_um,261580
+nhr_level,wire_length_um,261534

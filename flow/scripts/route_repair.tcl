@@ -21,7 +21,19 @@ report_corner_slacks "Routed"
 # 4 ps worse than the flow's.
 set slew_misses [sta::max_slew_violation_count]
 puts "Routed: $slew_misses pins over the transition limit"
-if { [sta::worst_slack -min] < 5 || [sta::worst_slack -max] < 10 || $slew_misses > 0 } {
+
+# Blocks whose repair can be routed
+# The adjacency's repair (618 hold buffers, setup and slew fixes) could not
+# be routed: the incremental route stopped on a pin without an access point
+# (DRT-1231, u_liveness.g_word[39].word[27]/SE, with and without the
+# untouched cells locked), routing again from the incremental guides
+# stalled at 7,548 violations, and from fresh global routes at 10,114 after
+# three iterations. Its routed database goes on unrepaired, and its misses
+# stay open.
+array set repair_routed {nhr_level 1 nhr_adjacency 0 wewak_nhr 1}
+if { !$repair_routed($block) } {
+  puts "Routed: repair skipped for $block"
+} elseif { [sta::worst_slack -min] < 5 || [sta::worst_slack -max] < 10 || $slew_misses > 0 } {
   # Record each cell's master before the repair
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
