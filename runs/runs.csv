@@ -36,3 +36,7 @@ level_route_3,nhr_level,global route,func,-7.8,-108.1,2.7,0,,,,,after repair; qu
 adjacency_route_3,nhr_adjacency,global route,func,-16.1,-194.9,-10.6,0,,,,,placement density 0.45; 15% of each layer held back; after repair; hold is the fast corner's
 level_route_3,nhr_level,final,func,-2.4,-2.4,2.6,0,0,3225.5,24110,52.8,extracted; insertion 322.1 ps and skew 73.1 ps with SRAMs at SS; hold is the fast corner's
 level_route_3,nhr_level,signoff whole run,func,-6.6,,2.6,0,0,3225.5,24110,52.8,signoff: setup -6.6 ps at SS on output ecc_uncorrectable[0]; clock slew 34.0 ps at TT; IR 0.531%; DRC 0; power 51.9 mW (estimate)
+adjacency_route_3,nhr_adjacency,detailed route,func,,,,0,0,,,,placement density 0.45; converged in 20.6 min on six threads
+adjacency_route_3,nhr_adjacency,final,func,-62.3,-584.1,-8.1,0,0,2717.8,17979,57.4,repair after routing skipped: its routing failed (DRT-1231 then stalled full routes); hold is the fast corner's
+adjacency_route_3,nhr_adjacency,signoff whole run,func,-62.3,,-9.2,0,0,2717.8,17979,57.4,signoff OPEN (adj_signoff_2): slack; electrical 120 pins; clock slew 70.0 ps at TT; IR 0.92%; DRC 0; power 29.8 mW (estimate)
+level_route_3,nhr_level,signoff whole run,func,8.5,,2.7,0,0,3225.5,24110,52.8,signoff PASS (level_signoff_4) after the repair of setup on the routed block; IR 0.531%; DRC 0; clock slew 34.0 ps at TT

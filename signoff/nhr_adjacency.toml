@@ -65,3 +65,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# The chain carries the flow signature for the four levels' hash. The
+# adjacency reads the entry pointer that the LAG level chose, so the
+# signature field (the specification, Chain between partitions) is unread.
+[[allow]]
+what = "unread_input"
+names = ["chain0_in[14]", "chain0_in[15]", "chain0_in[16]",
+  "chain0_in[17]", "chain0_in[18]", "chain0_in[19]", "chain0_in[20]",
+  "chain0_in[21]", "chain0_in[22]", "chain0_in[23]", "chain0_in[24]",
+  "chain0_in[25]", "chain0_in[26]", "chain0_in[27]", "chain0_in[28]",
+  "chain0_in[29]", "chain0_in[30]", "chain0_in[31]", "chain0_in[32]",
+  "chain0_in[33]", "chain0_in[34]", "chain0_in[35]", "chain0_in[36]",
+  "chain0_in[37]", "chain0_in[38]", "chain0_in[39]", "chain0_in[40]",
+  "chain0_in[41]", "chain0_in[42]", "chain0_in[43]", "chain0_in[44]",
+  "chain0_in[45]", "chain0_in[46]", "chain0_in[47]", "chain0_in[48]",
+  "chain0_in[49]", "chain0_in[50]", "chain0_in[51]", "chain0_in[52]",
+  "chain0_in[53]", "chain0_in[54]", "chain0_in[55]", "chain0_in[56]",
+  "chain0_in[57]", "chain0_in[58]", "chain0_in[59]", "chain0_in[60]",
+  "chain0_in[61]", "chain0_in[62]", "chain0_in[63]", "chain0_in[64]",
+  "chain0_in[65]", "chain0_in[66]", "chain0_in[67]", "chain0_in[68]",
+  "chain0_in[69]", "chain0_in[70]", "chain0_in[71]", "chain0_in[72]",
+  "chain0_in[73]", "chain0_in[74]", "chain0_in[75]", "chain0_in[76]",
+  "chain0_in[77]", "chain1_in[14]", "chain1_in[15]", "chain1_in[16]",
+  "chain1_in[17]", "chain1_in[18]", "chain1_in[19]", "chain1_in[20]",
+  "chain1_in[21]", "chain1_in[22]", "chain1_in[23]", "chain1_in[24]",
+  "chain1_in[25]", "chain1_in[26]", "chain1_in[27]", "chain1_in[28]",
+  "chain1_in[29]", "chain1_in[30]", "chain1_in[31]", "chain1_in[32]",
+  "chain1_in[33]", "chain1_in[34]", "chain1_in[35]", "chain1_in[36]",
+  "chain1_in[37]", "chain1_in[38]", "chain1_in[39]", "chain1_in[40]",
+  "chain1_in[41]", "chain1_in[42]", "chain1_in[43]", "chain1_in[44]",
+  "chain1_in[45]", "chain1_in[46]", "chain1_in[47]", "chain1_in[48]",
+  "chain1_in[49]", "chain1_in[50]", "chain1_in[51]", "chain1_in[52]",
+  "chain1_in[53]", "chain1_in[54]", "chain1_in[55]", "chain1_in[56]",
+  "chain1_in[57]", "chain1_in[58]", "chain1_in[59]", "chain1_in[60]",
+  "chain1_in[61]", "chain1_in[62]", "chain1_in[63]", "chain1_in[64]",
+  "chain1_in[65]", "chain1_in[66]", "chain1_in[67]", "chain1_in[68]",
+  "chain1_in[69]", "chain1_in[70]", "chain1_in[71]", "chain1_in[72]",
+  "chain1_in[73]", "chain1_in[74]", "chain1_in[75]", "chain1_in[76]",
+  "chain1_in[77]"]
+reason = "the adjacency reads the pointer that the LAG level chose; the chain's signature field feeds only the levels' hash"

@@ -13,47 +13,54 @@ a top.
 
 ## Status
 
-This revision is a trial netlist: full-size RTL, testbench, constraints, and
-every block placed. It is not signed off. Open items are listed in
+Every block is placed, given its clock tree, routed, filled and streamed
+to GDS by the project's own stages (`make route-BLOCK`), and `signoff run`
+has been run in full on each. `nhr_level` is signed off (SIGNOFF PASS).
+`nhr_adjacency` and `wewak_nhr` are not: their misses are listed in
 `signoff/pending` and below.
+
+RTL freeze: the RTL, the bench and the design descriptions are frozen at
+commit 382129f (`Stop gating the chain-in and table-command registers, and
+ease function-mode scan budgets`); the files under `rtl/` have not changed
+since. From here on, every RTL change names the report, review finding or
+failing test that calls for it in its commit message. The record is
+`runs/rtl_freeze.rst`.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.csv`. Placement figures are
-at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, scan flip-flops,
-clock gates, 5% derates and 25 ps of uncertainty. The top was placed on
-views of the placed partitions, and the macros' timing is typical-only, so
-every timing figure here is an estimate.
+Figures come from the runs named in `runs/runs.csv` and the records in
+`runs/`. Timing is at the slow (SS), typical (TT) and fast (FF) corners with
+5% derates and 25 ps (setup) and 5 ps (hold) of uncertainty. The SRAM
+macros have typical-only timing, power and no layout, so every timing,
+power and IR figure here is an estimate.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| throughput | 2 lookups a cycle | 2.0 (`bench_lookups_per_cycle`) | bench check, `make ci` |
-| latency, request to result | at most 48 cycles | 45 (`bench_latency_cycles`) | bench check, `make ci` |
-| latency per level | at most 10 cycles | 9, by construction of the pipeline | specification, Lookup pipeline |
-| placed setup WNS, `nhr_level` | -44 ps or better | +0.8 ps | `level_place_5` |
-| placed setup WNS, `nhr_adjacency` | -44 ps or better | +0.4 ps | `adjacency_place_6` |
-| placed setup WNS, `wewak_nhr` | -44 ps or better | +12.2 ps (estimate) | `top_place_5` |
-| utilization, level | 50% | 50.5% | `level_place_5` |
-| utilization, adjacency | 54% | 54.7% | `adjacency_place_6` |
-| SLVT share | at most 25% | 7.3%, 11.8%, 12.6% | level, adjacency, top placements |
-| placed cells | about 110,000 | 97,800 (4 x 17,986 + 13,714 + 12,136) | placements above |
-| scan chains | at most 1,000 flip-flops | 5 chains of 680 and 681 in the level | `make ci` shift simulation |
-| insertion delay, skew, hold, IR, DRC, LVS | see the requirements | not measured yet: no clock tree or routing | |
+| target | limit | `nhr_level` | `nhr_adjacency` | `wewak_nhr` |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS (level_signoff_4) | OPEN (adj_signoff_2) | TOP_VERDICT |
+| setup WNS, function, SS / FF | at least 0 | +8.5 / +113.7 ps | -62.3 / +79.7 ps | TOP_SETUP_FUNC |
+| hold WNS, function, SS / FF | at least 0 | +25.3 / +2.7 ps | +19.9 / -9.2 ps | TOP_HOLD_FUNC |
+| setup WNS, shift, SS / FF | at least 0 | +3,041.7 / +3,243.2 ps | +3,059.2 / +3,244.8 ps | TOP_SETUP_SHIFT |
+| hold WNS, shift, SS / FF | at least 0 | +25.3 / +2.7 ps | +19.9 / -9.2 ps | TOP_HOLD_SHIFT |
+| DRC (deck) / router violations | 0 | 0 / 0 | 0 / 0 | TOP_DRC |
+| static IR drop | 0.75% (partitions), 2.25% (top) | 0.53% | 0.92% VDD, 0.77% VSS | TOP_IR |
+| insertion delay, SS | 350 ps (partition), 595 ps (top) | 343.0 ps | 371.4 ps | TOP_INSERTION |
+| skew with macro pins, SS | 80 ps (partition), 100 ps (hierarchy) | 77.6 ps | 77.5 ps | TOP_SKEW |
+| clock-pin transition, TT | at most 60 ps | 34.0 ps | 70.0 ps (16 pins) | TOP_CLOCK_SLEW |
+| utilization | 50% / 54% within 2 points | 52.8% | 57.4% | TOP_UTIL |
+| cells | about 110,000 in all | 24,110 | 17,979 | TOP_CELLS |
+| SLVT share | at most 25% | 8.1% | 13.8% | TOP_SLVT |
+| hold-buffer area | under 10% of cell area | 10.96% | 7.05% | TOP_HOLD_AREA |
+| B0 forecast | at most 4% of instances | 0.89% | 5.62% | TOP_B0 |
+| latency per level | at most 10 cycles | 9 | | |
+| throughput / latency | 2 lookups a cycle / 48 cycles | | | 2.0 / 45 (bench) |
+
+Partition figures of sign-off come from `build/signoff/NAME/report.json`
+of the runs named; the insertion delay, skew, utilization, SLVT, hold-buffer
+and B0 rows come from `scripts/check_targets` on the final databases.
 
 ## Open items
 
-- `nhr_level` is routed, filled and streamed to GDS (`runs/nhr_level_route.rst`):
-  -44.5 ps setup at SS, +6.1 and +1.5 ps hold at SS and FF, 347 ps insertion
-  and 63.7 ps skew at SS, no routing violation. Its sign-off layout checks pass
-  but slack, clock-pin slew (125.8 ps at TT against 60) and electrical (7 pins
-  at up to 188.6 ps). That run predates the last RTL change, which removes the
-  cause of its worst setup paths; the block is not routed again yet.
-- `nhr_adjacency` did not finish detailed routing (10,107 violations after
-  three iterations), so the top has not been routed. `make signoff` exists
-  but has not run end to end.
-- Every miss stands in `signoff/pending`. The design is not signed off.
-- Mutants: 27 of 30 caught in `nhr_adjacency`, 29 in `nhr_level`, 30 in
-  `wewak_nhr`. The survivors enable a macro read whose data no output uses.
+OPEN_ITEMS
 
 ## Layout of the repository
 
