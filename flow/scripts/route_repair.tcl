@@ -29,8 +29,10 @@ puts "Routed: $slew_misses pins over the transition limit"
 # untouched cells locked), routing again from the incremental guides
 # stalled at 7,548 violations, and from fresh global routes at 10,114 after
 # three iterations. Its routed database goes on unrepaired, and its misses
-# stay open.
-array set repair_routed {nhr_level 1 nhr_adjacency 0 wewak_nhr 1}
+# stay open. The top's repair (111 slew buffers, 25 hold buffers) stopped
+# the same way (DRT-1231), and a full route of the top takes 28 minutes, so
+# the top goes on unrepaired too.
+array set repair_routed {nhr_level 1 nhr_adjacency 0 wewak_nhr 0}
 if { !$repair_routed($block) } {
   puts "Routed: repair skipped for $block"
 } elseif { [sta::worst_slack -min] < 5 || [sta::worst_slack -max] < 10 || $slew_misses > 0 } {
