@@ -9,7 +9,7 @@ macros, one copy per lane, and are written over APB4. The block is built for
 ASAP7 at 1.125 GHz as four level partitions and an adjacency partition under
 a top.
 
-![Top level after placement: the four levels and the adjacency in chain order](doc/wewak_nhr_placed.png)
+![Top level after routing: the four levels and the adjacency in chain order](runs/wewak_nhr_routed.png)
 
 ## Status
 
@@ -36,21 +36,21 @@ power and IR figure here is an estimate.
 
 | target | limit | `nhr_level` | `nhr_adjacency` | `wewak_nhr` |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (level_signoff_4) | OPEN (adj_signoff_2) | TOP_VERDICT |
-| setup WNS, function, SS / FF | at least 0 | +8.5 / +113.7 ps | -62.3 / +79.7 ps | TOP_SETUP_FUNC |
-| hold WNS, function, SS / FF | at least 0 | +25.3 / +2.7 ps | +19.9 / -9.2 ps | TOP_HOLD_FUNC |
-| setup WNS, shift, SS / FF | at least 0 | +3,041.7 / +3,243.2 ps | +3,059.2 / +3,244.8 ps | TOP_SETUP_SHIFT |
-| hold WNS, shift, SS / FF | at least 0 | +25.3 / +2.7 ps | +19.9 / -9.2 ps | TOP_HOLD_SHIFT |
-| DRC (deck) / router violations | 0 | 0 / 0 | 0 / 0 | TOP_DRC |
-| static IR drop | 0.75% (partitions), 2.25% (top) | 0.53% | 0.92% VDD, 0.77% VSS | TOP_IR |
-| insertion delay, SS | 350 ps (partition), 595 ps (top) | 343.0 ps | 371.4 ps | TOP_INSERTION |
-| skew with macro pins, SS | 80 ps (partition), 100 ps (hierarchy) | 77.6 ps | 77.5 ps | TOP_SKEW |
-| clock-pin transition, TT | at most 60 ps | 34.0 ps | 70.0 ps (16 pins) | TOP_CLOCK_SLEW |
-| utilization | 50% / 54% within 2 points | 52.8% | 57.4% | TOP_UTIL |
-| cells | about 110,000 in all | 24,110 | 17,979 | TOP_CELLS |
-| SLVT share | at most 25% | 8.1% | 13.8% | TOP_SLVT |
-| hold-buffer area | under 10% of cell area | 10.96% | 7.05% | TOP_HOLD_AREA |
-| B0 forecast | at most 4% of instances | 0.89% | 5.62% | TOP_B0 |
+| sign-off verdict | SIGNOFF PASS | PASS (level_signoff_4) | OPEN (adj_signoff_2) | not signed off (top_signoff_1) |
+| setup WNS, function, SS / FF | at least 0 | +8.5 / +113.7 ps | -62.3 / +79.7 ps | met / met |
+| hold WNS, function, SS / FF | at least 0 | +25.3 / +2.7 ps | +19.9 / -9.2 ps | -22.4 / -16.1 ps |
+| setup WNS, shift, SS / FF | at least 0 | +3,041.7 / +3,243.2 ps | +3,059.2 / +3,244.8 ps | met / met |
+| hold WNS, shift, SS / FF | at least 0 | +25.3 / +2.7 ps | +19.9 / -9.2 ps | -22.4 / -16.1 ps |
+| DRC (deck) / router violations | 0 | 0 / 0 | 0 / 0 | deck not ended at landing / 0 |
+| static IR drop | 0.75% (partitions), 2.25% (top) | 0.53% | 0.92% VDD, 0.77% VSS | pass |
+| insertion delay, SS | 350 ps (partition), 595 ps (top) | 343.0 ps | 371.4 ps | 617.5 ps (flat) |
+| skew with macro pins, SS | 80 ps (partition), 100 ps (hierarchy) | 77.6 ps | 77.5 ps | 136.5 ps (flat) |
+| clock-pin transition, TT | at most 60 ps | 34.0 ps | 70.0 ps (16 pins) | pass |
+| utilization | 50% / 54% within 2 points | 52.8% | 57.4% | 72.3% (partitions as macros) |
+| cells | about 110,000 in all | 24,110 | 17,979 | 14,290 (128,709 in all) |
+| SLVT share | at most 25% | 8.1% | 13.8% | 11.4% |
+| hold-buffer area | under 10% of cell area | 10.96% | 7.05% | 4.90% |
+| B0 forecast | at most 4% of instances | 0.89% | 5.62% | 5.24% |
 | latency per level | at most 10 cycles | 9 | | |
 | throughput / latency | 2 lookups a cycle / 48 cycles | | | 2.0 / 45 (bench) |
 
@@ -60,7 +60,33 @@ and B0 rows come from `scripts/check_targets` on the final databases.
 
 ## Open items
 
-OPEN_ITEMS
+- `nhr_adjacency` (sign-off OPEN, adj_signoff_2): setup -62.3 ps at SS on
+  the table read path, -3.0 ps on one output, hold -9.2 ps at FF (167
+  endpoints), 120 pins over the transition limit, clock-pin transition
+  70.0 ps at TT on 16 pins, static drop 0.92% against 0.75%. Its repair
+  after routing could not be routed (DRT-1231 on an untouched pin, then full
+  routes stalled); see `runs/nhr_adjacency_route.rst`. Utilization 57.4%
+  (target 54% within 2 points), insertion delay 371.4 ps (limit 350 ps) and
+  a B0 forecast of 5.62% (budget 4%) miss the project's targets.
+- `nhr_level` passes sign-off, but two project targets miss: utilization
+  52.8% against 50% within 2 points (hold and clock buffers added 2.3 points
+  after placement), and hold buffers take 10.96% of the cell area (under
+  10%).
+- `wewak_nhr` (top_signoff_1, `runs/wewak_nhr_route.rst`): hold -22.4 ps
+  at SS on one scan input path and -16.1 ps at FF on 68 endpoints, 13 pins
+  over the transition limit (its repair after routing stopped on DRT-1231
+  and was left out), 1,276 clock-domain crossings without a `[[crossing]]`
+  entry, `apb_pprot` unread without an `[[allow]]` entry, and the level
+  check open while the adjacency is. Flat timing misses setup by 55.5 ps
+  and hold by 21.0 ps (SS) and cannot time shift mode; the clock reaches
+  the latest partition register 617.5 ps after the source (595 ps) with
+  136.5 ps of skew across the hierarchy (100 ps); B0 forecast 5.24%. The
+  DRC deck on the top's GDS had not ended when this was written.
+- Mutants: 29 of 30 caught in `nhr_level`, 27 in `nhr_adjacency`, 30 in
+  `wewak_nhr` (CI). The survivors enable a macro read whose data no output
+  uses.
+- The SRAMs have typical-only timing and no layout, so all timing, power
+  and IR figures are estimates.
 
 ## Layout of the repository
 
