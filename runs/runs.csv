@@ -42,4 +42,4 @@ adjacency_route_3,nhr_adjacency,signoff whole run,func,-62.3,,-9.2,0,0,2717.8,17
 level_route_3,nhr_level,signoff whole run,func,8.5,,2.7,0,0,3225.5,24110,52.8,signoff PASS (level_signoff_4) after the repair of setup on the routed block; IR 0.531%; DRC 0; clock slew 34.0 ps at TT
 top_route_1,wewak_nhr,global route,func,8.9,0.0,6.7,0,,,,,after repair; on views of level_route_3 and adjacency_route_3; hold is the fast corner's
 top_route_1,wewak_nhr,final,func,77.6,0.0,-10.3,0,0,2120.0,14290,72.3,repair after routing left out (DRT-1231); hold is the slow corner's; 13 pins over the transition limit
-top_route_1,wewak_nhr,signoff whole run,func,,,-22.4,0,,2120.0,14290,72.3,top_signoff_1: setup met; hold -22.4 ps SS and -16.1 ps FF; 1276 unlisted crossings; DRC deck not ended at landing
+top_route_1,wewak_nhr,signoff whole run,func,72.1,,-22.4,0,,2120.0,14290,72.3,top_signoff_1: setup +72.1 ps SS; hold -22.4 ps SS and -16.1 ps FF; 1276 unlisted crossings; DRC 0; IR 0.70%; power 240.6 mW (estimate)

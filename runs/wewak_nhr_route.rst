@@ -77,8 +77,14 @@ on their own items, before the deck checks ended:
 - crossings: 1,276 crossings without a ``[[crossing]]`` entry;
 - structure: ``apb_pprot[2:0]`` unread and not listed under ``[[allow]]``.
 
-ir (static, on the M9 bump sources) and routing passed. Every other check
-failed only on the stale pending rows written before the top was routed.
+Passed on their own items: ir (0.70% static drop, on the M9 bump sources),
+drc (0 judged violations on 305 of 1,521 windows; 128,468 markers in 17
+rules that stock blocks break too are not judged), lvs, routing, clocks
+(39.2 ps clock-pin transition at TT), goals; setup slack +72.1 ps at SS,
+power 240.6 mW (estimate). The verdict was SIGNOFF FAIL: every check but
+the four above failed only on the pending rows written before the top was
+routed, which have since been replaced; levels is open while the
+adjacency's run is OPEN. The run was not repeated with the new rows.
 
 Project checks on the final top
 -------------------------------

@@ -37,15 +37,15 @@ power and IR figure here is an estimate.
 | target | limit | `nhr_level` | `nhr_adjacency` | `wewak_nhr` |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS (level_signoff_4) | OPEN (adj_signoff_2) | not signed off (top_signoff_1) |
-| setup WNS, function, SS / FF | at least 0 | +8.5 / +113.7 ps | -62.3 / +79.7 ps | met / met |
+| setup WNS, function, SS / FF | at least 0 | +8.5 / +113.7 ps | -62.3 / +79.7 ps | +72.1 ps / met |
 | hold WNS, function, SS / FF | at least 0 | +25.3 / +2.7 ps | +19.9 / -9.2 ps | -22.4 / -16.1 ps |
 | setup WNS, shift, SS / FF | at least 0 | +3,041.7 / +3,243.2 ps | +3,059.2 / +3,244.8 ps | met / met |
 | hold WNS, shift, SS / FF | at least 0 | +25.3 / +2.7 ps | +19.9 / -9.2 ps | -22.4 / -16.1 ps |
-| DRC (deck) / router violations | 0 | 0 / 0 | 0 / 0 | deck not ended at landing / 0 |
-| static IR drop | 0.75% (partitions), 2.25% (top) | 0.53% | 0.92% VDD, 0.77% VSS | pass |
+| DRC (deck) / router violations | 0 | 0 / 0 | 0 / 0 | 0 (305 of 1,521 windows) / 0 |
+| static IR drop | 0.75% (partitions), 2.25% (top) | 0.53% | 0.92% VDD, 0.77% VSS | 0.70% |
 | insertion delay, SS | 350 ps (partition), 595 ps (top) | 343.0 ps | 371.4 ps | 617.5 ps (flat) |
 | skew with macro pins, SS | 80 ps (partition), 100 ps (hierarchy) | 77.6 ps | 77.5 ps | 136.5 ps (flat) |
-| clock-pin transition, TT | at most 60 ps | 34.0 ps | 70.0 ps (16 pins) | pass |
+| clock-pin transition, TT | at most 60 ps | 34.0 ps | 70.0 ps (16 pins) | 39.2 ps |
 | utilization | 50% / 54% within 2 points | 52.8% | 57.4% | 72.3% (partitions as macros) |
 | cells | about 110,000 in all | 24,110 | 17,979 | 14,290 (128,709 in all) |
 | SLVT share | at most 25% | 8.1% | 13.8% | 11.4% |
@@ -81,7 +81,9 @@ and B0 rows come from `scripts/check_targets` on the final databases.
   and hold by 21.0 ps (SS) and cannot time shift mode; the clock reaches
   the latest partition register 617.5 ps after the source (595 ps) with
   136.5 ps of skew across the hierarchy (100 ps); B0 forecast 5.24%. The
-  DRC deck on the top's GDS had not ended when this was written.
+  whole run ended SIGNOFF FAIL because the pending rows written before the
+  top was routed no longer matched; they have been replaced by the rows
+  above, and the run was not repeated with them.
 - Mutants: 29 of 30 caught in `nhr_level`, 27 in `nhr_adjacency`, 30 in
   `wewak_nhr` (CI). The survivors enable a macro read whose data no output
   uses.
