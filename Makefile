@@ -77,7 +77,7 @@ define stage_rule
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(4)-$(2)
 	$$(STAGE) --name $(1)-$(2) --stamp $(BUILD)/$(2)/$(1).stamp \
-	  $$(addprefix --input ,flow/scripts/$(3).tcl $$(SETUP_SCRIPTS) $$(call SDC_FILES,$(2)) $(BUILD)/$(2)/$(5) $(7)) \
+	  $$(addprefix --input ,flow/scripts/$(3).tcl $$(wildcard flow/$(2)/$(3).tcl flow/$(2)/$(3)_*.tcl) $$(SETUP_SCRIPTS) $$(call SDC_FILES,$(2)) $(BUILD)/$(2)/$(5) $(7)) \
 	  --var THREADS=$$(THREADS) \
 	  --output $(BUILD)/$(2)/$(6) --log $(BUILD)/$(2)/logs/$(1).log -- \
 	  $$(call STAGE_ENV,$(2)) $$(RUN_OPENROAD) flow/scripts/$(3).tcl $(8)

@@ -19,6 +19,8 @@ foreach inst [$chip_block getInsts] {
   }
 }
 
+source_block_additions clock_tree
+
 # Build the tree from SLVT BUFx12
 # With LVT buffers the level's latest register was clocked 376 ps after the
 # clock pin at the slow corner, against a limit of 350 ps.
@@ -466,6 +468,8 @@ for { set pass 0 } { $pass < 6 } { incr pass } {
 
 # Repair transition again after the moves above
 repair_clock_slew_passes 55.0
+
+source_block_additions clock_tree_final
 
 # Remove tree buffers left without a load
 set removed 1

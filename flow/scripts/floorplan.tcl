@@ -8,10 +8,7 @@ read_verilog $build_dir/synth.v
 link_design $block
 read_constraints $project_root/constraints/${block}_func.sdc
 
-# Outline targets
-# Utilization counts cells, taps and macros over the core. Partitions keep
-# a height that stacks four 256x128 macros (336 um) with room for halos.
-array set target_utilization {nhr_level 0.50 nhr_adjacency 0.54 wewak_nhr 0.0}
+# Read the row site
 set site [core_site]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
@@ -41,29 +38,32 @@ puts [format "Floorplan: %.1f um2 of cells (%d flip-flops at scan area), %.1f um
   $cell_area $flop_count $macro_area]
 
 if { $block ne "wewak_nhr" } {
-  # Size a partition core
-  # The height holds 1296 rows (349.92 um). Taps are estimated at an
-  # endcap pair, two macro-side caps and one tap every 25 um in each row.
+  # Size a partition core from its outline
+  # The die areas are the specification's outlines. Each holds the routed
+  # partition (cells, taps and macros over the core) at its utilization
+  # target, after the 3 to 5 points that the tree and repairs add to the
+  # synthesized area. The height holds 1296 rows (349.92 um) and stacks
+  # four 256x128 macros (336 um) with room for halos.
+  array set partition_die_area {nhr_level 23800 nhr_adjacency 15780}
   set row_count 1296
   set core_height [expr { $row_count * $row_height }]
+  set core_margin 2.16
+  set die_height [expr { $core_height + 2 * $core_margin }]
+  set core_width [expr { round($partition_die_area($block) / $die_height / $site_width) * $site_width }]
+
+  # Estimate taps as an endcap pair, two macro-side caps and one tap every
+  # 25 um in each row
   set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
   set tap_area [expr { [$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu) }]
-  set core_width [expr { ($cell_area + $macro_area) / $target_utilization($block) / $core_height }]
-  for { set pass 0 } { $pass < 3 } { incr pass } {
-    set taps [expr { $row_count * (4 + ceil($core_width / 25.0)) }]
-    set core_width [expr { ($cell_area + $macro_area + $taps * $tap_area) \
-      / $target_utilization($block) / $core_height }]
-  }
-  set core_width [expr { ceil($core_width / $site_width) * $site_width }]
+  set taps [expr { $row_count * (4 + ceil($core_width / 25.0)) }]
 
   # Keep the core 2.16 um inside the north and south edges
   # The outer rails then take their vias to the straps inside the block,
   # and the macros flush with the core stand on the M4 track grid.
-  set core_margin 2.16
-  set die_area [list 0 0 $core_width [expr { $core_height + 2 * $core_margin }]]
+  set die_area [list 0 0 $core_width $die_height]
   set core_area [list 0 $core_margin $core_width [expr { $core_height + $core_margin }]]
-  puts [format "Floorplan: core %.3f x %.3f um, %.0f taps estimated, planned utilization %.1f%%" \
-    $core_width $core_height $taps \
+  puts [format "Floorplan: die %.3f x %.3f um (%.0f um2), core %.3f x %.3f um, %.0f taps estimated, synthesized utilization %.1f%%" \
+    $core_width $die_height [expr { $core_width * $die_height }] $core_width $core_height $taps \
     [expr { 100.0 * ($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height) }]]
 } else {
   source $script_dir/top_outline.tcl

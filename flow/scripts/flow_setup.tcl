@@ -12,6 +12,18 @@ file mkdir $build_dir/reports
 source $script_dir/strict_sdc.tcl
 source $platform_dir/liberty_suppressions.tcl
 
+# Source a block's own additions to a stage, where it has them
+# They stand in flow/BLOCK/STAGE.tcl and run at the point of the stage that
+# calls this, so a change to one block's additions reruns only that block.
+proc source_block_additions { stage } {
+  global project_root block
+  set path [file join $project_root flow $block $stage.tcl]
+  if { [file exists $path] } {
+    puts "Sourcing $path"
+    uplevel #0 [list source $path]
+  }
+}
+
 # Scan chains of each block
 # The top's chains are two in clk and one in apb_pclk.
 array set chain_counts {nhr_level 5 nhr_adjacency 5 wewak_nhr 3}

@@ -11,6 +11,7 @@ open_stage 2_5_pdn.odb
 # 0.45 and spreads over more of the column.
 array set block_density {nhr_level 0.60 nhr_adjacency 0.45 wewak_nhr 0.60}
 set place_density $block_density($block)
+source_block_additions global_place
 
 # Place once without timing, so that chains can be stitched by location
 global_placement -density $place_density -pad_left 1 -pad_right 1

@@ -127,4 +127,6 @@ if { $block eq "wewak_nhr" } {
   }
 }
 
+source_block_additions macro_place
+
 save_stage 2_2_macros.odb

@@ -36,6 +36,7 @@ if { $block ne "wewak_nhr" } {
   source $script_dir/top_power_grid.tcl
 }
 
+source_block_additions power_grid
 pdngen
 
 # Check the grid and every supply pin
