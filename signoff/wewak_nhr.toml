@@ -48,3 +48,79 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_control.u_core_reset_sync.stage"]
+stages = 3
+reason = "the core reset is asynchronous at the pin and passes a three-stage synchronizer in the clk domain (the specification, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_reset_control.u_apb_reset_sync.stage"]
+stages = 2
+reason = "the APB reset is asynchronous at the pin and passes a two-stage synchronizer in the apb_pclk domain (the specification, Resets)"
+
+# Command handshake levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request"]
+to = ["u_command_engine.u_request_sync.stage"]
+stages = 2
+reason = "the request level of the four-phase handshake passes a two-stage synchronizer in the clk domain (the specification, Command crossing)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.go"]
+to = ["u_command_engine.u_go_sync.stage"]
+stages = 2
+reason = "the go level, raised once the APB domain has seen active, passes a two-stage synchronizer in the clk domain (the specification, Command crossing)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_command_engine.active"]
+to = ["u_apb_regs.u_active_sync.stage"]
+stages = 2
+reason = "the active level passes a two-stage synchronizer in the apb_pclk domain and counts into busy (the specification, Command crossing)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_command_engine.acknowledge"]
+to = ["u_apb_regs.u_acknowledge_sync.stage"]
+stages = 2
+reason = "the acknowledge level passes a two-stage synchronizer in the apb_pclk domain (the specification, Command crossing)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_command_engine.core_in_reset"]
+to = ["u_apb_regs.u_core_in_reset_sync.stage"]
+stages = 2
+reason = "the core domain reports that it is in reset through two apb_pclk stages, which STATUS shows as core in reset (the specification, Command crossing and Resets)"
+
+# Held command and read data
+# In shift mode the test enable opens the capturing clock gates, so the
+# qualification holds in function mode only.
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.command_*"]
+to = ["u_command_engine.*"]
+gated_by = ["u_command_engine.u_go_sync.stage", "u_command_engine.u_request_sync.stage"]
+modes = ["func"]
+reason = "the command registers hold from the CMD write until the request falls, and the core domain copies them only once it sees go (the specification, Command crossing)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command_engine.read_*"]
+to = ["u_apb_regs.*"]
+gated_by = ["u_apb_regs.u_acknowledge_sync.stage"]
+modes = ["func"]
+reason = "the read data and its error flags hold while the acknowledge is high, and the APB domain copies them into RDATA and STATUS once it sees the acknowledge (the specification, Command crossing)"
+
+# PPROT is not decoded
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "the register interface ignores PPROT, so no register reads it (the specification, Registers)"

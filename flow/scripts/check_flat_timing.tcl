@@ -81,20 +81,53 @@ if { [llength $spef_files] > 0 } {
 }
 
 # Read the constraints of the mode
+# OpenSTA disables the CLK to GCLK arc of an ICG whose SE pin is held high,
+# so with test_mode at 1 no edge reaches a register behind a gate, and the
+# SDC's budget references would come from the ungated registers alone. The
+# case analysis on the released ports is dropped while the SDC is read.
+# They are static while the chains shift, so they get no input delay.
 if { $propagated } {
   set ::clock_tree_built 1
 }
-read_constraints $sdc_file
+set ::released_found {}
+rename ::sta::set_case_analysis_cmd ::sta::set_case_analysis_as_written
+proc ::sta::set_case_analysis_cmd { pin value } {
+  set name [get_full_name $pin]
+  if { [lsearch -exact $::released_ports $name] >= 0 } {
+    lappend ::released_found $name
+    return
+  }
+  ::sta::set_case_analysis_as_written $pin $value
+}
+set status [catch { read_constraints $sdc_file } result]
+rename ::sta::set_case_analysis_cmd ""
+rename ::sta::set_case_analysis_as_written ::sta::set_case_analysis_cmd
+if { $status } {
+  error $result
+}
+foreach port $released_ports {
+  if { [lsearch -exact $::released_found $port] < 0 } {
+    error "$sdc_file holds no case analysis on $port, so there is nothing to release"
+  }
+  puts "flat_timing: case analysis on $port left out"
+}
 
 # Derate the macros as the partitions do
 # The SRAM macros have a typical view only, so they take 10% at every
 # corner instead of 5%.
-set macro_cells [get_lib_cells -quiet */fakeram_*]
-if { [llength $macro_cells] > 0 } {
+set macro_instances [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram_*" *]
+record macro_instances [llength $macro_instances]
+if { [llength $macro_instances] > 0 } {
+  set macro_cells [get_lib_cells -quiet */fakeram_*]
+  if { [llength $macro_cells] == 0 } {
+    error "SRAM macros are linked but no fakeram library cell was found"
+  }
   set_timing_derate -early 0.90 -cell_delay $macro_cells
   set_timing_derate -late 1.10 -cell_delay $macro_cells
+  record derated_macro_cells [llength $macro_cells]
+} else {
+  record derated_macro_cells 0
 }
-record macro_instances [llength [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram_*" *]]
 
 # Report the slack of one analysis
 proc report_slack { label side } {

@@ -1,11 +1,15 @@
-// Partition copy with a path too long for the core clock
+// Partition copy with a path too long for the core clock, captured behind a clock gate
 
-module case_part (clk, d, q);
+module case_part (clk, test_mode, enable, d, q);
   input clk;
+  input test_mode;
+  input enable;
   input d;
   output q;
 
   wire [100:0] n;
+  wire gated_clk;
+  ICGx1_ASAP7_75t_R u_gate (.CLK(clk), .ENA(enable), .SE(test_mode), .GCLK(gated_clk));
   DFFHQNx1_ASAP7_75t_R u_launch (.CLK(clk), .D(d), .QN(n[0]));
   INVx1_ASAP7_75t_R u_inv0 (.A(n[0]), .Y(n[1]));
   INVx1_ASAP7_75t_R u_inv1 (.A(n[1]), .Y(n[2]));
@@ -106,5 +110,5 @@ module case_part (clk, d, q);
   INVx1_ASAP7_75t_R u_inv96 (.A(n[96]), .Y(n[97]));
   INVx1_ASAP7_75t_R u_inv97 (.A(n[97]), .Y(n[98]));
   INVx1_ASAP7_75t_R u_inv98 (.A(n[98]), .Y(n[99]));
-  DFFHQNx1_ASAP7_75t_R u_capture (.CLK(clk), .D(n[99]), .QN(q));
+  DFFHQNx1_ASAP7_75t_R u_capture (.CLK(gated_clk), .D(n[99]), .QN(q));
 endmodule
