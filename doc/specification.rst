@@ -48,13 +48,13 @@ entry of the stack, and entry *k* of a stack occupies bits ``10k`` to
 
 .. table:: Request (150 bits, ``req0_data`` and ``req1_data``)
 
-   ========== ====== ==========
-   field      bits   width
-   ========== ====== ==========
-   flow key   127:0  128
+   ========== ======= ==========
+   field      bits    width
+   ========== ======= ==========
+   flow key   127:0   128
    group      136:128 9
    tag        149:137 13
-   ========== ====== ==========
+   ========== ======= ==========
 
 .. table:: Result (96 bits, ``res0_data`` and ``res1_data``)
 
@@ -289,8 +289,8 @@ Memories
 --------
 
 Each lane owns two banks of each table. Bank 0 holds words 0 to 255 and bank
-1 words 256 to 511. Only the addressed bank is enabled, and read data is
-used only in the cycle after a read of that bank.
+1 words 256 to 511. Read data is used only in the cycle after a read of that
+bank.
 
 .. table:: Macros
 
@@ -311,6 +311,59 @@ before traffic starts.
 
 The liveness vector is ``LIVENESS_DEPTH`` flip-flops in the adjacency, one
 copy read by both lanes, and reset to all live.
+
+Macro enables
+~~~~~~~~~~~~~
+
+A macro's chip enable (``ce`` of its wrapper) is high in exactly the cycles
+that the table below gives for bank *b* of lane *n*, and in no other cycle.
+The lookup term and the table term never meet in one cycle of a lane,
+because a command acts on a table only in a cycle in which that table's read
+stage holds no lookup. The write enable (``we``) of a lane's table is high
+exactly in the cycles in which a write command acts on that table in that
+lane. It reaches both banks of the table, and only the bank whose chip
+enable is high writes.
+
+.. table:: Chip enable of bank *b* of lane *n*
+
+   ============== ===== ============================================= =================================
+   macro          stage lookup read                                   table access
+   ============== ===== ============================================= =================================
+   level group    C1    C1 holds a valid lookup whose drop bit is     a group command acts in lane
+                        clear, its pointer is below 512 and pointer   *n*, word address bit 8 equal
+                        bit 8 is *b*                                  to *b*
+   level slot     C5    C5 holds a valid lookup whose drop bit is     a slot command acts in lane *n*,
+                        clear (not dropped on arrival, at C1, at C3,  word address bit 8 equal to *b*
+                        or by a slot of 2,048 or more at C5) and slot
+                        bit 10 is *b*
+   adjacency      A1    A1 holds a valid lookup whose drop bit is     an adjacency command acts in lane
+                        clear, its pointer is below 1,024 and pointer *n*, word address bit 8 equal
+                        bit 9 is *b*                                  to *b*
+   ============== ===== ============================================= =================================
+
+The signals below carry each term. Names are relative to the partition
+instance (``u_level_service`` to ``u_level_lag``, ``u_adjacency``) and are
+given for lane 0. Lane 1 uses ``u_lane1``, ``lane1_*`` and index 1.
+
+.. table:: Signals of the macro enables
+
+   ================ ============================================ ==============================
+   term             ``nhr_level``                                ``nhr_adjacency``
+   ================ ============================================ ==============================
+   chip enable      ``lane0_group_ce[b]``, ``lane0_slot_ce[b]``  ``u_lane0.bank0_enable``,
+                                                                 ``u_lane0.bank1_enable``
+   write enable     ``lane0_group_we``, ``lane0_slot_we``        ``u_lane0.bank_write``
+   stage valid      ``u_lane0.c1_valid``, ``u_lane0.c5_valid``   ``u_lane0.a1_valid``
+   drop bit         ``u_lane0.c1_chain[132]``,                   ``u_lane0.a1_status[0]``
+                    ``u_lane0.c5_chain[132]``
+   pointer range    ``u_lane0.c1_chain[88:87]`` zero             ``u_lane0.a1_pointer[10]`` zero
+   lookup bank      ``u_lane0.c1_chain[86]``,                    ``u_lane0.a1_pointer[9]``
+                    ``u_lane0.c5_slot[10]``
+   command acts     ``u_table.group_access[0]``,                 ``u_table.access[0]``
+                    ``u_table.slot_access[0]``
+   command bank     ``u_table.command_addr[8]``                  ``u_table.command_addr[8]``
+   command write    ``u_table.command_write``                    ``u_table.command_write``
+   ================ ============================================ ==============================
 
 Partition table port
 --------------------
@@ -339,10 +392,32 @@ The partition registers the command at ``tbl_req``. Each lane named in
 macro stage carries no lookup. The lane knows that a cycle ahead: the group
 and adjacency stages from the chain input, and the slot stage from the C4
 register. The two lanes act independently, and ``tbl_done`` follows the last
-of them. A read names one lane. A liveness command needs no idle slot and
-ends two cycles after ``tbl_req``. A table code that the partition lacks ends
-the command with no effect. A new ``tbl_req`` is sent only after
-``tbl_done``.
+of them. A read names one lane. A liveness command needs no idle slot. A
+table code that the partition lacks ends the command with no effect. A new
+``tbl_req`` is sent only after ``tbl_done``.
+
+``tbl_done`` is high a fixed number of cycles after the access cycle, in
+which the last named lane acts on the table, or after the ``tbl_req`` cycle
+for a command that acts in no lane.
+
+.. table:: Cycles to ``tbl_done``
+
+   ================================ ================== ======
+   command                          counted from       cycles
+   ================================ ================== ======
+   level table read or write        last lane's access 2
+   adjacency table write            last lane's access 1
+   adjacency table read             the lane's access  3
+   liveness write                   ``tbl_req``        2
+   liveness read                    ``tbl_req``        3
+   table code the level lacks       ``tbl_req``        3
+   table code the adjacency lacks   ``tbl_req``        2
+   ================================ ================== ======
+
+The adjacency registers a word read twice, first after the lane's bank
+select (or the liveness word select) and then in ``tbl_rdata`` one cycle
+later, so that the select and the wire across the partition fall in separate
+cycles.
 
 Each partition also reports SEC-DED events of lookups, registered, one bit a
 table a lane. In a level ``ecc_corrected[3:0]`` and ``ecc_uncorrectable[3:0]``
@@ -516,9 +591,10 @@ other. In scan shift mode both run at 10 ns.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``nhr_clock_gate``, with
 ``test_mode`` on the test enable. They gate each pipeline stage's data
-registers on the stage's valid, the liveness words on their write, and the
-APB registers on their write. A gated register with a reset takes reset OR
-load as its gate enable, so that a synchronous reset sees a clock edge.
+registers on the stage's valid, the liveness words on their write, the
+table read registers on a read, and the APB registers on their write. A
+gated register with a reset takes reset OR load as its gate enable, so that
+a synchronous reset sees a clock edge.
 Synchronizers are ``nhr_sync``, plain flip-flops without reset.
 
 Every flip-flop is a scan flip-flop. Chains stay in one clock domain, hold at

@@ -125,7 +125,32 @@ module nhr_adjacency_lane
     .rdata (bank1_rdata)
   );
 
-  assign table_rdata = table_addr[8] ? bank1_rdata : bank0_rdata;
+  // Register a table read beside the macros
+  // The bank select and the wire across the partition to the table port
+  // do not fit one cycle together, so the word is registered between them.
+  // The register loads only after a table read, because a macro that was
+  // not enabled presents an unknown word.
+  logic table_capture;
+  logic table_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_capture <= 1'b0;
+    end else begin
+      table_capture <= table_access & ~table_write;
+    end
+  end
+
+  nhr_clock_gate u_gate_table (
+    .clk         (clk),
+    .enable      (table_capture),
+    .test_enable (test_mode),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    table_rdata <= table_addr[8] ? bank1_rdata : bank0_rdata;
+  end
 
   // M1: carry the lookup beside the macro read
   logic m1_clk;

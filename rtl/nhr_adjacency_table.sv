@@ -59,24 +59,34 @@ module nhr_adjacency_table
   logic [1:0] pending;
   logic [1:0] access;
   logic [1:0] capture;
+  logic [1:0] collect;
   logic quick;
+  logic liveness_read;
+  logic liveness_collect;
   logic done;
 
   assign waiting = pending | request;
+  assign liveness_read = quick & ~command_write & command_liveness;
 
+  // End a read when its word is at the port, a write after its last access,
+  // and any other command in the cycle after it starts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 2'b00;
       access <= 2'b00;
       capture <= 2'b00;
+      collect <= 2'b00;
       quick <= 1'b0;
+      liveness_collect <= 1'b0;
       done <= 1'b0;
     end else begin
       pending <= waiting & chain_valid;
       access <= waiting & ~chain_valid;
       capture <= access & {2{~command_write}};
+      collect <= capture;
       quick <= immediate;
-      done <= quick | (|capture) | (command_write & (|access) & ~|pending);
+      liveness_collect <= liveness_read;
+      done <= (quick & ~liveness_read) | liveness_collect | (|collect) | (command_write & (|access) & ~|pending);
     end
   end
 
@@ -86,17 +96,32 @@ module nhr_adjacency_table
   assign table_wdata = command_wdata;
   assign tbl_done = done;
 
-  // Finish liveness and unknown tables in the cycle after the command
-  logic liveness_read;
-
+  // Write the liveness word in the cycle after the command
   assign liveness_write = quick & command_write & command_liveness;
-  assign liveness_read = quick & ~command_write & command_liveness;
 
-  // Capture read data, from the macro in the cycle after its access
+  // Register the liveness word read
+  // The word multiplexer and the wire to the port register do not fit one
+  // cycle together, so the word is registered between them.
+  logic liveness_clk;
+  logic [31:0] liveness_word;
+
+  nhr_clock_gate u_gate_liveness (
+    .clk         (clk),
+    .enable      (liveness_read),
+    .test_enable (test_mode),
+    .gated_clk   (liveness_clk)
+  );
+
+  always_ff @(posedge liveness_clk) begin
+    liveness_word <= liveness_rdata;
+  end
+
+  // Move the word read to the port, a cycle after the lane or the liveness
+  // register has taken it
   logic rdata_load;
   logic rdata_clk;
 
-  assign rdata_load = (|capture) | liveness_read;
+  assign rdata_load = (|collect) | liveness_collect;
 
   nhr_clock_gate u_gate_rdata (
     .clk         (clk),
@@ -106,7 +131,7 @@ module nhr_adjacency_table
   );
 
   always_ff @(posedge rdata_clk) begin
-    tbl_rdata <= ({128{capture[0]}} & lane0_rdata) | ({128{capture[1]}} & lane1_rdata) | {96'd0, {32{liveness_read}} & liveness_rdata};
+    tbl_rdata <= ({128{collect[0]}} & lane0_rdata) | ({128{collect[1]}} & lane1_rdata) | {96'd0, {32{liveness_collect}} & liveness_word};
   end
 
 endmodule
