@@ -1,0 +1,408 @@
+# Adjacency clock tree refinement
+
+# Return the clock nets of the tree by depth from the clock port
+proc clock_net_levels {} {
+  set levels {}
+  set queue [list [list [[ord::get_db_block] findNet clk] 0]]
+  while { [llength $queue] > 0 } {
+    lassign [lindex $queue 0] net depth
+    set queue [lrange $queue 1 end]
+    dict lappend levels $depth $net
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match BUF* $master] } {
+        set next [[$inst findITerm Y] getNet]
+      } elseif { [string match ICG* $master] } {
+        set next [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      if { $next ne "NULL" } {
+        lappend queue [list $next [expr { $depth + 1 }]]
+      }
+    }
+  }
+  return $levels
+}
+
+# Return the bounding box of sinks {iterm x y} as {width height}
+proc sink_extent { sinks } {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  return [list [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }] \
+    [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]]
+}
+
+# Return the half perimeter of the sinks' bounding box
+proc sink_span { sinks } {
+  lassign [sink_extent $sinks] width height
+  return [expr { $width + $height }]
+}
+
+# Split a group of sinks in two along its longer side, at the cut that
+# leaves the smaller of the two larger spans
+proc split_sinks { sinks } {
+  lassign [sink_extent $sinks] width height
+  set index [expr { $width > $height ? 1 : 2 }]
+  set sorted [lsort -integer -index $index $sinks]
+  set count [llength $sorted]
+  set best ""
+  set best_cost 1e12
+  for { set cut 1 } { $cut < $count } { incr cut } {
+    set low [lrange $sorted 0 [expr { $cut - 1 }]]
+    set high [lrange $sorted $cut end]
+    set cost [expr { max([sink_span $low], [sink_span $high]) + 500 * abs(2 * $cut - $count) }]
+    if { $cost < $best_cost } {
+      set best [list $low $high]
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# Cut sinks into at least a given number of groups, each within a span and
+# a fanout where a limit is given (0 for none)
+proc group_sinks { sinks least span_limit fanout_limit } {
+  set groups [list $sinks]
+  while { 1 } {
+    set worst -1
+    set worst_cost 0
+    for { set index 0 } { $index < [llength $groups] } { incr index } {
+      set group [lindex $groups $index]
+      if { [llength $group] < 2 } {
+        continue
+      }
+      set span [sink_span $group]
+      set over [expr { ($span_limit > 0 && $span > $span_limit) || \
+        ($fanout_limit > 0 && [llength $group] > $fanout_limit) }]
+      if { !$over && [llength $groups] >= $least } {
+        continue
+      }
+      set cost [expr { $span + ($over ? 1e9 : 0) }]
+      if { $cost > $worst_cost || $worst < 0 } {
+        set worst $index
+        set worst_cost $cost
+      }
+    }
+    if { $worst < 0 } {
+      return $groups
+    }
+    set groups [lreplace $groups $worst $worst {*}[split_sinks [lindex $groups $worst]]]
+  }
+}
+
+# Return a location beside the logic for a buffer, outside the macros
+proc buffer_site { x y } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { $x >= [$box xMin] && $x < [$box xMax] + 1000 && $y > [$box yMin] && $y < [$box yMax] } {
+      set x [expr { [$box xMax] + 1000 }]
+    }
+  }
+  return [list $x $y]
+}
+
+# Regroup the clock pins of sibling leaf buffers by location
+# The leaf buffers that one net drives share their clock pins out again by
+# location, within a span and a fanout, each buffer placed at the centre of
+# its group. A group beyond the number of buffers is fed by a copy of the
+# buffer from the same net, so every pin keeps its depth in the tree. Nets
+# whose buffers also drive buffers are left alone. Returns the number of
+# buffers added.
+proc regroup_siblings { net span_limit fanout_limit } {
+  set chip_block [ord::get_db_block]
+  set siblings {}
+  set sinks {}
+  set last_level 1
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] || [string match sram_clock_buf_* [$inst getName]] } {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if { $output eq "NULL" } {
+      continue
+    }
+    set loads {}
+    set fixed 0
+    foreach load [$output getITerms] {
+      if { [$load isOutputSignal] } {
+        continue
+      }
+      set load_inst [$load getInst]
+      if { [string match sram_clock_buf_* [$load_inst getName]] || [[$load_inst getMaster] isBlock] } {
+        set fixed 1
+      }
+      if { [string match BUF* [[$load_inst getMaster] getName]] } {
+        set last_level 0
+      }
+      lassign [$load getAvgXY] ok x y
+      lappend loads [list $load $x $y]
+    }
+    if { $fixed || [llength $loads] == 0 } {
+      continue
+    }
+    lappend siblings $inst
+    lappend sinks {*}$loads
+  }
+  if { [llength $siblings] == 0 || !$last_level } {
+    return 0
+  }
+
+  # Leave compact groups alone
+  set spread 0
+  foreach inst $siblings {
+    set loads {}
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if { ![$load isOutputSignal] } {
+        lassign [$load getAvgXY] ok x y
+        lappend loads [list $load $x $y]
+      }
+    }
+    if { [sink_span $loads] > $span_limit || [llength $loads] > $fanout_limit } {
+      set spread 1
+    }
+  }
+  if { !$spread } {
+    return 0
+  }
+
+  set groups [group_sinks $sinks [llength $siblings] $span_limit $fanout_limit]
+
+  # Match groups and buffers in order along the column
+  set order {}
+  foreach inst $siblings {
+    lappend order [list $inst [lindex [$inst getLocation] 1]]
+  }
+  set siblings {}
+  foreach pair [lsort -integer -index 1 $order] {
+    lappend siblings [lindex $pair 0]
+  }
+  set centres {}
+  foreach group $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $group {
+      set sum_x [expr { $sum_x + [lindex $sink 1] }]
+      set sum_y [expr { $sum_y + [lindex $sink 2] }]
+    }
+    lappend centres [list $group [expr { int($sum_x / [llength $group]) }] [expr { int($sum_y / [llength $group]) }]]
+  }
+  set centres [lsort -integer -index 2 $centres]
+
+  set added 0
+  set master [[lindex $siblings 0] getMaster]
+  for { set index 0 } { $index < [llength $centres] } { incr index } {
+    lassign [lindex $centres $index] group cx cy
+    if { $index < [llength $siblings] } {
+      set buffer [lindex $siblings $index]
+      set output [[$buffer findITerm Y] getNet]
+    } else {
+      set number [incr ::clock_group_buffers]
+      set buffer [odb::dbInst_create $chip_block $master clock_group_buf_$number]
+      set output [odb::dbNet_create $chip_block clock_group_net_$number]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      incr added
+    }
+    $buffer setLocation {*}[buffer_site $cx $cy]
+    $buffer setPlacementStatus PLACED
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      if { [$iterm getNet] ne $output } {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+  }
+  return $added
+}
+
+set chip_block [ord::get_db_block]
+set free_tree_buffers 0
+
+# Take the SRAMs off the tree while it changes
+foreach entry $sram_entries {
+  lassign $entry iterm root_name chain
+  unhang_sram $iterm $chain
+}
+
+# Rebuild the tree of the registers without a clock gate
+# The tree builder spreads these registers over the whole column from two
+# upper nets, and the transition repair then adds a stage to part of them
+# only. Their buffers below the branch head are replaced by a tree that is
+# even in depth: leaves of at most 12 registers within 45 um, then levels
+# of at most four buffers, each buffer at the centre of its loads.
+set free_head [$chip_block findInst clkbuf_regs_0_clk]
+set free_net [[$free_head findITerm Y] getNet]
+set free_sinks {}
+set free_buffers {}
+set queue [list $free_net]
+while { [llength $queue] > 0 } {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [string match BUF* [[$inst getMaster] getName]] } {
+      lappend free_buffers $inst
+      lappend queue [[$inst findITerm Y] getNet]
+    } else {
+      lassign [$iterm getAvgXY] ok x y
+      lappend free_sinks [list $iterm $x $y]
+    }
+  }
+}
+foreach sink $free_sinks {
+  [lindex $sink 0] disconnect
+}
+foreach buffer $free_buffers {
+  set output [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+set tree_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set nodes $free_sinks
+set fanout 12
+set span 45000
+set level 0
+while { 1 } {
+  set groups [group_sinks $nodes [expr { ([llength $nodes] + $fanout - 1) / $fanout }] $span $fanout]
+  set next {}
+  foreach group $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach node $group {
+      set sum_x [expr { $sum_x + [lindex $node 1] }]
+      set sum_y [expr { $sum_y + [lindex $node 2] }]
+    }
+    set number [incr free_tree_buffers]
+    set buffer [odb::dbInst_create $chip_block $tree_master free_tree_buf_${level}_$number]
+    set output [odb::dbNet_create $chip_block free_tree_net_${level}_$number]
+    $output setSigType CLOCK
+    $buffer setLocation {*}[buffer_site [expr { int($sum_x / [llength $group]) }] [expr { int($sum_y / [llength $group]) }]]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $output
+    foreach node $group {
+      [lindex $node 0] connect $output
+    }
+    lassign [$buffer getLocation] bx by
+    lappend next [list [$buffer findITerm A] $bx $by]
+  }
+  if { [llength $next] == 1 } {
+    [lindex $next 0 0] connect $free_net
+    break
+  }
+  set nodes $next
+  set fanout 4
+  set span 0
+  incr level
+}
+puts "Clock tree: [llength $free_sinks] registers without a gate on a new tree of $free_tree_buffers buffers in [expr { $level + 1 }] levels"
+detailed_placement
+estimate_parasitics -placement
+
+# Move the branch head up its delay chain while that brings it nearer the mean
+set head_input [$free_head findITerm A]
+while { 1 } {
+  set shift [expr { [mean_clock_arrival clk slow] - [mean_arrival_ps [branch_sinks $free_net]] }]
+  set driver [net_driver [$head_input getNet]]
+  if { $shift > -12.0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+    break
+  }
+  set net [[$driver findITerm A] getNet]
+  set step [expr { [clock_arrival_ps [get_pins [$free_head getName]/A] clk slow] - [clock_arrival_ps [get_pins [$driver getName]/A] clk slow] }]
+  if { abs($shift + $step) >= abs($shift) } {
+    break
+  }
+  $head_input disconnect
+  $head_input connect $net
+  puts [format "Clock tree: branch of registers without a gate %.1f ps late, moved to %s" [expr { -$shift }] [$net getName]]
+  estimate_parasitics -placement
+}
+puts [format "Clock tree: registers without a gate at %.1f ps against a mean of %.1f ps" \
+  [mean_arrival_ps [branch_sinks $free_net]] [mean_clock_arrival clk slow]]
+
+# Regroup from the last level of the tree up
+set clock_group_buffers 0
+set levels [clock_net_levels]
+foreach depth [lsort -integer -decreasing [dict keys $levels]] {
+  if { $depth == 0 } {
+    continue
+  }
+  foreach net [dict get $levels $depth] {
+    regroup_siblings $net 45000 12
+  }
+}
+puts "Clock tree: sinks regrouped by location, $clock_group_buffers buffers added"
+detailed_placement
+estimate_parasitics -placement
+
+# Hang the SRAMs again
+# Each SRAM is fed as before, from the tree net and chain length that put
+# its pin nearest 35 ps ahead of the mean register arrival, and the choice
+# is corrected by the measured error for up to four passes.
+set target [expr { [mean_clock_arrival clk slow] - 35.0 }]
+set entries {}
+foreach entry $sram_entries {
+  lassign $entry iterm root_name
+  lassign [choose_sram_feed $iterm $root_name $target 0.0] feed stages predicted
+  set chain [hang_sram $iterm $feed $stages]
+  lappend entries [list $iterm $root_name $chain $feed $stages $predicted 0.0 {}]
+}
+set sram_entries $entries
+detailed_placement
+estimate_parasitics -placement
+for { set pass 0 } { $pass < 5 } { incr pass } {
+  set target [expr { [mean_clock_arrival clk slow] - 35.0 }]
+  set moves 0
+  set entries {}
+  foreach entry $sram_entries {
+    lassign $entry iterm root_name chain feed stages predicted correction best
+    set name [[$iterm getInst] getName]
+    set arrival [clock_arrival_ps [get_pins $name/clk] clk slow]
+    set error [expr { abs($arrival - $target) }]
+    puts [format "Clock tree: %s at %.1f ps against a target of %.1f ps, %d stages" $name $arrival $target $stages]
+    if { $best eq "" || $error < [lindex $best 0] } {
+      set best [list $error $feed $stages $predicted $correction]
+    }
+    if { $error <= 6.0 || ($pass == 4 && $error <= [lindex $best 0] + 3.0) } {
+      lappend entries [list $iterm $root_name $chain $feed $stages $predicted $correction $best]
+      continue
+    }
+    unhang_sram $iterm $chain
+    if { $pass == 4 } {
+      lassign $best - feed stages predicted correction
+    } else {
+      set correction [expr { $correction + $arrival - $predicted }]
+      lassign [choose_sram_feed $iterm $root_name $target $correction] feed stages predicted
+    }
+    set chain [hang_sram $iterm $feed $stages]
+    lappend entries [list $iterm $root_name $chain $feed $stages $predicted $correction $best]
+    incr moves
+  }
+  set sram_entries $entries
+  if { $moves == 0 } {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
