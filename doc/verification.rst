@@ -218,6 +218,115 @@ The runs draw their tables, keys and timing from the seed, so no test input
 files are kept. All ten runs together take about 7 s of wall time on the RTL,
 2 s of it in the ``ecc`` run.
 
+Mutants
+-------
+
+The sign-off command also judges the testbench by mutants. It draws 30 from
+all modules and 20 from control logic, each a single bit of an operator,
+condition, constant or register inverted or stuck, or a lost reset, and
+counts a mutant as caught when a run fails or hangs. The bars are 26 of 30
+and 14 of 20. Each configuration draws its own mutants, and the partitions
+are mutated where they stand in the top. The runs below are on the RTL of
+commit 8d257c9, each started from the project root as::
+
+   signoff run signoff/CONFIG.toml --only mutants -j 2 --out OUT
+
+.. list-table:: Mutant runs on 8d257c9
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Configuration
+     - Run
+     - All modules
+     - Control logic
+   * - ``nhr_adjacency``
+     - mut_adj
+     - 27 of 30
+     - 19 of 20
+   * - ``nhr_level``
+     - mut_level
+     - 29 of 30 (1 set aside and redrawn)
+     - 16 of 20
+   * - ``wewak_nhr``
+     - mut_top
+     - 30 of 30
+     - 18 of 20
+
+The command sets a mutant aside without proof, and draws another, when all
+it changes is a macro's idle pins, reads that no output uses, the order of
+words or scan mode. The same command on the RTL of commit 8ffcc87, before
+the adjacency's table read register was added (runs before_nhr_adjacency,
+before_nhr_level and before_wewak_nhr), gave the same counts and the same
+survivors.
+
+Every survivor changes a macro enable or a register load whose result no
+port shows. They stay listed as misses of the testbench.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 12 10 36 42
+
+   * - Run
+     - Mutant
+     - Change
+     - Why no port shows it
+   * - mut_adj
+     - 10
+     - ``a1_valid & ~a1_status[ST_DROP]`` stuck at 1 in ``lookup_read`` of
+       lane 1
+     - Lane 1 enables a bank whenever its A1 pointer is below 1,024, with or
+       without a lookup. A2 loads the entry only for a valid lookup that was
+       not dropped.
+   * - mut_adj
+     - 17
+     - ``a1_pointer[9]`` stuck at 1 in ``bank1_enable`` of lane 0
+     - Every lookup read of lane 0 also enables bank 1. The bank select
+       after the macros takes the bank that the pointer names.
+   * - mut_adj
+     - 18
+     - ``command_write`` stuck at 0 in ``u_table.liveness_read``
+     - A liveness write also loads the liveness read register and raises
+       ``tbl_done`` one cycle later. The command engine takes read data from
+       a read only, and the extra cycle falls inside the command's busy time.
+   * - mut_adj
+     - 104 (control)
+     - ``a1_status[0]`` (drop) stuck at 0 in ``lookup_read`` of lane 1
+     - A lookup that arrives dropped enables a bank. A2 checks the drop bit
+       again and does not load the word.
+   * - mut_level
+     - 30, 103 (control)
+     - ``c5_chain[132]`` (drop) stuck at 0 in ``c5_read`` of lane 1
+     - A lookup dropped before C5 enables a slot bank. C6 loads the slot
+       word only for a lookup that was not dropped.
+   * - mut_level
+     - 91 (control)
+     - ``tbl_req`` inverted as the load condition of ``u_table.command_lane``
+     - The register loads in every cycle but the request. The command engine
+       holds ``tbl_lane`` for the whole command, so the register holds the
+       right lane before the read data is selected.
+   * - mut_level
+     - 105 (control)
+     - ``m1_chain[132]`` (drop) stuck at 0 in ``m1_live`` of lane 1
+     - The group word register loads for a dropped lookup. No later stage
+       uses the word of a dropped lookup.
+   * - mut_level
+     - 109 (control)
+     - ``c1_chain[132]`` (drop) stuck at 0 in ``c1_read`` of lane 1
+     - A lookup that arrives dropped enables a group bank. C2 checks the drop
+       bit again and does not load the word.
+   * - mut_top
+     - 104 (control)
+     - ``~pointer_drop`` stuck at 1 in ``lookup_read`` of the adjacency's
+       lane 0
+     - A lookup whose pointer is 1,024 or more enables a bank. The pointer
+       check sets its drop bit at A1, so A2 does not load the word.
+   * - mut_top
+     - 105 (control)
+     - ``~command_write`` stuck at 1 in ``fetch`` of the tunnel level's
+       ``u_table``
+     - A table write also loads the level's ``tbl_rdata``. The command
+       engine takes read data from a read only.
+
 What the runs leave out
 -----------------------
 
@@ -234,8 +343,14 @@ What the runs leave out
 * ``LIVENESS_DEPTH`` other than the 1,536 that ``nhr_pkg`` sets, although
   the testbench reads the depth from ``ID`` and needs no change for another
   value.
-* Macro reads and read-data loads that no output uses. A dropped lookup that
-  enables a macro, a lookup that also enables the other bank, and a table
-  port that loads its read data on a write all leave every port unchanged,
-  because the lanes check the drop bit again before they use a word or
-  count an event, and the command engine takes read data from a read only.
+* The macro enable rule of the specification (section Memories, Macro
+  enables) and read-data registers that load when nothing reads. A dropped
+  lookup that enables a macro, a lookup that also enables the other bank,
+  and a table port that loads its read data on a write all leave every port
+  unchanged, because the lanes check the drop bit again before they use a
+  word or count an event, and the command engine takes read data from a
+  read only. Nor does the testbench watch the enables. The sign-off command
+  runs it on netlists as well, and its design check fails a testbench that
+  reaches inside the design, whether by a hierarchical name or by a probe
+  bound to the macro models. The mutants that break the rule therefore
+  survive (section Mutants).
