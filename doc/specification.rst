@@ -359,11 +359,14 @@ given for lane 0. Lane 1 uses ``u_lane1``, ``lane1_*`` and index 1.
    pointer range    ``u_lane0.c1_chain[88:87]`` zero             ``u_lane0.a1_pointer[10]`` zero
    lookup bank      ``u_lane0.c1_chain[86]``,                    ``u_lane0.a1_pointer[9]``
                     ``u_lane0.c5_slot[10]``
-   command acts     ``u_table.group_access[0]``,                 ``u_table.access[0]``
+   command acts     ``u_table.group_access[0]``,                 ``u_lane0.command_access``
                     ``u_table.slot_access[0]``
-   command bank     ``u_table.command_addr[8]``                  ``u_table.command_addr[8]``
-   command write    ``u_table.command_write``                    ``u_table.command_write``
+   command bank     ``u_table.command_addr[8]``                  ``u_lane0.command_addr[8]``
+   command write    ``u_table.command_write``                    ``u_lane0.command_write``
    ================ ============================================ ==============================
+
+In the adjacency the command terms are registers of the lane, loaded in the
+cycle before the access.
 
 Partition table port
 --------------------
@@ -389,12 +392,13 @@ Each partition has the same table port, synchronous to ``clk``.
 
 The partition registers the command at ``tbl_req``. Each lane named in
 ``tbl_lane`` then acts on the table in the first cycle in which that table's
-macro stage carries no lookup. The lane knows that a cycle ahead: the group
-and adjacency stages from the chain input, and the slot stage from the C4
-register. The two lanes act independently, and ``tbl_done`` follows the last
-of them. A read names one lane. A liveness command needs no idle slot. A
-table code that the partition lacks ends the command with no effect. A new
-``tbl_req`` is sent only after ``tbl_done``.
+macro stage carries no lookup, two cycles after ``tbl_req`` at the earliest.
+The lane knows that a cycle ahead: the group and adjacency stages from the
+chain input, and the slot stage from the C4 register. The two lanes act
+independently, and ``tbl_done`` follows the last of them. A read names one
+lane. A liveness command needs no idle slot. A table code that the partition
+lacks ends the command with no effect. A new ``tbl_req`` is sent only after
+``tbl_done``.
 
 ``tbl_done`` is high a fixed number of cycles after the access cycle, in
 which the last named lane acts on the table, or after the ``tbl_req`` cycle
@@ -402,22 +406,25 @@ for a command that acts in no lane.
 
 .. table:: Cycles to ``tbl_done``
 
-   ================================ ================== ======
-   command                          counted from       cycles
-   ================================ ================== ======
-   level table read or write        last lane's access 2
-   adjacency table write            last lane's access 1
-   adjacency table read             the lane's access  3
-   liveness write                   ``tbl_req``        2
-   liveness read                    ``tbl_req``        3
-   table code the level lacks       ``tbl_req``        3
-   table code the adjacency lacks   ``tbl_req``        2
-   ================================ ================== ======
+   ================================ ================== ====== ==========================
+   command                          counted from       cycles fewest from ``tbl_req``
+   ================================ ================== ====== ==========================
+   level table read or write        last lane's access 2      4
+   adjacency table write            last lane's access 1      3
+   adjacency table read             the lane's access  3      5
+   liveness write                   ``tbl_req``        2      2
+   liveness read                    ``tbl_req``        3      3
+   table code the level lacks       ``tbl_req``        3      3
+   table code the adjacency lacks   ``tbl_req``        2      2
+   ================================ ================== ====== ==========================
 
-The adjacency registers a word read twice, first after the lane's bank
-select (or the liveness word select) and then in ``tbl_rdata`` one cycle
-later, so that the select and the wire across the partition fall in separate
-cycles.
+The fewest cycles apply when the macro stage is free in the earliest access
+cycle. The adjacency registers the command a second time beside each lane's
+macros, in the cycle before the access, so that the wire across the
+partition and the macro's input setup fall in separate cycles. It registers
+a word read twice as well, first after the lane's bank select (or the
+liveness word select) and then in ``tbl_rdata`` one cycle later, so that the
+select and the wire across the partition fall in separate cycles.
 
 Each partition also reports SEC-DED events of lookups, registered, one bit a
 table a lane. In a level ``ecc_corrected[3:0]`` and ``ecc_uncorrectable[3:0]``

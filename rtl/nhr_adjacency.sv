@@ -35,7 +35,7 @@ module nhr_adjacency
   assign scan_out = '0;
 
   // Decode table commands
-  logic [1:0] table_access;
+  logic [1:0] table_pending;
   logic table_write;
   logic [8:0] table_addr;
   logic [127:0] table_wdata;
@@ -57,7 +57,7 @@ module nhr_adjacency
     .tbl_done       (tbl_done),
     .tbl_rdata      (tbl_rdata),
     .chain_valid    ({chain1_in[CH_VALID], chain0_in[CH_VALID]}),
-    .table_access   (table_access),
+    .table_pending  (table_pending),
     .table_write    (table_write),
     .table_addr     (table_addr),
     .table_wdata    (table_wdata),
@@ -92,7 +92,7 @@ module nhr_adjacency
     .ecc_corrected     (ecc_corrected[0]),
     .ecc_uncorrectable (ecc_uncorrectable[0]),
     .liveness          (liveness),
-    .table_access      (table_access[0]),
+    .table_pending     (table_pending[0]),
     .table_write       (table_write),
     .table_addr        (table_addr),
     .table_wdata       (table_wdata),
@@ -108,7 +108,7 @@ module nhr_adjacency
     .ecc_corrected     (ecc_corrected[1]),
     .ecc_uncorrectable (ecc_uncorrectable[1]),
     .liveness          (liveness),
-    .table_access      (table_access[1]),
+    .table_pending     (table_pending[1]),
     .table_write       (table_write),
     .table_addr        (table_addr),
     .table_wdata       (table_wdata),

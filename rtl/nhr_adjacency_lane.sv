@@ -17,7 +17,7 @@ module nhr_adjacency_lane
 
   input  logic [LIVENESS_DEPTH-1:0] liveness,
 
-  input  logic                      table_access,
+  input  logic                      table_pending,
   input  logic                      table_write,
   input  logic [8:0]                table_addr,
   input  logic [127:0]              table_wdata,
@@ -92,6 +92,35 @@ module nhr_adjacency_lane
 
   assign a1_status_next = a1_status | (STATUS_W'(pointer_drop) << ST_DROP);
 
+  // Register the table command beside the macros
+  // The wire from the table's command registers and the macro input setup
+  // do not fit one cycle together, so the command is copied here a cycle
+  // before it acts.
+  logic command_access;
+  logic command_write;
+  logic [8:0] command_addr;
+  logic [127:0] command_wdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_access <= 1'b0;
+    end else begin
+      command_access <= table_pending & ~chain_in[CH_VALID];
+    end
+  end
+
+  // Load while the command waits in this lane, through a multiplexer
+  // A clock gate's enable from the table would reach the lane too late for
+  // the gate's setup. The lane's own enable also keeps synthesis from merging
+  // the two lanes' copies into one register beside only one of them.
+  always_ff @(posedge clk) begin
+    if (table_pending) begin
+      command_write <= table_write;
+      command_addr <= table_addr;
+      command_wdata <= table_wdata;
+    end
+  end
+
   // Share the banks between lookups and table commands
   logic bank0_enable;
   logic bank1_enable;
@@ -101,11 +130,11 @@ module nhr_adjacency_lane
   logic [127:0] bank0_rdata;
   logic [127:0] bank1_rdata;
 
-  assign bank0_enable = (lookup_read & ~a1_pointer[9]) | (table_access & ~table_addr[8]);
-  assign bank1_enable = (lookup_read & a1_pointer[9]) | (table_access & table_addr[8]);
-  assign bank_write = table_access & table_write;
-  assign bank_addr = table_access ? table_addr[7:0] : a1_pointer[8:1];
-  assign bank_wdata = table_wdata & {128{bank_write}};
+  assign bank0_enable = (lookup_read & ~a1_pointer[9]) | (command_access & ~command_addr[8]);
+  assign bank1_enable = (lookup_read & a1_pointer[9]) | (command_access & command_addr[8]);
+  assign bank_write = command_access & command_write;
+  assign bank_addr = command_access ? command_addr[7:0] : a1_pointer[8:1];
+  assign bank_wdata = command_wdata & {128{bank_write}};
 
   nhr_sram_256x128 u_bank0 (
     .clk   (clk),
@@ -137,7 +166,7 @@ module nhr_adjacency_lane
     if (!rst_n) begin
       table_capture <= 1'b0;
     end else begin
-      table_capture <= table_access & ~table_write;
+      table_capture <= command_access & ~command_write;
     end
   end
 
@@ -149,7 +178,7 @@ module nhr_adjacency_lane
   );
 
   always_ff @(posedge table_clk) begin
-    table_rdata <= table_addr[8] ? bank1_rdata : bank0_rdata;
+    table_rdata <= command_addr[8] ? bank1_rdata : bank0_rdata;
   end
 
   // M1: carry the lookup beside the macro read

@@ -17,7 +17,7 @@ module nhr_adjacency_table
   output logic [127:0] tbl_rdata,
 
   input  logic [1:0]   chain_valid,
-  output logic [1:0]   table_access,
+  output logic [1:0]   table_pending,
   output logic         table_write,
   output logic [8:0]   table_addr,
   output logic [127:0] table_wdata,
@@ -54,8 +54,11 @@ module nhr_adjacency_table
     end
   end
 
-  // Act in a lane when its chain input leaves the macro stage free next cycle
-  logic [1:0] waiting;
+  // Wait in each lane for a free macro stage
+  // A lane acts when its chain input leaves the macro stage free next cycle.
+  // The lane registers that decision itself beside its macros, and access
+  // here repeats it for the end of the command.
+  logic [1:0] start;
   logic [1:0] pending;
   logic [1:0] access;
   logic [1:0] capture;
@@ -65,7 +68,7 @@ module nhr_adjacency_table
   logic liveness_collect;
   logic done;
 
-  assign waiting = pending | request;
+  assign start = pending & ~chain_valid;
   assign liveness_read = quick & ~command_write & command_liveness;
 
   // End a read when its word is at the port, a write after its last access,
@@ -80,8 +83,8 @@ module nhr_adjacency_table
       liveness_collect <= 1'b0;
       done <= 1'b0;
     end else begin
-      pending <= waiting & chain_valid;
-      access <= waiting & ~chain_valid;
+      pending <= request | (pending & ~start);
+      access <= start;
       capture <= access & {2{~command_write}};
       collect <= capture;
       quick <= immediate;
@@ -90,7 +93,7 @@ module nhr_adjacency_table
     end
   end
 
-  assign table_access = access;
+  assign table_pending = pending;
   assign table_write = command_write;
   assign table_addr = command_addr;
   assign table_wdata = command_wdata;

@@ -128,3 +128,107 @@ points above the 57.4% of adjacency_route_3. The lock, gate-level,
 equivalence and later checks were not run. With this change the adjacency's
 RTL is no longer the RTL of 382129f, so the statement at the top of this
 record holds for the other files under ``rtl/`` only.
+
+Adjacency table command register
+--------------------------------
+
+Global routing of the adjacency on its tall outline, with the table read
+register above in place, missed setup at SS by 88.2 ps on 84 endpoints of
+the table write path, all of them macro inputs such as
+``u_lane0.u_bank0.u_macro/wd_in[*]``. The run is not in the run table. The
+worst path::
+
+   Startpoint: u_table.table_write$_DFFE_PP_ (clk, launch clock 330 ps)
+   Endpoint: u_lane0.u_bank0.u_macro/wd_in[101] (SRAM clock 255 ps, setup 50 ps)
+   QN 390 ps -> BUFx2 fanout 8 -> ... OR2 -> long-wire buffers
+   (wire9802 BUFx16f, place6550) -> NOR2 in the lane (813 ps)
+   -> four more long-wire buffers -> wd_in at 1157 ps
+
+The command registers of ``u_table`` sit at the north edge beside the table
+port, and lane 0's macros about 300 um away at the south end. Write data,
+write enable, address and chip enable had to cross the partition in one
+cycle, against an SRAM clock that is scheduled about 35 ps ahead of the
+registers for the macros' input hold. The table read's address took the
+same path.
+
+Each lane now registers the command beside its macros in the cycle before
+the access (``command_access``, ``command_write``, ``command_addr`` and
+``command_wdata`` in ``nhr_adjacency_lane``), so that every macro input
+comes from the lane's own registers in the access cycle. ``u_table`` keeps
+the command pending in each named lane, and the lane registers its access
+from the pending bit and its chain input's valid, a cycle later than before.
+The rule that a command acts only in a cycle whose A1 stage holds no lookup
+is unchanged. ``u_table.access`` repeats the lanes' decision for the end of
+the command. The copy loads while the command is pending in its lane,
+through a multiplexer, because a clock gate's enable from ``u_table`` would
+arrive too late across the partition. Each lane has its own load enable, so
+synthesis cannot merge the two lanes' copies into one. An adjacency table
+command now acts two cycles after ``tbl_req`` at the earliest, as the
+level's already do, and ``tbl_done`` follows one cycle later than before.
+Lookups, liveness commands and every port are unchanged. The specification
+gives the new signal names of the macro enables and the fewest cycles to
+``tbl_done``.
+
+.. list-table:: Before and after (cycles from a Verilator simulation of both partitions' table ports that is not kept in the repository, flip-flops from a generic Yosys synthesis with ``synth -flatten``)
+   :header-rows: 1
+
+   * - Figure
+     - 8d257c9
+     - this change
+   * - adjacency table write, ``tbl_req`` to ``tbl_done`` at the fewest
+     - 2 cycles
+     - 3 cycles
+   * - adjacency table read, ``tbl_req`` to ``tbl_done`` at the fewest
+     - 4 cycles
+     - 5 cycles
+   * - adjacency flip-flops / clock gates
+     - 3,432 / 65
+     - 3,710 / 65
+   * - setup WNS, SS, table write path
+     - -88.2 ps (global route)
+     - not measured
+
+The same simulation ran 4,000 random adjacency writes and reads against
+random chain traffic on both lanes. Every read returned the last word
+written, ``u_table.access`` matched each lane's ``command_access`` in every
+cycle, and no access fell in a cycle in which A1 held a lookup.
+
+The bench, coverage and mutant checks were run on the changed RTL, each with
+its own output folder outside ``build/``::
+
+   signoff run signoff/nhr_adjacency.toml --only design,bench,coverage -j 1 --out OUT
+   signoff run signoff/wewak_nhr.toml --only design,bench,coverage -j 1 --out OUT
+   signoff run signoff/nhr_adjacency.toml --only mutants -j 3 --out OUT
+   scripts/fourstate_reset --work OUT
+
+.. list-table:: Function checks on the changed RTL
+   :header-rows: 1
+
+   * - Configuration
+     - Bench
+     - Lines / branches
+     - Mutants (all / control)
+   * - ``nhr_adjacency``
+     - 13 of 13 items
+     - 146 of 146 / 26 of 26
+     - 27 of 30 / 19 of 20
+   * - ``wewak_nhr``
+     - 14 of 14 items
+     - 537 of 537 / 154 of 154
+     - not run
+
+Every run ended SIGNOFF PARTIAL with its checks passed, and the bench still
+gives 2 lookups a cycle and a latency of 45 cycles. The four-state reset
+simulation passed. The adjacency's survivors are those of the table read
+register change: a macro enabled for a dropped or absent lookup, or in the
+other bank as well, and ``command_write`` stuck at 0 in ``liveness_read``. No port
+shows any of them.
+
+Not done: the adjacency has not been synthesized, placed or routed again,
+so the timing of the new paths is not measured. The pending bit of
+``u_table`` now drives the load multiplexers of 138 registers in each lane,
+and it crosses the partition in the same cycle as the command. The 278
+added flip-flops (about 101 um2 of ``SDFHx1`` cells) and their multiplexers
+raise the utilization by at least another 0.7 points. The ``nhr_level``
+configuration, whose RTL is unchanged, and the lock, gate-level,
+equivalence and later checks were not run.
