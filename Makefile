@@ -94,7 +94,7 @@ $(eval $(call stage_rule,resize,$(1),resize,gplace,3_1_gplace.odb,3_2_resize.odb
 $(eval $(call stage_rule,dplace,$(1),detail_place,resize,3_2_resize.odb,3_3_place.odb,$(2)))
 $(eval $(call stage_rule,report,$(1),place_report,dplace,3_3_place.odb,reports/place_timing.rpt,flow/scripts/save_image.tcl $(2),:: $$(call STAGE_ENV,$(1)) MODE=shift $$(RUN_OPENROAD) flow/scripts/place_report.tcl))
 
-$(eval $(call stage_rule,cts,$(1),$(if $(filter wewak_nhr,$(1)),top_clock_tree,clock_tree),dplace,3_3_place.odb,4_1_cts.odb,$(ROUTE_SETUP) $(2)))
+$(eval $(call stage_rule,cts,$(1),$(if $(filter wewak_nhr,$(1)),top_clock_tree,clock_tree),dplace,3_3_place.odb,4_1_cts.odb,$(ROUTE_SETUP) $(if $(filter wewak_nhr,$(1)),,flow/scripts/scan_reorder.tcl) $(2)))
 $(eval $(call stage_rule,postcts,$(1),cts_repair,cts,4_1_cts.odb,4_2_repair.odb,$(ROUTE_SETUP) $(2)))
 $(eval $(call stage_rule,groute,$(1),global_route,postcts,4_2_repair.odb,5_1_grt.odb,$(ROUTE_SETUP) $(2)))
 $(eval $(call stage_rule,droute,$(1),detail_route,groute,5_1_grt.odb,5_2_route.odb,$(ROUTE_SETUP) $(2)))

@@ -490,6 +490,14 @@ while { $removed > 0 } {
 }
 estimate_parasitics -placement
 
+# Order the scan chains by clock leaf
+# The chains were stitched by location before the tree existed, and 1,647
+# of the level's 3,402 shifts then crossed into another leaf and fell under
+# the 10 ps hold margin at the fast corner. The new order goes to
+# scan_chains_cts.json, and scan_chains.json stays the placed netlist's.
+source $script_dir/scan_reorder.tcl
+estimate_parasitics -placement
+
 # Report the tree
 set stream [open $build_dir/reports/clock_tree.txt w]
 puts $stream [join [report_clock_arrivals {slow fast}] "\n"]

@@ -44,7 +44,7 @@ if { $block ne "wewak_nhr" } {
   # target, after the 3 to 5 points that the tree and repairs add to the
   # synthesized area. The height holds 1296 rows (349.92 um) and stacks
   # four 256x128 macros (336 um) with room for halos.
-  array set partition_die_area {nhr_level 23800 nhr_adjacency 15780}
+  array set partition_die_area {nhr_level 23800 nhr_adjacency 16240}
   set row_count 1296
   set core_height [expr { $row_count * $row_height }]
   set core_margin 2.16
