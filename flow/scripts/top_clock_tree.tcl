@@ -299,8 +299,9 @@ foreach inst $partition_insts {
 
 # Group the top's clock sinks by region
 # Registers and clock gates on the clock net fall into the west region
-# (ingress), the east region (egress) and the north strip, which also takes
-# the few sinks in the channels.
+# (ingress), the east region (egress) and three thirds of the north strip,
+# which also take the few sinks in the channels. With the north strip as
+# one group, its registers at the far ends were clocked up to 93 ps apart.
 set west_edge [tcl::mathfunc::min {*}[lmap inst $partition_insts { expr { [[$inst getBBox] xMin] } }]]
 set east_edge [tcl::mathfunc::max {*}[lmap inst $partition_insts { expr { [[$inst getBBox] xMax] } }]]
 set port_net [[$chip_block findBTerm clk] getNet]
@@ -312,7 +313,8 @@ foreach iterm [$port_net getITerms] {
   } elseif { $x > $east_edge } {
     dict lappend groups east $iterm
   } else {
-    dict lappend groups north $iterm
+    set third [expr { min(2, int(3 * ($x - $west_edge) / ($east_edge - $west_edge))) }]
+    dict lappend groups [lindex {north_west north_middle north_east} $third] $iterm
   }
 }
 
@@ -623,7 +625,7 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
   set changes 0
   dict for {name arrival} $arrivals {
     set count [expr { int(round(($latest - $arrival) / $stage_delay)) }]
-    if { $count == 0 } {
+    if { $count <= 0 } {
       continue
     }
     set stages [add_delay_stages [dict get $feed_heads $name] $count feed_delay]
