@@ -634,18 +634,19 @@ Floorplan
 ---------
 
 Each partition is a rectangle 349.92 um tall (54 row pairs of 6.48 um), so
-that four 256x128 macros (84 um each) stand in one column. The width follows
-from the synthesized cell area at the target utilization (cells, taps and
-macros over the core).
+that four 256x128 macros (84 um each) stand in one column. Its outline is
+fixed: the die area is the one at which the routed partition stands at its
+utilization target (cells, taps and macros over the core), within one
+point.
 
 .. table:: Partition floorplans
 
-   ================= ============== =========== ==================================
-   block             core (um)      utilization macros
-   ================= ============== =========== ==================================
-   ``nhr_level``     63.45 x 349.92 50%         group banks west, slot banks east
-   ``nhr_adjacency`` 41.74 x 349.92 54%         adjacency banks west
-   ================= ============== =========== ==================================
+   ================= ============== ================= =========== ==================================
+   block             core (um)      die area (um2)    utilization macros
+   ================= ============== ================= =========== ==================================
+   ``nhr_level``     67.18 x 349.92 23,796            50%         group banks west, slot banks east
+   ``nhr_adjacency`` 45.85 x 349.92 16,240            54%         adjacency banks west
+   ================= ============== ================= =========== ==================================
 
 In ``nhr_level`` the four 256x64 group banks stand in a column on the west
 edge, mirrored so that their pins face east, lane 0 in the south half and
@@ -653,7 +654,12 @@ lane 1 in the north half. The four 256x128 slot banks stand in a column on
 the east edge with their pins facing west, lane 0 south. Logic fills the
 spine between the columns. ``nhr_adjacency`` has its four banks in a column
 on the west edge, mirrored, and its spine to the east. Macros keep 2 um of
-clearance to standard cells.
+clearance to standard cells. In the adjacency, each lane's logic stands
+beside its own banks (lane 0 south, lane 1 north), the liveness vector
+between the two lanes, where both lanes read it, and the table port's
+registers below the north edge. Each lane registers a table command and a
+table read word beside its banks, so that only a register-to-register path
+crosses the spine.
 
 Chain inputs enter on the west edge and chain outputs leave on the east
 edge, lane 0 in the south half, with each lane's valid bit at the middle of

@@ -169,7 +169,11 @@ if { [sta::worst_slack -min] < 10 || [sta::worst_slack -max] < 10 || $slew_misse
     if { $round == 6 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $route_log -> pin_inst pin_name] } {
       utl::error FLW 704 "Routing the repair stopped in round $round: $message"
     }
-    set inst [[ord::get_db_block] findInst [string map {\\ {}} $pin_inst]]
+    # The router prints the name as the database holds it, escapes included
+    set inst [[ord::get_db_block] findInst $pin_inst]
+    if { $inst eq "NULL" } {
+      set inst [[ord::get_db_block] findInst [string map {\\ {}} $pin_inst]]
+    }
     if { $inst eq "NULL" } {
       utl::error FLW 705 "Routing the repair stopped on $pin_inst/$pin_name, which names no cell."
     }
