@@ -120,3 +120,4 @@ floorplan-wewak_nhr: $(addprefix abstract-,$(PARTITIONS))
 include flow/ci.mk
 include flow/checks.mk
 include flow/signoff.mk
+include flow/b0.mk

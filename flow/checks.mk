@@ -10,7 +10,7 @@ BLOCK ?= nhr_level
 checks: flat-timing check-targets-all fourstate
 
 # Show each check failing on its bad input
-checks-bad: flat-timing-bad check-targets-bad fourstate-bad
+checks-bad: flat-timing-bad check-targets-bad fourstate-bad eco-count-bad
 
 # Time the top and its partitions flat
 # Final views are read where every block has them, else the placed

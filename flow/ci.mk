@@ -59,6 +59,9 @@ $(BUILD)/nhr_level/3_3_place.v: place-nhr_level flow/scripts/write_netlist.tcl
 
 ci-checks: ci-shift
 
+# The B0 change count, shown failing on its bad cases
+ci-checks: eco-count-bad
+
 .PHONY: ci-shift
 ci-shift: $(BUILD)/nhr_level/3_3_place.v
 	scripts/scan_shift_sim $(BUILD)/nhr_level/3_3_place.v $(BUILD)/nhr_level/scan_chains.json

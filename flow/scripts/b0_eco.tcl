@@ -1,0 +1,258 @@
+# B0 hold and transition ECO
+
+source [file join [file dirname [info script]] flow_setup.tcl]
+source $script_dir/route_setup.tcl
+source $script_dir/eco_route.tcl
+set ::clock_tree_built 1
+set reports $build_dir/reports
+
+# Read the routed A0 block with the B0 constraints
+# The stage runs with the B0 tree as project root, so the constraints read
+# here are the patched copies.
+read_views {slow fast}
+read_db $::env(ECO_START)
+read_constraints $project_root/constraints/${block}_func.sdc
+set_parasitics_model
+set_dont_use $dont_use_cells
+
+# Time on sign-off's parasitics of the A0 layout
+# The nets that the ECO changes then have no parasitics and are timed
+# without wires (EST-0027): placement estimates under the SPEF stop the
+# resizer with EST-0104. The setup margins below cover the new wires.
+foreach {role corner} {slow SS fast FF} {
+  read_spef -corner $role $::env(ECO_PARASITICS)/$corner.spef
+}
+report_parasitic_annotation
+
+# Report the A0 layout against the B0 limits
+proc worst_transition {} {
+  return [expr { [sta::max_slew_check_limit] - [sta::max_slew_check_slack] }]
+}
+report_corner_slacks "A0 with B0 constraints"
+set transition_before [worst_transition]
+set slew_misses_before [sta::max_slew_violation_count]
+puts [format "A0 with B0 constraints: %d pins over the transition limit, worst %.1f ps" \
+  $slew_misses_before $transition_before]
+report_check_types -max_slew -violators -digits 1 > $reports/b0_eco_slew_before.rpt
+
+# Return the kind of a path's start and end: sram, port or flop
+proc pin_kind { pin } {
+  if { [$pin is_top_level_port] } {
+    return port
+  }
+  if { [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
+    return sram
+  }
+  return flop
+}
+
+proc path_kind { path_end } {
+  return "[pin_kind [get_property $path_end startpoint]]-[pin_kind [$path_end pin]]"
+}
+
+# List the hold endpoints under the B0 margin
+# Each is kept with its hold slack at FF, its setup slack at SS and its
+# path's kind, so that the report stage can show what the ECO did there.
+set hold_margin 5.0
+set hold_ends [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+  -group_path_count 100000 -endpoint_path_count 1]
+
+# Path ends of one search are freed by the next, so each is read first
+set hold_rows {}
+foreach path_end $hold_ends {
+  lappend hold_rows [list [$path_end pin] [path_kind $path_end] [expr { [$path_end slack] * 1e12 }]]
+}
+set stream [open $reports/b0_eco_endpoints.tsv w]
+puts $stream "endpoint\tkind\thold_ff_ps\tsetup_ss_ps"
+foreach row $hold_rows {
+  lassign $row pin kind hold
+  set setup_end [find_timing_paths -path_delay max -corner slow -to $pin]
+  set setup [expr { [llength $setup_end] ? [$setup_end slack] * 1e12 : 1e6 }]
+  puts $stream [format "%s\t%s\t%.1f\t%.1f" [get_full_name $pin] $kind $hold $setup]
+}
+close $stream
+puts "A0 with B0 constraints: [llength $hold_rows] hold endpoints under $hold_margin ps at FF"
+
+# Record the cells before the ECO
+remove_fillers
+set before [record_cells]
+set flops_before [llength [all_registers -edge_triggered]]
+
+# Repair transitions in an incremental round
+# Transitions are repaired to 108 ps, 10% under the limit, because the
+# rerouted nets are extracted again at sign-off. Hold gets 5 ps of margin,
+# because the rerouted neighbours of a change move hold by a few ps, and
+# repair_timing keeps 10 ps of setup at each hold buffer. Setup repair does
+# no gate cloning or buffer removal, so that the netlist keeps the A0 logic.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+report_corner_slacks "After transition repair"
+
+# Repair hold with the delay cells freed
+# One delay cell gives a short path the delay of two or three buffers, and
+# the ECO budget counts every instance. The platform bars them with *xp*,
+# and they are barred again afterwards, because repair_design took HB1 cells
+# as long-wire buffers and left their nets at 400 ps. A hold repair that
+# would take more than 4% of the instances stops with an error, and the run
+# then goes on, so that the count shows.
+set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+unset_dont_use $delay_cells
+if { [catch { repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -repair_tns 100 \
+  -max_buffer_percent 4 -verbose } message] } {
+  puts "Hold repair stopped: $message"
+}
+report_corner_slacks "After hold repair"
+
+# Return the first load pin after the start of each hold path under a margin
+proc short_branches { margin_ps } {
+  set loads {}
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $margin_ps \
+    -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $path_end startpoint]
+    set after 0
+    foreach pin [lreverse [[$path_end path] pins]] {
+      if { $after && [get_property $pin direction] eq "input" } {
+        lappend loads [get_full_name $pin]
+        break
+      }
+      if { $pin eq $start } {
+        set after 1
+      }
+    }
+  }
+  return [lsort -unique $loads]
+}
+
+# Return the database pin of a timing pin
+proc db_pin { pin } {
+  set name [get_full_name $pin]
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr { $slash - 1 }]]
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if { $inst eq "NULL" } {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  return [$inst findITerm [string range $name [expr { $slash + 1 }] end]]
+}
+
+# Put a delay cell in front of one load pin, and return it
+proc insert_delay_cell { pin master_name index } {
+  set block [ord::get_db_block]
+  set iterm [db_pin $pin]
+  set net [$iterm getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] hold_branch_$index]
+  set branch [odb::dbNet_create $block hold_branch_net_$index]
+  $iterm disconnect
+  $iterm connect $branch
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $branch
+  $inst setLocation {*}[[$iterm getInst] getLocation]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Take a delay cell out again
+proc remove_delay_cell { pin inst } {
+  set iterm [db_pin $pin]
+  set branch [$iterm getNet]
+  set net [[$inst findITerm A] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $branch
+  $iterm connect $net
+}
+
+# Delay the short branch of each hold miss that repair_timing left
+# repair_timing buffers the endpoint's input, which the setup path shares
+# where a register has a load enable (tbl_req through the enable logic to D
+# against tbl_wdata straight to it). Here the delay cell goes on the first
+# load pin of the short path alone, the smallest delay cell that meets hold,
+# and it stays only where setup keeps 10 ps through that pin.
+set branch_index 0
+set branch_cells 0
+foreach load_name [short_branches $hold_margin] {
+  set pin [get_pins $load_name]
+  set hold_end [find_timing_paths -path_delay min -corner fast -through $pin]
+  if { [$hold_end slack] >= $hold_margin * 1e-12 } {
+    continue
+  }
+  incr branch_index
+  set inst ""
+  foreach size {1 2 3 4} {
+    set master HB${size}xp67_ASAP7_75t_R
+    if { $inst eq "" } {
+      set inst [insert_delay_cell $pin $master $branch_index]
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    set hold_end [find_timing_paths -path_delay min -corner fast -through $pin]
+    if { [$hold_end slack] >= $hold_margin * 1e-12 } {
+      break
+    }
+  }
+  set setup_end [find_timing_paths -path_delay max -corner slow -through $pin]
+  if { [llength $setup_end] && [$setup_end slack] < 10e-12 } {
+    remove_delay_cell $pin $inst
+    puts "Short branch: $load_name keeps its miss, setup would fall to [format %.1f [expr { [$setup_end slack] * 1e12 }]] ps"
+  } else {
+    incr branch_cells
+  }
+}
+set_dont_use $delay_cells
+puts "Short branch: $branch_cells delay cells placed"
+report_corner_slacks "After short-branch delays"
+
+# Repair setup where it fell under 5 ps
+if { [sta::worst_slack -max -corner slow] < 5e-12 } {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
+  report_corner_slacks "After setup repair"
+}
+puts [format "After repair: %d pins over the transition limit, worst %.1f ps" \
+  [sta::max_slew_violation_count] [worst_transition]]
+
+# Count the changes
+set changed [changed_cells $before]
+set added 0
+set resized 0
+foreach inst $changed {
+  if { [dict exists $before [$inst getName]] } {
+    incr resized
+  } else {
+    incr added
+  }
+}
+set flops_after [llength [all_registers -edge_triggered]]
+puts "ECO: $added cells added, $resized resized, flip-flops $flops_before before and $flops_after after"
+if { $flops_after != $flops_before } {
+  utl::error FLW 811 "The ECO changed the number of flip-flops from $flops_before to $flops_after."
+}
+
+# Legalize and route the changes
+legalize_changes $changed
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lsearch -exact $changed $inst] < 0 \
+    && [lrange [dict get $before $name] 1 3] ne [list {*}[$inst getLocation] [$inst getOrient]] } {
+    incr moved
+  }
+}
+puts "ECO: $moved unchanged cells moved in legalization"
+set rounds [route_changes $changed $reports/b0_eco_drc.rpt]
+puts "ECO: routed in $rounds rounds"
+if { ![design_is_routed] } {
+  utl::error FLW 812 "Nets are unrouted after the ECO."
+}
+
+# Record the changed cells for the report stage
+set stream [open $reports/b0_eco_cells.txt w]
+foreach inst $changed {
+  set name [$inst getName]
+  puts $stream "$name\t[expr { [dict exists $before $name] ? "resized" : "added" }]\t[[$inst getMaster] getName]"
+}
+close $stream
+
+# Connect the supplies of new cells
+global_connect
+
+save_stage 5_3_route_repair.odb

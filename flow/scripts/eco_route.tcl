@@ -1,0 +1,156 @@
+# Legalization and rerouting of an ECO on a routed block
+
+# Return the signal nets of an instance
+# Clock nets keep their wires, so that the tree's timing stands.
+proc instance_nets { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Index the placed cells by 5 um bins
+proc index_cells {} {
+  set bin [ord::microns_to_dbu 5.0]
+  set ::cell_bins [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    for { set x [expr { [$box xMin] / $bin }] } { $x <= [$box xMax] / $bin } { incr x } {
+      for { set y [expr { [$box yMin] / $bin }] } { $y <= [$box yMax] / $bin } { incr y } {
+        dict lappend ::cell_bins "$x,$y" $inst
+      }
+    }
+  }
+}
+
+# Return the placed cells within a margin of a cell, itself included
+proc cells_beside { inst margin_um } {
+  set bin [ord::microns_to_dbu 5.0]
+  set box [$inst getBBox]
+  set margin [ord::microns_to_dbu $margin_um]
+  set x0 [expr { [$box xMin] - $margin }]
+  set x1 [expr { [$box xMax] + $margin }]
+  set y0 [expr { [$box yMin] - $margin }]
+  set y1 [expr { [$box yMax] + $margin }]
+  set cells {}
+  for { set x [expr { $x0 / $bin }] } { $x <= $x1 / $bin } { incr x } {
+    for { set y [expr { $y0 / $bin }] } { $y <= $y1 / $bin } { incr y } {
+      if { ![dict exists $::cell_bins "$x,$y"] } {
+        continue
+      }
+      foreach neighbour [dict get $::cell_bins "$x,$y"] {
+        set other [$neighbour getBBox]
+        if { [$other xMin] < $x1 && [$other xMax] > $x0 && [$other yMin] < $y1 && [$other yMax] > $y0 } {
+          lappend cells $neighbour
+        }
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# Take the wires off a list of nets, and return how many had one
+proc destroy_wires { nets } {
+  set count 0
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# Record each cell's master and place
+proc record_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# Return the cells that are new or have another master than in a record
+proc changed_cells { record } {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $record $name] || [lindex [dict get $record $name] 0] ne [[$inst getMaster] getName] } {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Legalize only the changed cells, a site clear of their neighbours
+# A new cell that abutted a routed flop left its SE or D pin without an
+# access point in the incremental route (DRT-1231). Unchanged cells are
+# locked where they were routed, and placed again afterwards.
+proc legalize_changes { changed } {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0 } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set padded [lmap inst $changed { $inst getName }]
+  if { [llength $padded] > 0 } {
+    set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Reroute the nets of the changed cells and of the cells beside them
+# The incremental global route must have been started before the edits.
+# Where a pin has no access point, the wires of every net on the cells
+# within 2 um of that pin come off too, and detailed routing runs again.
+proc route_changes { changed report } {
+  index_cells
+  set nets {}
+  foreach inst $changed {
+    foreach neighbour [cells_beside $inst 0.5] {
+      lappend nets {*}[instance_nets $neighbour]
+    }
+  }
+  puts "ECO route: wires taken off [destroy_wires $nets] nets beside the changes"
+  global_route -end_incremental
+
+  for { set round 1 } { 1 } { incr round } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 } message]
+    set route_log [utl::teeStringEnd]
+    if { !$failed } {
+      return $round
+    }
+    if { $round == 6 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $route_log -> pin_inst pin_name] } {
+      utl::error FLW 801 "Routing the ECO stopped in round $round: $message"
+    }
+    # The router prints the name as the database holds it, escapes included
+    set inst [[ord::get_db_block] findInst $pin_inst]
+    if { $inst eq "NULL" } {
+      set inst [[ord::get_db_block] findInst [string map {\\ {}} $pin_inst]]
+    }
+    if { $inst eq "NULL" } {
+      utl::error FLW 802 "Routing the ECO stopped on $pin_inst/$pin_name, which names no cell."
+    }
+    set nets {}
+    foreach neighbour [cells_beside $inst 2.0] {
+      lappend nets {*}[instance_nets $neighbour]
+    }
+    puts [format "ECO route: round %d stopped on %s/%s (%s); wires taken off %d nets" \
+      $round [$inst getName] $pin_name [expr { [lsearch -exact $changed $inst] < 0 ? "unchanged" : "changed" }] \
+      [destroy_wires $nets]]
+  }
+}

@@ -1,0 +1,403 @@
+B0 hold and transition ECO
+==========================
+
+B0 is the next stepping. It keeps the A0 layout and adopts the revised
+reliability limits: 10 ps of hold uncertainty instead of 5 ps, at SS and
+FF, and a data transition limit of 120 ps instead of 180 ps. Setup is still
+closed at SS with 25 ps of uncertainty. A0 ships without these limits and
+still rebuilds with ``make`` from its own RTL, constraints and scripts.
+
+The change is an ECO on each routed A0 database. The clock tree, macros,
+pins and outlines are frozen, at most 4% of the instances of each block may
+be added, resized or moved, and no flip-flop may be added.
+
+Running the ECO
+---------------
+
+The B0 constraints are a patch, ``eco/b0_constraints.patch``, which make
+applies to copies of the A0 SDC files in ``build/b0/constraints``. Each
+block's ECO then runs as its own stages under ``build/b0/BLOCK``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Writes
+   * - ``eco-BLOCK-b0``
+     - ``b0_eco.tcl``
+     - ``5_3_route_repair.odb``, ``reports/b0_eco_*``
+   * - ``fill-BLOCK-b0``
+     - ``fill.tcl``
+     - ``5_4_fill.odb``
+   * - ``final-BLOCK-b0``
+     - ``final.tcl``, ``stream_gds.py``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.gds``
+   * - ``report-BLOCK-b0``
+     - ``b0_report.tcl``
+     - ``reports/b0_report.txt``
+   * - ``abstract-b0-PARTITION``
+     - ``write_views.tcl``
+     - LEF and Liberty of each corner, one corner a session
+
+``make b0-BLOCK`` runs them in order, ``make eco-count`` counts the changes
+against A0, and ``make signoff-b0`` runs A0 sign-off, the three ECOs and
+the B0 sign-off configurations (``signoff/BLOCK_b0.toml``). The top's ECO
+reads the B0 views of the partitions. The fill, final and view stages are
+the A0 scripts, run with ``build/b0`` as project root, so that they read
+the patched constraints.
+
+The ECO reads the A0 ``final.odb`` and the parasitics that sign-off
+extracted from it in its A0 run (``build/signoff/BLOCK/parasitics/SS.spef``
+and ``FF.spef``), one per corner. It then works in one incremental round:
+
+#. It reports the A0 layout against the B0 constraints and lists every
+   hold endpoint under 5 ps at FF with its setup slack at SS.
+#. It removes the fillers and starts an incremental global route.
+#. ``repair_design`` repairs transitions to 108 ps.
+#. ``repair_timing -hold`` repairs hold with a 5 ps margin and keeps 10 ps
+   of setup. The HB1 to HB4 delay cells are allowed here, though the
+   platform bars them, because one of them replaces two or three buffers
+   in the budget.
+#. Each hold path still under the margin gets a delay cell on its short
+   branch, where setup keeps 10 ps (see Binding endpoints).
+#. ``repair_timing -setup`` runs where setup fell under 5 ps, without gate
+   cloning or buffer removal.
+#. New and resized cells are legalized with one site of padding while every
+   other cell is locked, the wires of their nets and of the nets of cells
+   within 0.5 um come off, and the router runs incrementally. Where a pin
+   has no access point (DRT-1231) the nets of the cells within 2 um of it
+   come off too, and the route runs again, as in the A0 repair after
+   routing.
+
+Nets that the ECO changes have no parasitics until the block is extracted
+again, so the resizer times them without wires (EST-0027). Placement
+estimates read under the SPEF stop ``repair_design`` with EST-0104, so
+they are not used. The margins above are there for those nets.
+
+Trial on the earlier A0 databases
+---------------------------------
+
+The ECO was tried on copies of the A0 databases that sign-off judged before
+the outlines were last changed (the level as ``level_route_3`` with its
+sign-off run ``level_signoff_4``, and the adjacency as
+``adjacency_route_3`` with ``adj_signoff_2``), with the parasitics of those
+sign-off runs. The figures below are therefore a trial and not B0 of the
+release. They rest on the SRAMs' typical-only models and are estimates.
+
+The trial ran from a copy of the repository whose ``build`` folder held
+those databases, with::
+
+   make B0_AFTER_A0=0 THREADS=4 b0-nhr_level
+   make B0_AFTER_A0=0 THREADS=4 eco-nhr_adjacency-b0
+   scripts/check_eco_count --build build nhr_level
+
+``B0_AFTER_A0=0`` takes the A0 databases in the build tree as they are
+instead of rebuilding A0 first.
+
+Level partition
+~~~~~~~~~~~~~~~
+
+The level partition passed A0 sign-off (``level_signoff_4``). Read with
+the B0 constraints on sign-off's parasitics, the A0 layout meets setup and
+misses hold by one endpoint, but 682 pins are over the new transition
+limit::
+
+   A0 with B0 constraints, slow corner: setup WNS 12.4 ps, TNS 0.0 ps, hold WNS 20.3 ps, TNS 0.0 ps
+   A0 with B0 constraints, fast corner: setup WNS 111.8 ps, TNS 0.0 ps, hold WNS -2.3 ps, TNS -2.3 ps
+   A0 with B0 constraints: 682 pins over the transition limit, worst 152.6 ps
+
+Four versions of the script were run on it. Each figure after the ECO
+comes from the final stage's own extraction (``final.spef``) and
+``b0_report.tcl``, and the counts from ``scripts/check_eco_count``:
+
+.. list-table:: Level partition, B0 constraints (SRAM timing typical-only: estimates)
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS, SS
+     - Hold WNS, SS / FF
+     - Pins over 120 ps, worst
+     - Added / resized / moved
+     - Share of 24,110 cells
+   * - A0 (sign-off's parasitics)
+     - +12.4 ps
+     - +20.3 / -2.3 ps
+     - 682, 152.6 ps
+     -
+     -
+   * - b0_level_trial_1
+     - +5.7 ps
+     - +19.1 / -2.5 ps
+     - 34, 150.9 ps
+     - 597 / 48 / 0
+     - 2.68%
+   * - b0_level_trial_2
+     - -152.6 ps
+     - +17.9 / -5.5 ps
+     - 348, 413.1 ps
+     - 511 / 166 / 0
+     - 2.81%
+   * - b0_level_trial_3
+     - +5.9 ps
+     - +18.7 / -5.0 ps
+     - 28, 151.2 ps
+     - 602 / 48 / 0
+     - 2.70%
+   * - b0_level_trial_4
+     - +7.4 ps
+     - +18.5 / -5.9 ps
+     - 29, 150.5 ps
+     - 605 / 48 / 0
+     - 2.71%
+
+``b0_level_trial_1`` had only ``repair_design`` and ``repair_timing``
+with a 3 ps hold margin. ``repair_design`` buffered 457 nets with 593
+buffers and resized 48 cells. No flip-flop was added, and no unchanged cell
+moved, because they were locked during legalization. The incremental route
+took the wires off 6,061 of 25,611 nets (the changed nets and those of
+every cell within 0.5 um of a change), and detailed routing then behaved
+like a full route: 9,865 violations after the first iteration, 0 after the
+last, 26 minutes on four threads and 12.7 GB.
+
+``b0_level_trial_2`` upsized the drivers of every net over 120 ps before
+``repair_design`` and freed the HB delay cells for the whole round. It
+failed for two reasons. A resized driver leaves its nets without
+parasitics in the session, so the later passes and ``repair_design`` timed
+them without wires. And ``repair_design`` took 325 HB1 delay cells as
+long-wire buffers (``wire13039``), whose nets came out of routing at up to
+413 ps. The upsizing was taken out again, and the delay cells are now
+freed only for hold repair.
+
+In ``b0_level_trial_3`` hold repair added nine HB4 delay cells, and
+``repair_timing`` left ``u_table.access_wdata[18]/D`` 0.8 ps short of its
+margin (RSZ-0064)::
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 9 hold buffers.
+   After hold repair, fast corner: setup WNS 111.8 ps, TNS 0.0 ps, hold WNS -0.8 ps, TNS -0.8 ps
+
+``b0_level_trial_4`` is the script as it stands. It added the delay cells
+on short branches, listed the 13 endpoints under 5 ps (the earlier runs
+listed only those under 0 ps, see Not done), and ended the session with
+hold at +5.0 ps::
+
+   Short branch: 3 delay cells placed
+   After short-branch delays, fast corner: setup WNS 111.8 ps, TNS 0.0 ps, hold WNS 5.0 ps, TNS 0.0 ps
+   ECO: 605 cells added, 48 resized, flip-flops 3410 before and 3410 after
+
+Each of the 13 listed endpoints ends between +16.7 and +53.7 ps at FF after
+routing, with setup at SS of 35 ps or more. In both of the last runs the
+worst hold path after routing is one that the ECO did not list,
+``u_table.access[1]`` through the A0 buffer ``hold9758`` to
+``u_lane1.c5_chain[66]/SI`` (-5.0 and -5.9 ps). It was over 5 ps before
+the ECO and lost its slack with the rerouting around the changes. The
+clock wires were kept (512 of 512 clock nets unchanged), while 4,989 signal
+nets were routed again. The worst transition is the ``test_mode`` net at
+the clock gates' SE pins (150.5 ps at ``u_lane0.u_gate_c7.u_icg/SE``),
+which ``repair_design`` left as it was. Most of the other pins are on nets
+of the ECO's own buffers, which the session timed without wires.
+
+Sign-off was run on the results of ``b0_level_trial_3`` and
+``b0_level_trial_4`` with the B0 configuration::
+
+   signoff run signoff/nhr_level_b0.toml --only frozen,equiv,placement,routing,parasitics,corners,slack,electrical,sdc,clocks -j 4
+
+.. list-table:: Sign-off of b0_level_trial_4 (SRAM timing typical-only: estimates)
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Items
+   * - frozen
+     - PASS
+     - logic, ports, pins, pin order, outline and clock tree unchanged; 605 cells added, 48 resized, 21 moved, 0 removed, 5,445 nets rerouted
+   * - equiv
+     - PASS
+     - the B0 netlist equals the synthesized netlist (scan enable held at 0)
+   * - placement, routing, parasitics, corners, clocks, sdc
+     - PASS
+     - the sdc check reads 10 ps of hold uncertainty in both modes, and the B0 clock entries bind
+   * - slack
+     - FAIL
+     - hold at FF -5.9 ps in both modes, 2 of 7,673 endpoints, -7.0 ps in all (``u_table.access[1]`` to ``u_lane1.c5_chain[66]/SI``); setup at SS +3.2 ps (output ``ecc_uncorrectable[1]``), +16.4 ps to registers
+   * - electrical
+     - FAIL
+     - 29 pins over 120 ps at SS, worst ``u_lane0.u_gate_c7.u_icg/SE`` at 150.5 ps; one pin at TT and FF
+
+The run on ``b0_level_trial_3`` gave the same verdicts: hold -5.0 ps at FF
+on one endpoint, 28 pins over 120 ps, setup +1.7 ps at SS. Sign-off's
+figures agree with the flow's to 0.1 ps on hold and on the transitions.
+Setup at SS is bound by the output path ``ecc_uncorrectable[1]`` (+8.5 ps
+in A0). The 21 moved cells of the frozen check are resized cells that
+legalization also moved, and ``check_eco_count`` counts each of them once,
+as resized. Lock, design, bench, coverage, mutants, gate simulation, RTL
+equivalence, structure, crossings, macros, grid, power, IR drop, DRC and
+LVS were not run.
+
+Adjacency partition
+~~~~~~~~~~~~~~~~~~~
+
+The adjacency did not pass A0 sign-off (``adj_signoff_2``, OPEN). Its
+repair after routing could not be routed in A0, so the ECO starts from an
+unrepaired layout::
+
+   A0 with B0 constraints, slow corner: setup WNS -62.3 ps, TNS -584.1 ps, hold WNS 13.8 ps, TNS 0.0 ps
+   A0 with B0 constraints, fast corner: setup WNS 80.3 ps, TNS 0.0 ps, hold WNS -13.1 ps, TNS -1271.3 ps
+   A0 with B0 constraints: 2150 pins over the transition limit, worst 325.1 ps
+
+The 2,150 pins lie on 665 nets, most of them driven by LVT placement
+buffers (BUFx2, BUFx3 and BUFx5). Even one changed cell for each of those
+nets is 3.7% of the 17,979 cells, before any hold repair. All three trials
+were stopped once the changes were counted, before routing:
+
+.. list-table:: Adjacency partition, changes before routing (estimates)
+   :header-rows: 1
+
+   * - Run
+     - Transition repair
+     - Hold repair
+     - Setup repair
+     - Added / resized
+     - Share of 17,979 cells
+   * - b0_adjacency_trial_1
+     - 954 driver upsizes (648 cells), 732 buffers
+     - 305 buffers, -8.8 ps left
+     - 74 resized
+     - 1,037 / 648
+     - 9.37%
+   * - b0_adjacency_trial_2
+     - 1,098 buffers in 946 nets, 217 resized
+     - 145 buffers, then 80 delay cells on short branches
+     - 38 resized, 2 pin swaps
+     - 1,529 / 241
+     - 9.84%
+   * - b0_adjacency_trial_3
+     - 1,098 buffers in 946 nets, 217 resized
+     - 145 buffers, then 121 delay cells on short branches
+     - 38 resized, 2 pin swaps
+     - 1,570 / 241
+     - 10.07%
+
+``b0_adjacency_trial_1`` ran the script of ``b0_level_trial_2``,
+``b0_adjacency_trial_2`` that of ``b0_level_trial_3`` with the short-branch
+step, and ``b0_adjacency_trial_3`` the script as it stands. In the last,
+the session ended with setup at +5.2 ps and hold at +3.2 ps at FF, but 128
+pins were still over 120 ps (worst 245.1 ps), so a second round would have
+been needed as well::
+
+   Short branch: 121 delay cells placed
+   After setup repair, slow corner: setup WNS 5.2 ps, TNS 0.0 ps, hold WNS 23.1 ps, TNS 0.0 ps
+   After setup repair, fast corner: setup WNS 99.5 ps, TNS 0.0 ps, hold WNS 3.2 ps, TNS 0.0 ps
+   After repair: 128 pins over the transition limit, worst 245.1 ps
+   ECO: 1570 cells added, 241 resized, flip-flops 3145 before and 3145 after
+
+The adjacency cannot take B0 within 4% from this layout. Its A0 repair
+after routing, which the plan sets to 150 ps transitions and hold with
+10 ps of uncertainty, has to succeed first, so that B0 starts from a
+layout with few nets over 120 ps.
+
+Binding endpoints
+~~~~~~~~~~~~~~~~~
+
+The endpoints where hold at FF and setup at SS meet are the register
+inputs of the table write port in both partitions, and the chain inputs of
+the adjacency. No SRAM-to-flop path and no output path was under the
+margin at FF, and one flop-to-SRAM input of the level was. The figures are
+those of the endpoints that ``b0_adjacency_trial_3`` (462) and
+``b0_level_trial_4`` (13) listed, with the level's results after routing
+from ``reports/b0_report.txt``.
+
+.. list-table:: Binding endpoints, hold under 5 ps at FF (A0 layouts with B0 constraints)
+   :header-rows: 1
+
+   * - Block
+     - Endpoints
+     - Kind
+     - Hold at FF
+     - Setup at SS
+     - Resolution
+   * - ``nhr_adjacency``
+     - ``u_table.table_wdata[*]/D`` from ``tbl_wdata[*]`` (121)
+     - port to flop
+     - down to -11.2 ps
+     - 0.2 to 81 ps
+     - delay cell on the short branch only
+   * - ``nhr_adjacency``
+     - ``u_table.table_addr[*]``, ``table_write`` and ``quick`` (4)
+     - port to flop
+     - down to -1.3 ps
+     - 31 to 54 ps
+     - delay cell on the short branch only
+   * - ``nhr_adjacency``
+     - ``u_lane1.a1_*/D`` (74) and ``u_lane0.a1_*/D`` (59) from the chain inputs
+     - port to flop
+     - down to -11.1 ps
+     - 73 to 140 ps
+     - hold buffers at the register input
+   * - ``nhr_adjacency``
+     - ``u_lane1.result[*]/D`` (42) and ``u_lane1.a2_*/D`` (25)
+     - flop to flop
+     - down to -3.0 ps
+     - over 250 ps
+     - hold buffers
+   * - ``nhr_adjacency``
+     - scan inputs (``SI``) of chain neighbours (137)
+     - flop to flop
+     - down to -13.1 ps
+     - over 470 ps
+     - hold buffers
+   * - ``nhr_level``
+     - ``u_table.access_wdata[8]``, ``[18]`` and ``[36]``, D from ``tbl_wdata``
+     - port to flop
+     - +3.2 and +4.4 ps, and -0.8 ps left by hold repair; +16.7 and +18.2 ps after
+     - 31 to 33 ps; 35 to 36 ps after
+     - HB1 delay cell at the port, on the short branch only
+   * - ``nhr_level``
+     - ``u_lane1_slot_bank1.u_macro/wd_in[89]``
+     - flop to SRAM
+     - +4.1 ps; +42.3 ps after
+     - 304 ps
+     - hold buffer on a shared net
+   * - ``nhr_level``
+     - SI and D of chain neighbours (9, ``u_table.access_wdata[102]/SI`` the worst)
+     - flop to flop
+     - -2.3 to +5.0 ps; +40 to +54 ps after
+     - over 560 ps after
+     - hold buffer on the endpoint's own branch
+
+The table write data register has a load enable, so its D input is reached
+from ``tbl_wdata[n]`` directly and from ``tbl_req`` through the enable
+logic. Setup is bound by ``tbl_req`` and hold by ``tbl_wdata[n]``.
+``repair_timing -hold`` puts its buffer at D, on both paths, and so it
+stopped short (RSZ-0064) where setup had under 10 ps. The ECO now follows
+each hold path that is still under the margin back to the first load pin
+after its start point, puts the smallest HB delay cell that meets hold in
+front of that pin alone, and keeps it only where setup through that pin
+keeps 10 ps. On the adjacency this placed 121 delay cells and took hold at
+FF from -8.8 ps to +4.7 ps in the session, with setup unchanged. On the
+level it placed three HB1 cells at ``tbl_wdata[8]``, ``[18]`` and ``[36]``.
+None was taken out again for setup. Moving the registers towards the north
+pins was not needed and was not tried.
+
+Not done
+--------
+
+- The top was not tried. It needs the B0 views of both partitions, and
+  the adjacency's B0 is over budget.
+- The adjacency trials were stopped before routing, so none was routed,
+  filled or streamed.
+- Every run before ``b0_adjacency_trial_3`` and ``b0_level_trial_4``
+  listed only hold endpoints under 0 ps, because ``find_timing_paths``
+  takes its slack bound in ps and was given seconds.
+- After the trials, the lookups of a cell by name (the DRT-1231 recovery
+  and the short-branch step) were made to try the name as the database
+  holds it, escapes included, as the A0 repair stage now does. No trial
+  route needed the recovery (each routed in one round).
+- The ECO repairs function mode only. Scan inputs are timed there too, and
+  sign-off judged shift mode where it was run.
+- The session times changed nets without wires (EST-0027). A second round
+  on fresh parasitics, with the same script, is the likely way to close
+  the last few ps of hold and the last transitions; it was not tried.
+- ``make signoff-b0``, ``make eco-count`` on all three blocks and whole
+  runs of the B0 sign-off configurations were not run.
