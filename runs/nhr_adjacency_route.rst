@@ -191,3 +191,90 @@ assertion, or a placement that keeps the table registers beside the
 liveness read multiplexer; the hold and transition repair needs a routing
 that keeps pin access, for instance spreading the repair buffers before the
 detailed route of the whole block.
+
+New outline (not finished)
+--------------------------
+
+The locked limits fix the adjacency's outline at 15,600 to 16,300 um2. On
+15,781 um2 and the frozen RTL, the first global routing had no overflow
+(M3 56%, M5 43%) and setup -32.0 ps at SS after its repair. Two post-freeze
+RTL changes followed (``runs/rtl_freeze.rst``): a register stage for table
+reads, then, when global routing read -88.2 ps on the table write path
+(u_table.table_write to u_lane0.u_bank0.u_macro/wd_in[101]), a register
+stage for each lane's table command. They add 569 flip-flops, so the
+outline became 16,240 um2. The grid gained a second set of M5 straps
+(``runs/nhr_adjacency_power_grid.rst``), the clock stage orders the scan
+chains by clock leaf, and the adjacency's own clock addition
+(``runs/nhr_adjacency_clock_tree.rst``) rebuilt its ungated tree.
+
+adjacency_route_4
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - clock tree (placement parasitics)
+     - 3,710 registers from 250.9 to 317.4 ps at SS, skew 66.5 ps, 84.5 ps with the SRAMs
+   * - global routing
+     - no overflow (32.7% of tracks, M3 60.1%); setup -107.7 ps at SS before repair, -112.0 ps after (210 endpoints), -15.9 ps at FF
+   * - detailed routing
+     - 15,258 violations in the first iteration, 0 after 48.7 minutes
+   * - routed, extracted
+     - setup -111.2 ps at SS and -18.5 ps at FF, hold +21.1 / -7.6 ps, 219 pins over 180 ps
+   * - repair after routing
+     - 563 changed cells, 1,435 nets rerouted; stopped, see below
+
+The worst paths at global routing run from the input ``tbl_req`` through its
+load-enable tree to ``u_table.table_wdata[*]``. The input's budget is taken
+at the mean register arrival, 347 ps on global-route parasitics, and the
+capturing registers were clocked at 261 ps::
+
+   578.000  925.365 ^ input external delay
+  ...
+  1209.035 v _19522_/Y (AO21x1_ASAP7_75t_SL)
+   260.821 1149.710   clock network delay (propagated)
+  -103.231   slack (VIOLATED)
+
+On global-route parasitics the rebuilt ungated tree spread from 287 to
+385 ps, against 251 to 317 ps on the placement parasitics that it was
+balanced on. The tree is balanced on wire estimates that do not hold once
+the clock is routed on the lower layers.
+
+The repair's incremental route stopped on a pin without access::
+
+   [ERROR DRT-1231] Pin u_liveness.g_word\[46\].word\[27\]$_DFF_P_/SE does not have access point
+   Route repair: round 1 stopped on u_liveness.g_word\[46\].word\[27\]$_DFF_P_/SE (unchanged, 0 changed cells within 2 um); wires taken off 123 nets
+
+No changed cell stood within 2 um of that pin, so here the other nets'
+wires, not a new neighbour, left it without access. The second round
+started at 57,122 violations and fell only to 34,933 and 32,333 in the next
+two iterations, and the run was stopped. The proactive rerouting of 1,435
+nets beside the changes in a spine that routed at 60% of its M3 tracks is
+the likely cause; the level's repair, with 703 nets rerouted, converged.
+
+Variants from the same placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without the adjacency's clock addition the stock tree and its repairs gave
+a better clock (registers 267.6 to 317.5 ps, skew 49.9 ps and 75.1 ps with
+the SRAMs) and setup -0.1 ps after the tree's repair, but global routing
+then overflowed: by 861 at a placement density of 0.45, and by 484 with the
+clock routed on M4 to M6. At 0.40 the routing was stopped while it was still
+overflowing. With the adjacency's clock addition and the clock routed on M4
+to M6, global routing had no overflow (32.5% of tracks) but read -93.1 ps
+at SS before its repair and -123.1 ps after, so the upper layers alone do
+not restore the rebuilt tree's balance. These ran in a scratch build with
+four threads.
+
+Open
+~~~~
+
+The adjacency has no repaired, routed database on its new outline, and
+its whole sign-off was not run on it. Its last whole run is adj_signoff_2
+on the previous outline. Next steps: balance the stock tree on
+global-route parasitics instead of rebuilding it, relieve M3 in the spine
+so that the stock tree routes, and reroute only the changed cells'
+nets in the repair, with the wires near a failing pin taken off only when
+the router names it.

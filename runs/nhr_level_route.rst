@@ -192,3 +192,67 @@ Hold at FF (+2.6 ps) is below the 10 ps margin that the repair asked for;
 why the repair stopped there was not traced. The B0 forecast of
 ``scripts/check_targets`` counts the endpoints that the B0 uncertainty
 would fail.
+
+New outline
+-----------
+
+The locked limits now fix the level's outline at 23,300 to 24,300 um2, the
+area at which the routed level stands at 50% within one point. The
+floorplan stage sizes the die from that outline (67.176 x 354.24 um,
+23,796 um2) instead of from the synthesized area.
+
+The first run on it (level_route_4) passed every check of sign-off
+(level_signoff_5) except the record of the figures, which still held the
+old die. Hold buffers were then 10.96% of the cell area in the previous
+run, against the project's 10%. More than half of them delayed scan
+inputs, because the chains were stitched by location before the clock
+tree existed (``runs/level_hold_buffers.rst``). The clock stage now orders
+each chain by clock leaf after the tree, and the level was built again
+(level_route_5): 1,890 hold buffers after the tree instead of 3,250, and 736
+at global routing. The repair after routing changed 526 cells; its
+incremental route stopped once on DRT-1231 and went on after the recovery
+(``runs/route_repair.rst``)::
+
+   Route repair: round 1 stopped on u_lane1.c5_encap_index\[9\]$_DFF_P_/D (unchanged, 1 changed cells within 2 um); wires taken off 58 nets
+
+The whole sign-off run with the figures recorded (level_signoff_7) passed::
+
+   SIGNOFF PASS nhr_level: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: level_signoff_7 (SRAM timing is typical-only: estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, function mode, SS / TT / FF
+     - +8.0 / +73.6 / +109.0 ps
+   * - hold slack, function mode, SS / TT / FF
+     - +28.1 / +16.3 / +5.1 ps
+   * - setup slack, shift mode, SS / FF
+     - +2,976.6 / +3,198.1 ps
+   * - hold slack, shift mode, SS / FF
+     - +28.1 / +5.1 ps
+   * - clock latency (mean) / register skew, SS
+     - 294.1 / 53.3 ps
+   * - worst clock-pin transition, TT
+     - 33.9 ps
+   * - IR drop
+     - 0.589%
+   * - DRC (deck) / router violations
+     - 0 / 0
+   * - placed cells / cell area / utilization
+     - 22,359 / 3,099.3 um2 / 49.4%
+   * - die area
+     - 23,796 um2 (limit 23,300 to 24,300)
+   * - power (workload, typical)
+     - 52.0 mW
+
+``scripts/check_targets nhr_level`` on the same database: utilization 49.4%
+(target 50% within one point, pass), SLVT 9.2% (pass), hold buffers 7.35%
+of the cell area (pass, 10.96% before), insertion 349.7 ps at SS (pass,
+limit 350 ps), B0 forecast 1.07% (pass), latency 9 cycles (pass). Skew with
+the SRAM clock pins counted is 87.7 ps (262.0 to 349.7 ps), against the
+project's 80 ps: missed. The clock stage's own estimate on placement
+parasitics was 62.8 ps (284.9 to 321.7 ps for the registers), so routing
+made the latest registers about 28 ps later than the estimate, which takes
+clock wires on M5. Routing the clock on the upper layers is the next step.

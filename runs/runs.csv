@@ -43,3 +43,10 @@ level_route_3,nhr_level,signoff whole run,func,8.5,,2.7,0,0,3225.5,24110,52.8,si
 top_route_1,wewak_nhr,global route,func,8.9,0.0,6.7,0,,,,,after repair; on views of level_route_3 and adjacency_route_3; hold is the fast corner's
 top_route_1,wewak_nhr,final,func,77.6,0.0,-10.3,0,0,2120.0,14290,72.3,repair after routing left out (DRT-1231); hold is the slow corner's; 13 pins over the transition limit
 top_route_1,wewak_nhr,signoff whole run,func,72.1,,-22.4,0,,2120.0,14290,72.3,top_signoff_1: setup +72.1 ps SS; hold -22.4 ps SS and -16.1 ps FF; 1276 unlisted crossings; DRC 0; IR 0.70%; power 240.6 mW (estimate)
+level_route_4,nhr_level,signoff whole run,func,10.0,,2.6,0,0,3208.6,23865,49.9,level_signoff_5 on the new outline (23796 um2): every check passed but record (figures not yet recorded); hold +21.4 SS; IR 0.578%; clock slew 34.9 ps at TT; repair routed 347 changes without DRT-1231
+level_route_5,nhr_level,signoff whole run,func,8.0,,5.1,0,0,3099.3,22359,49.4,SIGNOFF PASS (level_signoff_7) on 23796 um2 with scan chains ordered by clock leaf; hold +28.1 SS; IR 0.589%; clock slew 33.9 ps at TT; check_targets: hold buffers 7.35%; insertion 349.7 ps; skew with SRAMs 87.7 ps (missed); repair routed 526 changes after one DRT-1231 round
+adjacency_route_4,nhr_adjacency,global route,func,-112.0,-5009.3,-4.9,0,,,,,16240 um2 with both RTL register stages and its own clock addition; after repair; hold is the fast corner's
+adjacency_route_4,nhr_adjacency,detailed route,func,-111.2,-4808.8,-7.6,0,0,,,,extracted; 219 pins over 180 ps; repair after routing stopped (DRT-1231 round then 57122/34933/32333 violations)
+adjacency_var_a,nhr_adjacency,global route,func,,,,861,,,,,scratch: stock tree (skew 49.9 ps; 75.1 with SRAMs); density 0.45; GRT-0116
+adjacency_var_e,nhr_adjacency,global route,func,,,,484,,,,,scratch: stock tree; clock on M4-M6; GRT-0116
+adjacency_var_g,nhr_adjacency,global route,func,-123.1,-7129.2,-17.1,0,,,,,scratch: own clock addition; clock on M4-M6; after repair

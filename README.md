@@ -9,22 +9,38 @@ macros, one copy per lane, and are written over APB4. The block is built for
 ASAP7 at 1.125 GHz as four level partitions and an adjacency partition under
 a top.
 
-![Top level after routing: the four levels and the adjacency in chain order](runs/wewak_nhr_routed.png)
+![Top level after routing on the previous outlines: the four levels and the adjacency in chain order](runs/wewak_nhr_routed.png)
 
 ## Status
 
-Every block is placed, given its clock tree, routed, filled and streamed
-to GDS by the project's own stages (`make route-BLOCK`), and `signoff run`
-has been run in full on each. `nhr_level` is signed off (SIGNOFF PASS).
-`nhr_adjacency` and `wewak_nhr` are not: their misses are listed in
-`signoff/pending` and below.
+The locked limits now fix each partition's outline (level 23,300 to
+24,300 um2, adjacency 15,600 to 16,300 um2, top at most 164,000 um2), so
+every block is being built again on them by the project's own stages
+(`make route-BLOCK`).
 
-RTL freeze: the RTL, the bench and the design descriptions are frozen at
-commit 382129f (`Stop gating the chain-in and table-command registers, and
-ease function-mode scan budgets`); the files under `rtl/` have not changed
-since. From here on, every RTL change names the report, review finding or
-failing test that calls for it in its commit message. The record is
-`runs/rtl_freeze.rst`.
+- `nhr_level` is signed off on its new outline (23,796 um2): SIGNOFF PASS,
+  level_signoff_7 on run level_route_5 (commit 47ba239 flow, figures
+  recorded in `runs/signoff.csv`). Its routed picture is
+  `runs/nhr_level_routed.png`.
+- `nhr_adjacency` is not signed off. On its new outline (16,240 um2) it was
+  routed without violations, but it misses setup by 111.2 ps at SS and its
+  repair after routing did not converge, so it has no final database there
+  (`runs/nhr_adjacency_route.rst`). Its last whole sign-off run is
+  adj_signoff_2 on the previous outline (OPEN).
+- `wewak_nhr` is not signed off and was not rebuilt on the new partition
+  outlines, since it is placed on the partitions' final views. Its last whole
+  run is top_signoff_1 on the previous outlines. Its configuration now lists
+  every clock-domain crossing and the unread `apb_pprot`.
+- B0: the ECO stage (`make b0-BLOCK`, `eco/`, `signoff/BLOCK_b0.toml`,
+  `scripts/check_eco_count`) exists and was run on the signed-off level; see
+  `runs/b0_eco.rst`. Release 1.0 is not recorded.
+
+RTL freeze: the RTL was frozen at commit 382129f. Two changes followed, both
+in the adjacency, each named with the report that called for it
+(`runs/rtl_freeze.rst`): a register stage for table reads (commit 8d257c9,
+sign-off's -62.3 ps on the table read path) and a register stage for each
+lane's table command (commit 9539923, global routing's -88.2 ps on
+the table write path). The level and the top RTL are unchanged.
 
 ## Targets and results
 
@@ -32,61 +48,60 @@ Figures come from the runs named in `runs/runs.csv` and the records in
 `runs/`. Timing is at the slow (SS), typical (TT) and fast (FF) corners with
 5% derates and 25 ps (setup) and 5 ps (hold) of uncertainty. The SRAM
 macros have typical-only timing, power and no layout, so every timing,
-power and IR figure here is an estimate.
+power and IR figure here is an estimate. The adjacency and top columns are
+from the previous outlines and are superseded once those blocks are
+rebuilt.
 
-| target | limit | `nhr_level` | `nhr_adjacency` | `wewak_nhr` |
+| target | limit | `nhr_level` (level_signoff_7) | `nhr_adjacency` (adj_signoff_2, previous outline) | `wewak_nhr` (top_signoff_1, previous outlines) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (level_signoff_4) | OPEN (adj_signoff_2) | not signed off (top_signoff_1) |
-| setup WNS, function, SS / FF | at least 0 | +8.5 / +113.7 ps | -62.3 / +79.7 ps | +72.1 ps / met |
-| hold WNS, function, SS / FF | at least 0 | +25.3 / +2.7 ps | +19.9 / -9.2 ps | -22.4 / -16.1 ps |
-| setup WNS, shift, SS / FF | at least 0 | +3,041.7 / +3,243.2 ps | +3,059.2 / +3,244.8 ps | met / met |
-| hold WNS, shift, SS / FF | at least 0 | +25.3 / +2.7 ps | +19.9 / -9.2 ps | -22.4 / -16.1 ps |
+| sign-off verdict | SIGNOFF PASS | PASS | OPEN | not signed off |
+| setup WNS, function, SS / FF | at least 0 | +8.0 / +109.0 ps | -62.3 / +79.7 ps | +72.1 ps / met |
+| hold WNS, function, SS / FF | at least 0 | +28.1 / +5.1 ps | +19.9 / -9.2 ps | -22.4 / -16.1 ps |
+| setup WNS, shift, SS / FF | at least 0 | +2,976.6 / +3,198.1 ps | +3,059.2 / +3,244.8 ps | met / met |
+| hold WNS, shift, SS / FF | at least 0 | +28.1 / +5.1 ps | +19.9 / -9.2 ps | -22.4 / -16.1 ps |
 | DRC (deck) / router violations | 0 | 0 / 0 | 0 / 0 | 0 (305 of 1,521 windows) / 0 |
-| static IR drop | 0.75% (partitions), 2.25% (top) | 0.53% | 0.92% VDD, 0.77% VSS | 0.70% |
-| insertion delay, SS | 350 ps (partition), 595 ps (top) | 343.0 ps | 371.4 ps | 617.5 ps (flat) |
-| skew with macro pins, SS | 80 ps (partition), 100 ps (hierarchy) | 77.6 ps | 77.5 ps | 136.5 ps (flat) |
-| clock-pin transition, TT | at most 60 ps | 34.0 ps | 70.0 ps (16 pins) | 39.2 ps |
-| utilization | 50% / 54% within 2 points | 52.8% | 57.4% | 72.3% (partitions as macros) |
-| cells | about 110,000 in all | 24,110 | 17,979 | 14,290 (128,709 in all) |
-| SLVT share | at most 25% | 8.1% | 13.8% | 11.4% |
-| hold-buffer area | under 10% of cell area | 10.96% | 7.05% | 4.90% |
-| B0 forecast | at most 4% of instances | 0.89% | 5.62% | 5.24% |
+| static IR drop | 0.75% (partitions), 2.25% (top) | 0.589% | 0.92% VDD, 0.77% VSS | 0.70% |
+| insertion delay, SS | 350 ps (partition), 595 ps (top) | 349.7 ps | 371.4 ps | 617.5 ps (flat) |
+| skew with SRAM clock pins, SS | 80 ps (partition), 100 ps (hierarchy) | 87.7 ps (missed) | 77.5 ps | 136.5 ps (flat) |
+| clock-pin transition, TT | at most 60 ps | 33.9 ps | 70.0 ps (16 pins) | 39.2 ps |
+| die area | level 23,300 to 24,300, adjacency 15,600 to 16,300, top at most 164,000 um2 | 23,796 um2 | 14,825 um2 (previous limit) | 150,410 um2 |
+| utilization | 50% / 54% within one point | 49.4% | 57.4% | 72.3% (partitions as macros) |
+| cells | about 110,000 in all | 22,359 | 17,979 | 14,290 |
+| SLVT share | at most 25% | 9.2% | 13.8% | 11.4% |
+| hold-buffer area | under 10% of cell area | 7.35% | 7.05% | 4.90% |
+| B0 forecast | at most 4% of instances | 1.07% | 5.62% | 5.24% |
 | latency per level | at most 10 cycles | 9 | | |
 | throughput / latency | 2 lookups a cycle / 48 cycles | | | 2.0 / 45 (bench) |
 
-Partition figures of sign-off come from `build/signoff/NAME/report.json`
-of the runs named; the insertion delay, skew, utilization, SLVT, hold-buffer
-and B0 rows come from `scripts/check_targets` on the final databases.
+Sign-off figures come from `build/signoff/NAME/report.json` of the runs
+named; the insertion delay, skew, utilization, SLVT, hold-buffer and B0
+rows come from `scripts/check_targets` on the same final databases.
 
 ## Open items
 
-- `nhr_adjacency` (sign-off OPEN, adj_signoff_2): setup -62.3 ps at SS on
-  the table read path, -3.0 ps on one output, hold -9.2 ps at FF (167
-  endpoints), 120 pins over the transition limit, clock-pin transition
-  70.0 ps at TT on 16 pins, static drop 0.92% against 0.75%. Its repair
-  after routing could not be routed (DRT-1231 on an untouched pin, then full
-  routes stalled); see `runs/nhr_adjacency_route.rst`. Utilization 57.4%
-  (target 54% within 2 points), insertion delay 371.4 ps (limit 350 ps) and
-  a B0 forecast of 5.62% (budget 4%) miss the project's targets.
-- `nhr_level` passes sign-off, but two project targets miss: utilization
-  52.8% against 50% within 2 points (hold and clock buffers added 2.3 points
-  after placement), and hold buffers take 10.96% of the cell area (under
-  10%).
-- `wewak_nhr` (top_signoff_1, `runs/wewak_nhr_route.rst`): hold -22.4 ps
-  at SS on one scan input path and -16.1 ps at FF on 68 endpoints, 13 pins
-  over the transition limit (its repair after routing stopped on DRT-1231
-  and was left out), 1,276 clock-domain crossings without a `[[crossing]]`
-  entry, `apb_pprot` unread without an `[[allow]]` entry, and the level
-  check open while the adjacency is. Flat timing misses setup by 55.5 ps
-  and hold by 21.0 ps (SS) and cannot time shift mode; the clock reaches
-  the latest partition register 617.5 ps after the source (595 ps) with
-  136.5 ps of skew across the hierarchy (100 ps); B0 forecast 5.24%. The
-  whole run ended SIGNOFF FAIL because the pending rows written before the
-  top was routed no longer matched; they have been replaced by the rows
-  above, and the run was not repeated with them.
-- Mutants: 29 of 30 caught in `nhr_level`, 27 in `nhr_adjacency`, 30 in
-  `wewak_nhr` (CI). The survivors enable a macro read whose data no output
-  uses.
+- `nhr_adjacency` on its new outline: setup -111.2 ps at SS after routing
+  (input `tbl_req` to the table command registers, whose clock arrives
+  87 ps before the budget's reference once the clock is routed), and the
+  repair after routing did not converge (57,122 to 32,333 violations in
+  three iterations after a DRT-1231 round). Without the adjacency's own
+  clock addition the tree is better balanced but global routing overflows.
+  Its IR drop, clock transition and insertion are not measured on the new
+  outline. `signoff/pending` keeps the rows of its last whole run.
+- `nhr_level`: skew with the SRAM clock pins is 87.7 ps after routing
+  against the project's 80 ps (62.8 ps on the clock stage's estimate).
+- `wewak_nhr`: not rebuilt on the new outlines. Its clock stage now splits
+  the north strip's registers in three (register skew 33.0 ps instead of
+  93.5 ps on the previous top's placement) but has not been routed. Flat
+  timing now times shift mode too; on the previous databases it misses
+  setup by 55.5 ps and hold by 21.0 ps (SS) and 6.1 ps (FF), insertion
+  617.5 ps and skew 136.5 ps (`runs/flat_timing.rst`).
+- Macro enables: the specification states when each macro may be enabled,
+  but no bench assertion checks it, because sign-off's design check rejects
+  a bench that reaches inside the design (`doc/verification.rst`). Mutant
+  survivors stay listed there.
+- B0: see `runs/b0_eco.rst` for the level's ECO and what is open; the
+  adjacency and the top have no A0 database on their new outlines to start
+  from. Hand-off views have no single make target yet.
 - The SRAMs have typical-only timing and no layout, so all timing, power
   and IR figures are estimates.
 
