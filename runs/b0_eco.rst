@@ -380,6 +380,46 @@ level it placed three HB1 cells at ``tbl_wdata[8]``, ``[18]`` and ``[36]``.
 None was taken out again for setup. Moving the registers towards the north
 pins was not needed and was not tried.
 
+B0 of the signed-off level (b0_level_1)
+---------------------------------------
+
+``make b0-nhr_level THREADS=6`` on the A0 level of level_route_5 (SIGNOFF
+PASS, level_signoff_7), with that run's extracted parasitics:
+
+::
+
+   A0 with B0 constraints, fast corner: setup WNS 113.9 ps, TNS 0.0 ps, hold WNS 0.1 ps, TNS 0.0 ps
+   A0 with B0 constraints: 672 pins over the transition limit, worst 174.7 ps
+   ECO: 691 cells added, 41 resized, flip-flops 3410 before and 3410 after
+   ECO route: wires taken off 5819 nets beside the changes
+   ECO: routed in 1 rounds
+   B0 final, slow corner: setup WNS -45.2 ps, TNS -88.6 ps, hold WNS 20.3 ps, TNS 0.0 ps
+   B0 final, fast corner: setup WNS 113.2 ps, TNS 0.0 ps, hold WNS -5.2 ps, TNS -7.4 ps
+   B0 final: 52 pins over the transition limit, worst 153.9 ps
+
+``scripts/check_eco_count --build build nhr_level``: 691 added, 41 resized,
+0 moved, 732 instances of 22,359 (3.27%, at most 4%), no new flip-flop:
+pass.
+
+Because the A0 repair after routing already held hold to 10 ps of margin,
+the A0 layout read with the B0 constraints had only five hold endpoints
+under 5 ps at FF, and none under 0. Transitions were the bulk of the change
+(672 pins over 120 ps). The round then lost setup: the worst path after it
+runs from ``u_lane0.slot_bank`` to ``u_table.tbl_rdata[30]``, a table read
+that had +8.0 ps in A0 and now reads -45.2 ps. The round took the wires off
+5,819 nets beside its 732 changes, and the rerouted nets of that long path
+came back slower. Rerouting only the changed cells' nets, and a second
+round on fresh parasitics, are the next steps.
+
+The whole B0 sign-off run on this database (level_b0_signoff_1) ended
+SIGNOFF FAIL on slack, electrical and record (the B0 figures are not
+recorded yet); frozen, equivalence, placement, routing, DRC, LVS, IR
+(0.588%), clocks, gate simulation and the rest passed::
+
+   fail setup/func/SS: -0.045206 ns (at least 0), u_lane0.slot_bank$_DFF_P_/QN to u_table.tbl_rdata[30]$_DFF_P_/D; 5 of 7673 endpoints miss
+   fail hold/func/FF: -0.005226 ns (at least 0), u_lane1.c3_chain[70]$_DFF_P_/QN to u_lane1.c4_chain[70]$_DFF_P_/D; 2 of 7673 endpoints miss
+   fail slew/func/SS: 52 pins over; worst _22777_/B 0.1539 ns (at most 0.12)
+
 Not done
 --------
 

@@ -50,3 +50,4 @@ adjacency_route_4,nhr_adjacency,detailed route,func,-111.2,-4808.8,-7.6,0,0,,,,e
 adjacency_var_a,nhr_adjacency,global route,func,,,,861,,,,,scratch: stock tree (skew 49.9 ps; 75.1 with SRAMs); density 0.45; GRT-0116
 adjacency_var_e,nhr_adjacency,global route,func,,,,484,,,,,scratch: stock tree; clock on M4-M6; GRT-0116
 adjacency_var_g,nhr_adjacency,global route,func,-123.1,-7129.2,-17.1,0,,,,,scratch: own clock addition; clock on M4-M6; after repair
+b0_level_1,nhr_level,signoff whole run,func,-45.2,-88.6,-5.2,0,0,,23050,,B0 ECO on level_route_5: 691 added 41 resized (3.27%); level_b0_signoff_1 FAIL: slack and electrical (52 pins over 120 ps; worst 153.9 ps) and record; frozen equiv DRC IR 0.588% pass

@@ -32,8 +32,12 @@ every block is being built again on them by the project's own stages
   run is top_signoff_1 on the previous outlines. Its configuration now lists
   every clock-domain crossing and the unread `apb_pprot`.
 - B0: the ECO stage (`make b0-BLOCK`, `eco/`, `signoff/BLOCK_b0.toml`,
-  `scripts/check_eco_count`) exists and was run on the signed-off level; see
-  `runs/b0_eco.rst`. Release 1.0 is not recorded.
+  `scripts/check_eco_count`) was run on the signed-off level (b0_level_1):
+  732 instances changed (3.27%, no new flip-flop, check passes), and its B0
+  sign-off run (level_b0_signoff_1) passes frozen, equivalence, DRC, IR
+  (0.588%) and the rest but fails slack (setup -45.2 ps at SS on 5
+  endpoints, hold -5.2 ps at FF on 2) and electrical (52 pins over 120 ps,
+  worst 153.9 ps); see `runs/b0_eco.rst`. Release 1.0 is not recorded.
 
 RTL freeze: the RTL was frozen at commit 382129f. Two changes followed, both
 in the adjacency, each named with the report that called for it
@@ -99,9 +103,11 @@ rows come from `scripts/check_targets` on the same final databases.
   but no bench assertion checks it, because sign-off's design check rejects
   a bench that reaches inside the design (`doc/verification.rst`). Mutant
   survivors stay listed there.
-- B0: see `runs/b0_eco.rst` for the level's ECO and what is open; the
-  adjacency and the top have no A0 database on their new outlines to start
-  from. Hand-off views have no single make target yet.
+- B0: the level's ECO round rerouted 5,819 nets beside its 732 changes and
+  lost 53 ps of setup on a table read path; rerouting only the changed
+  nets and a second round are next (`runs/b0_eco.rst`). The adjacency and
+  the top have no A0 database on their new outlines to start from. The
+  hand-off views have no single make target yet.
 - The SRAMs have typical-only timing and no layout, so all timing, power
   and IR figures are estimates.
 
