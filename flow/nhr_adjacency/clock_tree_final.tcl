@@ -234,7 +234,6 @@ proc regroup_siblings { net span_limit fanout_limit } {
 }
 
 set chip_block [ord::get_db_block]
-set free_tree_buffers 0
 
 # Take the SRAMs off the tree while it changes
 foreach entry $sram_entries {
@@ -242,104 +241,15 @@ foreach entry $sram_entries {
   unhang_sram $iterm $chain
 }
 
-# Rebuild the tree of the registers without a clock gate
-# The tree builder spreads these registers over the whole column from two
-# upper nets, and the transition repair then adds a stage to part of them
-# only. Their buffers below the branch head are replaced by a tree that is
-# even in depth: leaves of at most 12 registers within 45 um, then levels
-# of at most four buffers, each buffer at the centre of its loads.
-set free_head [$chip_block findInst clkbuf_regs_0_clk]
-set free_net [[$free_head findITerm Y] getNet]
-set free_sinks {}
-set free_buffers {}
-set queue [list $free_net]
-while { [llength $queue] > 0 } {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      continue
-    }
-    set inst [$iterm getInst]
-    if { [string match BUF* [[$inst getMaster] getName]] } {
-      lappend free_buffers $inst
-      lappend queue [[$inst findITerm Y] getNet]
-    } else {
-      lassign [$iterm getAvgXY] ok x y
-      lappend free_sinks [list $iterm $x $y]
-    }
-  }
-}
-foreach sink $free_sinks {
-  [lindex $sink 0] disconnect
-}
-foreach buffer $free_buffers {
-  set output [[$buffer findITerm Y] getNet]
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-}
-
-set tree_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-set nodes $free_sinks
-set fanout 12
-set span 45000
-set level 0
-while { 1 } {
-  set groups [group_sinks $nodes [expr { ([llength $nodes] + $fanout - 1) / $fanout }] $span $fanout]
-  set next {}
-  foreach group $groups {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach node $group {
-      set sum_x [expr { $sum_x + [lindex $node 1] }]
-      set sum_y [expr { $sum_y + [lindex $node 2] }]
-    }
-    set number [incr free_tree_buffers]
-    set buffer [odb::dbInst_create $chip_block $tree_master free_tree_buf_${level}_$number]
-    set output [odb::dbNet_create $chip_block free_tree_net_${level}_$number]
-    $output setSigType CLOCK
-    $buffer setLocation {*}[buffer_site [expr { int($sum_x / [llength $group]) }] [expr { int($sum_y / [llength $group]) }]]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm Y] connect $output
-    foreach node $group {
-      [lindex $node 0] connect $output
-    }
-    lassign [$buffer getLocation] bx by
-    lappend next [list [$buffer findITerm A] $bx $by]
-  }
-  if { [llength $next] == 1 } {
-    [lindex $next 0 0] connect $free_net
-    break
-  }
-  set nodes $next
-  set fanout 4
-  set span 0
-  incr level
-}
-puts "Clock tree: [llength $free_sinks] registers without a gate on a new tree of $free_tree_buffers buffers in [expr { $level + 1 }] levels"
-detailed_placement
-estimate_parasitics -placement
-
-# Move the branch head up its delay chain while that brings it nearer the mean
-set head_input [$free_head findITerm A]
-while { 1 } {
-  set shift [expr { [mean_clock_arrival clk slow] - [mean_arrival_ps [branch_sinks $free_net]] }]
-  set driver [net_driver [$head_input getNet]]
-  if { $shift > -12.0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
-    break
-  }
-  set net [[$driver findITerm A] getNet]
-  set step [expr { [clock_arrival_ps [get_pins [$free_head getName]/A] clk slow] - [clock_arrival_ps [get_pins [$driver getName]/A] clk slow] }]
-  if { abs($shift + $step) >= abs($shift) } {
-    break
-  }
-  $head_input disconnect
-  $head_input connect $net
-  puts [format "Clock tree: branch of registers without a gate %.1f ps late, moved to %s" [expr { -$shift }] [$net getName]]
-  estimate_parasitics -placement
-}
-puts [format "Clock tree: registers without a gate at %.1f ps against a mean of %.1f ps" \
-  [mean_arrival_ps [branch_sinks $free_net]] [mean_clock_arrival clk slow]]
+# The registers without a clock gate keep the tree builder's branch
+# An earlier version of this addition rebuilt that branch as an even tree
+# balanced on placement estimates. Its upper nets, up to 100 um long,
+# routed on the lower layers and clocked its leaves 40 to 65 ps later on
+# the routes than estimated (the other leaves: 8 to 20 ps), so the
+# registers spread from 270 to 363 ps (adjacency_route_4). Left to the
+# tree builder, the stage's transition repair and its branch balancing,
+# the same placement routed globally without overflow, as with the rebuilt
+# branch, and with setup at -37 ps instead of -108 ps before repair.
 
 # Regroup from the last level of the tree up
 set clock_group_buffers 0

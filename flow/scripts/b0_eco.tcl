@@ -11,7 +11,6 @@ set reports $build_dir/reports
 # here are the patched copies.
 read_views {slow fast}
 read_db $::env(ECO_START)
-read_constraints $project_root/constraints/${block}_func.sdc
 set_parasitics_model
 set_dont_use $dont_use_cells
 
@@ -22,6 +21,10 @@ set_dont_use $dont_use_cells
 foreach {role corner} {slow SS fast FF} {
   read_spef -corner $role $::env(ECO_PARASITICS)/$corner.spef
 }
+
+# Read the constraints once the parasitics are in, so that the port budgets
+# count from the register nearest the mean arrival on them, as in sign-off
+read_constraints $project_root/constraints/${block}_func.sdc
 report_parasitic_annotation
 
 # Report the A0 layout against the B0 limits
@@ -238,7 +241,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "ECO: $moved unchanged cells moved in legalization"
-set rounds [route_changes $changed $reports/b0_eco_drc.rpt]
+set rounds [route_changes $changed $reports/b0_eco_drc.rpt "B0 ECO"]
 puts "ECO: routed in $rounds rounds"
 if { ![design_is_routed] } {
   utl::error FLW 812 "Nets are unrouted after the ECO."

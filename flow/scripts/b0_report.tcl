@@ -8,10 +8,10 @@ set reports $build_dir/reports
 # Read the final B0 block with its extracted parasitics
 read_views {slow fast}
 read_db $build_dir/final.odb
-read_constraints $project_root/constraints/${block}_func.sdc
 foreach role {slow fast} {
   read_spef -corner $role $build_dir/final.spef
 }
+read_constraints $project_root/constraints/${block}_func.sdc
 
 # Report slack and transition against the B0 limits
 set lines [report_corner_slacks "B0 final"]

@@ -5,10 +5,8 @@ source $script_dir/route_setup.tcl
 
 # Read the constraints again with the tree built
 # Clocks are then propagated and the port budgets count from the mean
-# register arrival at each corner.
-set ::clock_tree_built 1
-open_stage 4_1_cts.odb func {slow fast}
-estimate_parasitics -placement
+# register arrival at each corner, chosen on the placement parasitics.
+open_timed_stage 4_1_cts.odb func {slow fast} placement
 report_slack_summary "After the clock tree"
 report_corner_slacks "After the clock tree"
 

@@ -30,15 +30,16 @@ proc index_cells {} {
   }
 }
 
-# Return the placed cells within a margin of a cell, itself included
-proc cells_beside { inst margin_um } {
+# Return the placed cells within margins of a cell, itself included
+proc cells_beside { inst x_margin_um y_margin_um } {
   set bin [ord::microns_to_dbu 5.0]
   set box [$inst getBBox]
-  set margin [ord::microns_to_dbu $margin_um]
-  set x0 [expr { [$box xMin] - $margin }]
-  set x1 [expr { [$box xMax] + $margin }]
-  set y0 [expr { [$box yMin] - $margin }]
-  set y1 [expr { [$box yMax] + $margin }]
+  set x_margin [ord::microns_to_dbu $x_margin_um]
+  set y_margin [ord::microns_to_dbu $y_margin_um]
+  set x0 [expr { [$box xMin] - $x_margin }]
+  set x1 [expr { [$box xMax] + $x_margin }]
+  set y0 [expr { [$box yMin] - $y_margin }]
+  set y1 [expr { [$box yMax] + $y_margin }]
   set cells {}
   for { set x [expr { $x0 / $bin }] } { $x <= $x1 / $bin } { incr x } {
     for { set y [expr { $y0 / $bin }] } { $y <= $y1 / $bin } { incr y } {
@@ -112,19 +113,36 @@ proc legalize_changes { changed } {
   }
 }
 
-# Reroute the nets of the changed cells and of the cells beside them
-# The incremental global route must have been started before the edits.
-# Where a pin has no access point, the wires of every net on the cells
-# within 2 um of that pin come off too, and detailed routing runs again.
-proc route_changes { changed report } {
+# Report the unchanged cells that legalization moved against a record
+proc report_moved_cells { record label } {
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $record $name] && [lrange [dict get $record $name] 1 2] ne [$inst getLocation] } {
+      lappend moved "$name ([$inst getPlacementStatus], [lindex [dict get $record $name] 0] to [[$inst getMaster] getName])"
+    }
+  }
+  puts "$label: [llength $moved] routed cells moved in legalization: [lrange $moved 0 9]"
+  return [llength $moved]
+}
+
+# Reroute the nets of the changed cells and of the cells beside them in
+# their row, so that the router finds fresh access to every pin next to a
+# change. Rows above and below keep their wires: taking 0.5 um all round
+# rerouted 5,819 nets for 732 changes in the level's B0 round, against
+# 1,060 nets for the row alone in its A0 repair. The incremental global
+# route must have been started before the edits. Where a pin still has no
+# access point, the wires of every net on the cells within 2 um of that pin
+# come off too, and detailed routing runs again. Returns the rounds taken.
+proc route_changes { changed report label } {
   index_cells
   set nets {}
   foreach inst $changed {
-    foreach neighbour [cells_beside $inst 0.5] {
+    foreach neighbour [cells_beside $inst 0.11 -0.01] {
       lappend nets {*}[instance_nets $neighbour]
     }
   }
-  puts "ECO route: wires taken off [destroy_wires $nets] nets beside the changes"
+  puts "$label: wires taken off [destroy_wires $nets] nets beside the changes"
   global_route -end_incremental
 
   for { set round 1 } { 1 } { incr round } {
@@ -135,7 +153,7 @@ proc route_changes { changed report } {
       return $round
     }
     if { $round == 6 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $route_log -> pin_inst pin_name] } {
-      utl::error FLW 801 "Routing the ECO stopped in round $round: $message"
+      utl::error FLW 801 "$label: routing stopped in round $round: $message"
     }
     # The router prints the name as the database holds it, escapes included
     set inst [[ord::get_db_block] findInst $pin_inst]
@@ -143,14 +161,21 @@ proc route_changes { changed report } {
       set inst [[ord::get_db_block] findInst [string map {\\ {}} $pin_inst]]
     }
     if { $inst eq "NULL" } {
-      utl::error FLW 802 "Routing the ECO stopped on $pin_inst/$pin_name, which names no cell."
+      utl::error FLW 802 "$label: routing stopped on $pin_inst/$pin_name, which names no cell."
+    }
+    set beside [cells_beside $inst 2.0 2.0]
+    set near_changes 0
+    foreach cell $beside {
+      if { [lsearch -exact $changed $cell] >= 0 } {
+        incr near_changes
+      }
     }
     set nets {}
-    foreach neighbour [cells_beside $inst 2.0] {
+    foreach neighbour $beside {
       lappend nets {*}[instance_nets $neighbour]
     }
-    puts [format "ECO route: round %d stopped on %s/%s (%s); wires taken off %d nets" \
-      $round [$inst getName] $pin_name [expr { [lsearch -exact $changed $inst] < 0 ? "unchanged" : "changed" }] \
-      [destroy_wires $nets]]
+    puts [format "%s: round %d stopped on %s/%s (%s, %d changed cells within 2 um); wires taken off %d nets" \
+      $label $round [$inst getName] $pin_name [expr { [lsearch -exact $changed $inst] < 0 ? "unchanged" : "changed" }] \
+      $near_changes [destroy_wires $nets]]
   }
 }

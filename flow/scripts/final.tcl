@@ -2,8 +2,7 @@
 
 source [file join [file dirname [info script]] flow_setup.tcl]
 source $script_dir/route_setup.tcl
-set ::clock_tree_built 1
-open_stage 5_4_fill.odb func {slow fast}
+open_stage_parasitics 5_4_fill.odb {slow fast} none
 set reports $build_dir/reports
 
 # Write the final views of the layout
@@ -18,9 +17,9 @@ puts "Wrote $build_dir/final.odb, final.def and final.v"
 # The platform has one set of extraction rules for every corner.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
-foreach role {slow fast} {
-  read_spef -corner $role $build_dir/final.spef
-}
+read_stage_parasitics {slow fast} $build_dir/final.spef
+set ::clock_tree_built 1
+read_stage_constraints func
 
 # Report timing at each corner
 set summary [report_corner_slacks "Routed and extracted"]

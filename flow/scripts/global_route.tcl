@@ -2,8 +2,7 @@
 
 source [file join [file dirname [info script]] flow_setup.tcl]
 source $script_dir/route_setup.tcl
-set ::clock_tree_built 1
-open_stage 4_2_repair.odb func {slow fast}
+open_stage_parasitics 4_2_repair.odb {slow fast} none
 
 # Take the non-default rules off the clock nets
 # The tree builder gives clock nets double spacing, and global routing in
@@ -31,8 +30,13 @@ global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build_dir/reports/congestion.rpt
 
 # Time on the global routes
+# The constraints are read once the routes' parasitics are in, so that the
+# port budgets count from the mean register arrival on the routes.
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_stage_constraints func
 report_corner_slacks "After global routing"
+source_block_additions global_route
 report_check_types -max_slew -max_capacitance -violators
 
 # Repair on the routed parasitics, then route the changed nets again

@@ -106,38 +106,6 @@ proc add_delay_stages { iterm count prefix } {
 }
 set ::delay_stage_count 0
 
-# Return the driver of a net, or an empty string
-proc net_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# Return the register clock pins below a net of the tree
-proc branch_sinks { net } {
-  set pins {}
-  set queue [list $net]
-  while { [llength $queue] > 0 } {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        continue
-      }
-      set load [$iterm getInst]
-      if { [string match BUF* [[$load getMaster] getName]] } {
-        lappend queue [[$load findITerm Y] getNet]
-      } elseif { ![[$load getMaster] isBlock] } {
-        lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  return $pins
-}
-
 # Return {clock mean} of the slow arrivals at a list of pins in ps
 proc branch_mean { pins } {
   sta::worst_slack_cmd max
@@ -154,22 +122,6 @@ proc branch_mean { pins } {
     }
   }
   return {}
-}
-
-# Return the heads of the tree's branches: {instance input output}
-# A branch starts at a clock gate or at the buffer that the tree builder
-# puts in front of the registers without a gate.
-proc branch_heads {} {
-  set heads {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if { [string match ICG* $master] } {
-      lappend heads [list $inst CLK GCLK]
-    } elseif { [string match clkbuf_regs_* [$inst getName]] } {
-      lappend heads [list $inst A Y]
-    }
-  }
-  return $heads
 }
 
 # Repair clock transition

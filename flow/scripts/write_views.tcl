@@ -11,9 +11,8 @@ if { [info exists ::env(VIEW_CORNER)] } {
   set role $::env(VIEW_CORNER)
 }
 set ::timing_view 1
-set ::clock_tree_built 1
-open_stage final.odb func $role
-read_spef $build_dir/final.spef
+source $script_dir/route_setup.tcl
+open_timed_stage final.odb func $role $build_dir/final.spef
 
 # Abstract, written once from the slow session
 # Every layer that the block uses is obstructed over the whole block, so

@@ -1,0 +1,134 @@
+# Adjacency clock tree additions, before the tree
+
+# Keep the table command's write data beside the table port
+# u_table loads the 128 write data bits of a table command on tbl_req
+# through a multiplexer in front of each register. The port arrives 578 ps
+# into the 889 ps cycle, so the load enable has 311 ps to fan out to 128
+# multiplexers. The placer drew these registers towards the macros that
+# they feed, from y = 175 to 344 um, and the enable's wire ran 180 um down
+# the column: at global routing its multiplexer inputs saw up to 250 ps of
+# transition, and its repair then left the path at -108 ps. The registers
+# feed the lanes' own command registers beside the macros, which have a
+# whole cycle for that wire. So the registers and their multiplexers move
+# to a band under the table port, in the order of their data pins along the
+# north edge, before the tree is built; the enable's buffers, placed for the
+# old spread, are taken off so that the repair after the tree buffers the
+# enable again for the new one.
+set chip_block [ord::get_db_block]
+set core [$chip_block getCoreArea]
+set site_width [[core_site] getWidth]
+set row_height [[core_site] getHeight]
+
+# Logic column east of the macros
+set column_x0 0
+foreach inst [$chip_block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set column_x0 [expr { max($column_x0, [[$inst getBBox] xMax]) }]
+  }
+}
+set column_x0 [expr { $column_x0 + [ord::microns_to_dbu 1.0] }]
+set column_x1 [expr { [$core xMax] - [ord::microns_to_dbu 1.0] }]
+
+# The registers and the cells that drive their D pins
+set command_flops {}
+foreach inst [$chip_block getInsts] {
+  if { [regexp {^u_table\.table_wdata\\?\[(\d+)\\?\]} [$inst getName] -> bit] } {
+    lappend command_flops [list $bit $inst]
+  }
+}
+if { [llength $command_flops] != 128 } {
+  utl::error FLW 741 "Found [llength $command_flops] table write data registers instead of 128."
+}
+set command_flops [lsort -integer -index 0 $command_flops]
+
+# Return the logic cells that drive a net and feed nothing else, and the
+# same for their inputs, to a depth
+proc single_fanout_cone { net depth } {
+  set cells {}
+  set driver [net_driver $net]
+  if { $driver eq "" || [[$driver getMaster] isBlock] || [[$driver getMaster] isSequential] } {
+    return $cells
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      incr loads
+    }
+  }
+  if { $loads != 1 || [llength [$net getBTerms]] > 0 } {
+    return $cells
+  }
+  lappend cells $driver
+  if { $depth > 1 } {
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend cells {*}[single_fanout_cone [$iterm getNet] [expr { $depth - 1 }]]
+      }
+    }
+  }
+  return $cells
+}
+
+# Sixteen rows of eight, every other row from 80 rows (21.6 um) under the
+# core's top edge down, below the read data registers that the placer keeps
+# at the edge, each row's registers at even steps across the column
+set band_top [expr { [$core yMax] - 80 * $row_height }]
+set per_row 8
+set step [expr { ($column_x1 - $column_x0) / $per_row }]
+set moved 0
+foreach entry $command_flops {
+  lassign $entry bit flop
+  set row [expr { $bit / $per_row }]
+  set slot [expr { $bit % $per_row }]
+  if { $row % 2 == 1 } {
+    set slot [expr { $per_row - 1 - $slot }]
+  }
+  set y [expr { $band_top - 2 * ($row + 1) * $row_height }]
+  set x [expr { $column_x0 + $slot * $step }]
+  set x [expr { $x - $x % $site_width }]
+  $flop setLocation $x $y
+  incr moved
+  # The multiplexer in front of D and the gates that feed it alone go in
+  # the row above, side by side from the same x
+  set cone [single_fanout_cone [[$flop findITerm D] getNet] 3]
+  set cx $x
+  foreach cell $cone {
+    $cell setLocation $cx [expr { $y + $row_height }]
+    set cx [expr { $cx + [[$cell getMaster] getWidth] }]
+    incr moved
+  }
+}
+
+# Take the buffers off the load enable
+# Walk from the tbl_req port through buffers and inverters to the
+# multiplexers; the buffers between go, except the port's own.
+set enable_buffers {}
+set queue [list [[$chip_block findBTerm tbl_req] getNet]]
+set seen {}
+while { [llength $queue] > 0 } {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if { [lsearch -exact $seen $net] >= 0 } {
+    continue
+  }
+  lappend seen $net
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match BUF* $master] || [string match INV* $master] } {
+      if { [string match BUF* $master] && [$net getBTerms] eq "" } {
+        lappend enable_buffers [$inst getName]
+      }
+      lappend queue [[$inst findITerm Y] getNet]
+    }
+  }
+}
+if { [llength $enable_buffers] > 0 } {
+  remove_buffers [get_cells $enable_buffers]
+}
+detailed_placement
+puts [format "Table command: %d registers and multiplexers moved under the table port, %d enable buffers taken off" \
+  $moved [llength $enable_buffers]]
