@@ -69,7 +69,7 @@ define b0_abstract_rule
 .PHONY: abstract-b0-$(1)
 abstract-b0-$(1): b0-$(1)
 	$$(STAGE) --name abstract-b0-$(1) --stamp $(B0_DIR)/$(1)/abstract.stamp \
-	  $$(addprefix --input ,flow/scripts/write_views.tcl $$(SETUP_SCRIPTS) $$(call B0_SDC,$(1)) $(B0_DIR)/$(1)/final.odb) \
+	  $$(addprefix --input ,flow/scripts/write_views.tcl $$(ROUTE_SETUP) $$(SETUP_SCRIPTS) $$(call B0_SDC,$(1)) $(B0_DIR)/$(1)/final.odb) \
 	  --var THREADS=$$(THREADS) \
 	  $$(addprefix --output ,$(B0_DIR)/$(1)/$(1).lef $(foreach corner,slow typical fast,$(B0_DIR)/$(1)/$(1)_$(corner).lib)) \
 	  --log $(B0_DIR)/$(1)/logs/abstract.log -- \
@@ -77,7 +77,7 @@ abstract-b0-$(1): b0-$(1)
 	  $$(call B0_ENV,$(1)) VIEW_CORNER=typical $$(RUN_OPENROAD) flow/scripts/write_views.tcl :: \
 	  $$(call B0_ENV,$(1)) VIEW_CORNER=fast $$(RUN_OPENROAD) flow/scripts/write_views.tcl
 endef
-$(foreach block,$(PARTITIONS),$(eval $(call b0_abstract_rule,$(block))))
+$(foreach block,$(BLOCKS),$(eval $(call b0_abstract_rule,$(block))))
 
 # Count the instances that the ECO added, resized or moved in each block
 eco-count:

@@ -57,7 +57,7 @@ ci-checks: place-nhr_level
 $(BUILD)/nhr_level/3_3_place.v: place-nhr_level flow/scripts/write_netlist.tcl
 	$(call STAGE_ENV,nhr_level) $(RUN_OPENROAD) flow/scripts/write_netlist.tcl > $(BUILD)/nhr_level/logs/write_netlist.log 2>&1
 
-ci-checks: ci-shift
+ci-checks: ci-shift handoff-bad
 
 # The B0 change count, shown failing on its bad cases
 ci-checks: eco-count-bad

@@ -5,8 +5,18 @@ source $script_dir/route_setup.tcl
 source $script_dir/eco_route.tcl
 
 # Time on the parasitics extracted from the routes at each corner
-open_timed_stage 5_2_route.odb func {slow fast} $build_dir/5_2_route.spef
-report_corner_slacks "Routed"
+# A second round reads the first round's result. Rerouting beside the
+# first round's changes left the level 2.5 ps short of setup on an output
+# and two output ports 0.2 and 3.6 ps over the transition limit, all of
+# which the flow's own extraction showed as sign-off did.
+set round 1
+set routed 5_2_route
+if { [info exists ::env(REPAIR_ROUND)] && $::env(REPAIR_ROUND) == 2 } {
+  set round 2
+  set routed 5_3_route_repair
+}
+open_timed_stage $routed.odb func {slow fast} $build_dir/$routed.spef
+report_corner_slacks "Routed, repair round $round"
 
 # Repair what the routes made worse
 # Routing moved the fast corner's hold by up to 30 ps from the global
@@ -19,7 +29,10 @@ report_corner_slacks "Routed"
 set slew_misses [sta::max_slew_violation_count]
 puts "Routed: $slew_misses pins over the transition limit"
 
-if { [sta::worst_slack -min] < 10 || [sta::worst_slack -max] < 10 || $slew_misses > 0 } {
+# The first round repairs where slack is under its 10 ps margin, the
+# second only where a limit is missed.
+set trigger [expr { $round == 1 ? 10 : 0 }]
+if { [sta::worst_slack -min] < $trigger || [sta::worst_slack -max] < $trigger || $slew_misses > 0 } {
   set record [record_cells]
   global_route -start_incremental
   repair_design -slew_margin 17 -cap_margin 10
@@ -29,10 +42,12 @@ if { [sta::worst_slack -min] < 10 || [sta::worst_slack -max] < 10 || $slew_misse
   # Legalize only the new and resized cells, a site clear of their
   # neighbours, and route them with the ECO's procedures
   set changed [changed_cells $record]
-  puts "Route repair: [llength $changed] new or resized cells"
+  puts "Route repair round $round: [llength $changed] new or resized cells"
   legalize_changes $changed
-  report_moved_cells $record "Route repair"
-  route_changes $changed $build_dir/reports/route_repair_drc.rpt "Route repair"
+  report_moved_cells $record "Route repair round $round"
+  route_changes $changed $build_dir/reports/route_repair_drc_$round.rpt "Route repair round $round"
+} else {
+  puts "Route repair round $round: nothing to repair"
 }
 
 # Check that every net is routed

@@ -1,0 +1,1 @@
+placeholder netlist written for the hand-off check; the other views are missing on purpose
