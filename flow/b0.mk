@@ -52,7 +52,7 @@ endef
 # The ECO starts from the A0 final database and the parasitics that
 # sign-off extracted from it in its A0 run.
 define b0_block_stages
-$(eval $(call b0_stage_rule,eco,$(1),b0_eco,b0-constraints $(2),$(BUILD)/$(1)/final.odb,5_3_route_repair.odb,$(ECO_SCRIPTS) $(call B0_PARASITICS,$(1))/SS.spef $(call B0_PARASITICS,$(1))/FF.spef $(3),,ECO_START=$(abspath $(BUILD))/$(1)/final.odb ECO_PARASITICS=$(call B0_PARASITICS,$(1))))
+$(eval $(call b0_stage_rule,eco,$(1),b0_eco,b0-constraints $(2),$(BUILD)/$(1)/final.odb,5_3_route_repair.odb,$(ECO_SCRIPTS) flow/scripts/route_extract.tcl $(call B0_PARASITICS,$(1))/SS.spef $(call B0_PARASITICS,$(1))/FF.spef $(3),:: $$(call B0_ENV,$(1)) REPAIR_ROUND=2 $$(RUN_OPENROAD) flow/scripts/route_extract.tcl :: $$(call B0_ENV,$(1)) ECO_ROUND=2 ECO_START=$(B0_DIR)/$(1)/5_3_route_repair.odb $$(RUN_OPENROAD) flow/scripts/b0_eco.tcl,ECO_START=$(abspath $(BUILD))/$(1)/final.odb ECO_PARASITICS=$(call B0_PARASITICS,$(1))))
 $(eval $(call b0_stage_rule,fill,$(1),fill,eco-$(1)-b0,$(B0_DIR)/$(1)/5_3_route_repair.odb,5_4_fill.odb,$(ROUTE_SETUP)))
 $(eval $(call b0_stage_rule,final,$(1),final,fill-$(1)-b0,$(B0_DIR)/$(1)/5_4_fill.odb,final.gds,$(ROUTE_SETUP) flow/scripts/save_image.tcl flow/scripts/stream_gds.py $(4),:: $$(call B0_ENV,$(1)) $$(KLAYOUT_STREAM)))
 $(eval $(call b0_stage_rule,report,$(1),b0_report,final-$(1)-b0,$(B0_DIR)/$(1)/final.odb,reports/b0_report.txt,$(ROUTE_SETUP) $(B0_DIR)/$(1)/reports/b0_eco_endpoints.tsv))

@@ -268,6 +268,72 @@ at SS before its repair and -123.1 ps after, so the upper layers alone do
 not restore the rebuilt tree's balance. These ran in a scratch build with
 four threads.
 
+Clock addition and table command (adjacency_route_5)
+----------------------------------------------------
+
+Three findings on adjacency_route_4's own databases, read with
+``estimate_parasitics -global_routing`` on ``5_1_grt.odb`` and with the
+SPEF of ``5_2_route.odb``, all at SS:
+
+- The rebuilt ungated branch was the late one. Its 20 leaf buffers
+  (``free_tree_buf_0_*``) were clocked 57 to 65 ps later on the routes than
+  on the placement estimate, against 8 to 20 ps for the other leaves. Its
+  upper nets ran up to 100 um from one BUFx12 (56 fF, 94.5 ps on one
+  stage), and its leaves spread from 261 to 359 ps.
+- The stage read its constraints before its parasitics, which set the input
+  budgets' reference 46 ps after the mean (``runs/port_budget_reference.rst``).
+- With both removed, ``tbl_wdata[8]`` to ``u_table.table_wdata[8]`` still
+  missed by 103.4 ps: the write data registers stood from y = 175 to 344 um,
+  pulled towards the macros, so their data and load enable ran up to 180 um
+  from the north edge (a 46 fF wire, 236.9 ps in one AND2).
+
+Variants from the same placement (scratch builds, four threads, clock
+stage to global routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Overflow
+     - Setup at SS, global routes, before / after repair
+     - Hold at FF after repair
+   * - adjacency_route_4 (rebuilt branch, reference before parasitics)
+     - 0
+     - -107.7 / -112.0 ps
+     - -15.9 ps
+   * - tree builder's branch kept (V1)
+     - 0
+     - -37.0 / -59.6 ps
+     - -65.4 ps (the kept branch's upper nets slowed after repair)
+   * - V1 with the clock on M4 to M6 (V3)
+     - 0
+     - -47.7 / -256.5 ps (transition repair on the load enable)
+     - -7.5 ps
+   * - V1, constraints after parasitics (V5)
+     - 0
+     - -103.4 / -56.3 ps
+     - -31.2 ps
+   * - V5 with the table command moved under its port (V4)
+     - 0
+     - -32.8 / -38.4 ps
+     - -3.9 ps
+
+The adjacency's clock addition (``clock_tree_final.tcl``) no longer rebuilds
+the ungated branch; it still regroups sibling leaves by location and hangs
+the SRAMs again. A new addition before the tree
+(``flow/nhr_adjacency/clock_tree.tcl``) moves the 128 write data registers
+of the table command, with the multiplexer and gate that feed each alone,
+into sixteen pairs of rows under the table port, and takes the load
+enable's placement buffers off so that the repair after the tree buffers it
+again for the new spread. The move changes no logic.
+
+adjacency_route_5 (``make abstract-nhr_adjacency THREADS=6`` from the clock
+stage): 512 cells moved and 17 enable buffers taken off; after the tree's
+repair setup -18.2 ps and hold +21.4 / +8.7 ps (SS / FF) on placement
+parasitics; global routing without overflow (32.1% of tracks), setup
+-33.3 ps before its repair and -15.0 ps after (16 endpoints), hold +0.3 ps
+at FF.
+
 Open
 ~~~~
 

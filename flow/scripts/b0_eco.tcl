@@ -9,6 +9,15 @@ set reports $build_dir/reports
 # Read the routed A0 block with the B0 constraints
 # The stage runs with the B0 tree as project root, so the constraints read
 # here are the patched copies.
+# A second round starts from the first round's routed result and times it
+# on the flow's own extraction of it: the first round's new nets have no
+# parasitics until then, and one round left the level with 52 pins over
+# the transition limit and 2 hold endpoints under it (b0_level_1).
+set round 1
+if { [info exists ::env(ECO_ROUND)] } {
+  set round $::env(ECO_ROUND)
+}
+set suffix [expr { $round == 1 ? "" : "_round$round" }]
 read_views {slow fast}
 read_db $::env(ECO_START)
 set_parasitics_model
@@ -19,7 +28,11 @@ set_dont_use $dont_use_cells
 # without wires (EST-0027): placement estimates under the SPEF stop the
 # resizer with EST-0104. The setup margins below cover the new wires.
 foreach {role corner} {slow SS fast FF} {
-  read_spef -corner $role $::env(ECO_PARASITICS)/$corner.spef
+  if { $round == 1 } {
+    read_spef -corner $role $::env(ECO_PARASITICS)/$corner.spef
+  } else {
+    read_spef -corner $role $build_dir/5_3_route_repair.spef
+  }
 }
 
 # Read the constraints once the parasitics are in, so that the port budgets
@@ -36,7 +49,7 @@ set transition_before [worst_transition]
 set slew_misses_before [sta::max_slew_violation_count]
 puts [format "A0 with B0 constraints: %d pins over the transition limit, worst %.1f ps" \
   $slew_misses_before $transition_before]
-report_check_types -max_slew -violators -digits 1 > $reports/b0_eco_slew_before.rpt
+report_check_types -max_slew -violators -digits 1 > $reports/b0_eco_slew_before$suffix.rpt
 
 # Return the kind of a path's start and end: sram, port or flop
 proc pin_kind { pin } {
@@ -65,7 +78,7 @@ set hold_rows {}
 foreach path_end $hold_ends {
   lappend hold_rows [list [$path_end pin] [path_kind $path_end] [expr { [$path_end slack] * 1e12 }]]
 }
-set stream [open $reports/b0_eco_endpoints.tsv w]
+set stream [open $reports/b0_eco_endpoints$suffix.tsv w]
 puts $stream "endpoint\tkind\thold_ff_ps\tsetup_ss_ps"
 foreach row $hold_rows {
   lassign $row pin kind hold
@@ -241,14 +254,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "ECO: $moved unchanged cells moved in legalization"
-set rounds [route_changes $changed $reports/b0_eco_drc.rpt "B0 ECO"]
+set rounds [route_changes $changed $reports/b0_eco_drc$suffix.rpt "B0 ECO round $round"]
 puts "ECO: routed in $rounds rounds"
 if { ![design_is_routed] } {
   utl::error FLW 812 "Nets are unrouted after the ECO."
 }
 
 # Record the changed cells for the report stage
-set stream [open $reports/b0_eco_cells.txt w]
+set stream [open $reports/b0_eco_cells.txt [expr { $round == 1 ? "w" : "a" }]]
 foreach inst $changed {
   set name [$inst getName]
   puts $stream "$name\t[expr { [dict exists $before $name] ? "resized" : "added" }]\t[[$inst getMaster] getName]"
