@@ -100,8 +100,15 @@ set flops_before [llength [all_registers -edge_triggered]]
 # because the rerouted neighbours of a change move hold by a few ps, and
 # repair_timing keeps 10 ps of setup at each hold buffer. Setup repair does
 # no gate cloning or buffer removal, so that the netlist keeps the A0 logic.
+# The second round sizes drivers only, so that every net keeps the
+# parasitics extracted from the first round's result (upsize_slew_drivers
+# in eco_route.tcl).
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+if { $round == 1 } {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+} else {
+  puts "B0 ECO round 2: [upsize_slew_drivers] drivers upsized for transition"
+}
 report_corner_slacks "After transition repair"
 
 # Repair hold with the delay cells freed
@@ -139,22 +146,10 @@ proc short_branches { margin_ps } {
   return [lsort -unique $loads]
 }
 
-# Return the database pin of a timing pin
-proc db_pin { pin } {
-  set name [get_full_name $pin]
-  set slash [string last / $name]
-  set inst_name [string range $name 0 [expr { $slash - 1 }]]
-  set inst [[ord::get_db_block] findInst $inst_name]
-  if { $inst eq "NULL" } {
-    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
-  }
-  return [$inst findITerm [string range $name [expr { $slash + 1 }] end]]
-}
-
 # Put a delay cell in front of one load pin, and return it
 proc insert_delay_cell { pin master_name index } {
   set block [ord::get_db_block]
-  set iterm [db_pin $pin]
+  set iterm [db_pin_of $pin]
   set net [$iterm getNet]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] hold_branch_$index]
   set branch [odb::dbNet_create $block hold_branch_net_$index]
@@ -169,7 +164,7 @@ proc insert_delay_cell { pin master_name index } {
 
 # Take a delay cell out again
 proc remove_delay_cell { pin inst } {
-  set iterm [db_pin $pin]
+  set iterm [db_pin_of $pin]
   set branch [$iterm getNet]
   set net [[$inst findITerm A] getNet]
   $iterm disconnect
@@ -220,7 +215,12 @@ report_corner_slacks "After short-branch delays"
 
 # Repair setup where it fell under 5 ps
 if { [sta::worst_slack -max -corner slow] < 5e-12 } {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
+  if { $round == 1 } {
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
+  } else {
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal \
+      -skip_buffering -verbose
+  }
   report_corner_slacks "After setup repair"
 }
 puts [format "After repair: %d pins over the transition limit, worst %.1f ps" \

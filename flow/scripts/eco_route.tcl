@@ -179,3 +179,114 @@ proc route_changes { changed report label } {
       $near_changes [destroy_wires $nets]]
   }
 }
+
+# Return the pins over their transition limit, from the checker's report
+proc slew_violator_pins {} {
+  set path [file join $::build_dir reports slew_violators.rpt]
+  report_check_types -max_slew -violators -digits 1 > $path
+  set pins {}
+  set stream [open $path]
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name] } {
+      lappend pins $name
+    }
+  }
+  close $stream
+  return [lsort -unique $pins]
+}
+
+# Return the next larger master of a cell's family and threshold voltage,
+# or an empty string
+# Families are read from ASAP7's names, FAMILYxDRIVE_ASAP7_75t_VT, and
+# only masters that the resizer may use are taken.
+proc next_drive_master { master } {
+  set name [$master getName]
+  if { ![regexp {^([A-Za-z0-9]+?)x(\d+)(f?)_ASAP7_75t_(\w+)$} $name -> family drive fast vt] } {
+    return ""
+  }
+  set best ""
+  set best_drive 1000
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if { ![regexp {^([A-Za-z0-9]+?)x(\d+)(f?)_ASAP7_75t_(\w+)$} [$other getName] -> other_family other_drive - other_vt] } {
+        continue
+      }
+      if { $other_family ne $family || $other_vt ne $vt || $other_drive <= $drive || $other_drive >= $best_drive } {
+        continue
+      }
+      set lib_cell [get_lib_cells -quiet */[$other getName]]
+      if { [llength $lib_cell] == 0 || [get_property [lindex $lib_cell 0] dont_use] } {
+        continue
+      }
+      set best $other
+      set best_drive $other_drive
+    }
+  }
+  return $best
+}
+
+# Upsize the driver of each net with a pin over its transition limit, for
+# up to three passes, without new cells or nets
+# New nets have no parasitics until the block is extracted again, so
+# buffers that repair_design adds on a routed block are placed blind: on
+# the level a second repair round that buffered a long output net for
+# transition lost 12 ps of setup on it. Sizing keeps every net and its
+# extracted parasitics. Returns the number of cells resized.
+proc upsize_slew_drivers {} {
+  set resized 0
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    set changed 0
+    set drivers {}
+    foreach name [slew_violator_pins] {
+      set pin [get_pins -quiet $name]
+      if { [llength $pin] == 0 } {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      }
+      if { [llength $pin] == 0 } {
+        set bterm [[ord::get_db_block] findBTerm $name]
+        if { $bterm eq "NULL" } {
+          puts "Slew repair: $name names no pin or port"
+          continue
+        }
+        set net [$bterm getNet]
+      } else {
+        set net [[db_pin_of $pin] getNet]
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $driver eq "" || [[$driver getMaster] isBlock] || [lsearch -exact $drivers $driver] >= 0 } {
+        continue
+      }
+      lappend drivers $driver
+      set bigger [next_drive_master [$driver getMaster]]
+      if { $bigger eq "" } {
+        puts "Slew repair: [$driver getName] ([[$driver getMaster] getName]) has no larger size"
+        continue
+      }
+      puts "Slew repair: $name, [$driver getName] [[$driver getMaster] getName] to [$bigger getName]"
+      $driver swapMaster $bigger
+      incr changed
+    }
+    incr resized $changed
+    if { $changed == 0 } {
+      break
+    }
+  }
+  return $resized
+}
+
+# Return the database pin of a timing pin
+proc db_pin_of { pin } {
+  set name [get_full_name $pin]
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr { $slash - 1 }]]
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if { $inst eq "NULL" } {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  return [$inst findITerm [string range $name [expr { $slash + 1 }] end]]
+}

@@ -35,9 +35,21 @@ set trigger [expr { $round == 1 ? 10 : 0 }]
 if { [sta::worst_slack -min] < $trigger || [sta::worst_slack -max] < $trigger || $slew_misses > 0 } {
   set record [record_cells]
   global_route -start_incremental
-  repair_design -slew_margin 17 -cap_margin 10
-  repair_timing -setup -setup_margin 10 -repair_tns 100
-  repair_timing -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 10
+  if { $round == 1 } {
+    repair_design -slew_margin 17 -cap_margin 10
+    repair_timing -setup -setup_margin 10 -repair_tns 100
+  } else {
+    # The second round sizes only, so that every net keeps its extracted
+    # parasitics (upsize_slew_drivers in eco_route.tcl says why)
+    puts "Route repair round 2: [upsize_slew_drivers] drivers upsized for transition"
+    if { [sta::worst_slack -max] < 0 } {
+      repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering \
+        -skip_gate_cloning -skip_buffer_removal
+    }
+  }
+  if { $round == 1 || [sta::worst_slack -min] < 0 } {
+    repair_timing -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 10
+  }
 
   # Legalize only the new and resized cells, a site clear of their
   # neighbours, and route them with the ECO's procedures
