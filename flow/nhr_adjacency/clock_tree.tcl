@@ -119,15 +119,47 @@ while { [llength $queue] > 0 } {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if { [string match BUF* $master] || [string match INV* $master] } {
-      if { [string match BUF* $master] && [$net getBTerms] eq "" } {
+      set output [[$inst findITerm Y] getNet]
+      if { [string match BUF* $master] && [llength [$net getBTerms]] == 0 && [llength [$output getBTerms]] == 0 } {
         lappend enable_buffers [$inst getName]
       }
-      lappend queue [[$inst findITerm Y] getNet]
+      lappend queue $output
     }
   }
 }
-if { [llength $enable_buffers] > 0 } {
-  remove_buffers [get_cells $enable_buffers]
+# Each buffer's loads go to its input net, and the buffer and its output
+# net are deleted. remove_buffers is not used: given a list that it does
+# not match, it removes every buffer of the block (3,435 here, with the
+# scan enable's tree, which no later repair rebuilds under case analysis).
+set buffers_before 0
+foreach inst [$chip_block getInsts] {
+  if { [string match BUF* [[$inst getMaster] getName]] } {
+    incr buffers_before
+  }
+}
+set removed 0
+foreach name $enable_buffers {
+  set inst [$chip_block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+set buffers_after 0
+foreach inst [$chip_block getInsts] {
+  if { [string match BUF* [[$inst getMaster] getName]] } {
+    incr buffers_after
+  }
+}
+if { $buffers_before - $buffers_after != [llength $enable_buffers] } {
+  utl::error FLW 742 "[expr { $buffers_before - $buffers_after }] buffers were removed instead of [llength $enable_buffers]."
 }
 detailed_placement
 puts [format "Table command: %d registers and multiplexers moved under the table port, %d enable buffers taken off" \
