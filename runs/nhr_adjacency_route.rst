@@ -313,7 +313,8 @@ stage to global routing):
      - 0
      - -103.4 / -56.3 ps
      - -31.2 ps
-   * - V5 with the table command moved under its port (V4)
+   * - V5 with the table command moved under its port (V4; its clock stage
+       also lost every buffer, see adjacency_route_5 below)
      - 0
      - -32.8 / -38.4 ps
      - -3.9 ps
@@ -328,11 +329,21 @@ enable's placement buffers off so that the repair after the tree buffers it
 again for the new spread. The move changes no logic.
 
 adjacency_route_5 (``make abstract-nhr_adjacency THREADS=6`` from the clock
-stage): 512 cells moved and 17 enable buffers taken off; after the tree's
-repair setup -18.2 ps and hold +21.4 / +8.7 ps (SS / FF) on placement
-parasitics; global routing without overflow (32.1% of tracks), setup
--33.3 ps before its repair and -15.0 ps after (16 endpoints), hold +0.3 ps
-at FF.
+stage): 512 cells moved; after the tree's repair setup -18.2 ps and hold
++21.4 / +8.7 ps (SS / FF) on placement parasitics; global routing without
+overflow (32.1% of tracks), setup -33.3 ps before its repair and -15.0 ps
+after (16 endpoints), hold +0.3 ps at FF; detailed routing converged in
+41.6 minutes (12,331, 4,331, 3,812 violations in the first three
+iterations, then 0). Extracted, the routed block missed setup by 36.2 ps
+(``u_lane1.a4_liveness_word[26]``, the lanes' liveness reads) and had
+4,118 pins over the transition limit, nearly all scan enable pins at
+207 ns: ``remove_buffers``, given a collection of the 17 enable buffers,
+had removed all 3,435 buffers of the block (``RSZ-0026 Removed 3435
+buffers`` in the clock stage's log), the scan enable's tree with them, and
+no later repair buffers a net held constant by case analysis. The run was
+stopped in its repair after routing. The addition now takes the enable
+buffers off by hand and stops if any other buffer goes; adjacency_route_6
+is the same build with that fix.
 
 Open
 ~~~~

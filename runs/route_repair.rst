@@ -72,3 +72,54 @@ A trial on the previous adjacency's routed database (878 changed cells,
 violations: that layout had converged only with 15% of its tracks held back,
 and its outline has since been replaced. The adjacency and the top on their
 new outlines are recorded in their route records.
+
+One set of procedures, and a second round
+-----------------------------------------
+
+The B0 ECO (``eco_route.tcl``) had its own copy of this stage's procedures,
+and its neighbourhood of a change had drifted to 0.5 um all round: its
+first run on the level rerouted 5,819 nets for 732 changes, against 1,060
+for the row alone in the A0 repair. ``route_repair.tcl`` now sources
+``eco_route.tcl``, and both use its ``record_cells``, ``changed_cells``,
+``legalize_changes`` and ``route_changes`` with the row-only neighbourhood.
+
+On level_route_6 (the level built again from its clock stage, after the
+constraints came to be read after the parasitics) one round was not
+enough: the rerouting beside its 320 changes left the output
+``ecc_uncorrectable[0]`` 2.5 ps short of setup and ``tbl_rdata[1]`` and
+``tbl_rdata[0]`` at 183.6 and 180.2 ps, and sign-off agreed
+(level_signoff_8, stopped once its timing checks had reported). The stage
+now extracts its result in a session of its own and runs a second round
+where a limit is still missed.
+
+A first version of that round repaired as the first does. ``repair_design``
+buffered the long output net for transition, the new nets were timed
+without wires (EST-0027), and after routing the output fell to -14.9 ps.
+The second round now sizes only: each net over its transition limit gets
+the next drive of its driver's family (``upsize_slew_drivers``), and setup
+is repaired with ``-skip_buffering``; hold is repaired there only where it
+is missed. The B0 ECO's second round works the same way.
+
+.. list-table:: level_route_6, slow corner, final stage's extraction
+   :header-rows: 1
+
+   * - Repair
+     - Changes
+     - Nets rerouted
+     - Setup WNS
+     - Pins over 180 ps
+   * - round 1
+     - 320 cells
+     - 746
+     - -2.5 ps
+     - 2 (183.6, 180.2 ps)
+   * - round 2, repair as round 1 (withdrawn)
+     - 9 cells
+     - 21
+     - -14.9 ps
+     - 1 (180.2 ps)
+   * - round 2, sizing only
+     - 3 cells resized (output buffers of tbl_rdata[0] and [1] BUFx2 to BUFx3, and on the output path)
+     - 2
+     - +12.5 ps
+     - 0

@@ -51,3 +51,6 @@ adjacency_var_a,nhr_adjacency,global route,func,,,,861,,,,,scratch: stock tree (
 adjacency_var_e,nhr_adjacency,global route,func,,,,484,,,,,scratch: stock tree; clock on M4-M6; GRT-0116
 adjacency_var_g,nhr_adjacency,global route,func,-123.1,-7129.2,-17.1,0,,,,,scratch: own clock addition; clock on M4-M6; after repair
 b0_level_1,nhr_level,signoff whole run,func,-45.2,-88.6,-5.2,0,0,,23050,,B0 ECO on level_route_5: 691 added 41 resized (3.27%); level_b0_signoff_1 FAIL: slack and electrical (52 pins over 120 ps; worst 153.9 ps) and record; frozen equiv DRC IR 0.588% pass
+adjacency_route_5,nhr_adjacency,detailed route,func,-36.2,-479.6,-3.1,0,0,,,,stopped in its repair after routing: every buffer had been removed in the clock stage (remove_buffers); 4118 scan enable pins at 207 ns
+level_route_6,nhr_level,final,func,12.5,0.0,8.0,0,0,3075.4,22027,49.3,rebuilt from the clock stage with constraints read after parasitics; repair after routing in two rounds (320 then 3 cells); hold is the fast corner's
+level_route_6,nhr_level,signoff whole run,func,10.4,,8.0,0,0,3075.4,22027,49.3,SIGNOFF PASS (level_signoff_10); hold +29.5 SS; IR 0.589%; clock slew 34.6 ps at TT; check_targets: insertion 343.9 ps; skew with SRAMs 79.8 ps; hold buffers 6.64%; SLVT 9.3%; B0 forecast 1.05%; latency 9

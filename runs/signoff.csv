@@ -19,18 +19,18 @@ nhr_level,bench_latency_cycles,45
 nhr_level,bench_lookups_per_cycle,2
 nhr_level,bench_window_end_ns,16503
 nhr_level,bench_window_start_ns,14725
-nhr_level,cell_area_um2,3099.3
+nhr_level,cell_area_um2,3075.37
 nhr_level,core_area_um2,23506.2
 nhr_level,die_area_um2,23796.4
 nhr_level,excepted_endpoints,0
 nhr_level,exceptions,4
-nhr_level,hold_slack_ns,0.005113
+nhr_level,hold_slack_ns,0.00795
 nhr_level,period_ns,0.888889
-nhr_level,power_mw,51.9659
-nhr_level,setup_slack_ns,0.008038
+nhr_level,power_mw,51.957
+nhr_level,setup_slack_ns,0.010374
 nhr_level,synth_cells,16066
 nhr_level,timed_endpoints,16186
-nhr_level,wire_length_um,267559
+nhr_level,wire_length_um,267058
 wewak_nhr,bench_latency_cycles,45
 wewak_nhr,bench_lookups_per_cycle,2
 wewak_nhr,bench_window_end_ns,16503

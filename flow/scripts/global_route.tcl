@@ -22,8 +22,11 @@ puts "Global routing: non-default rules taken off $clock_rules nets"
 # platform's quarter of each layer held back. The adjacency overflowed by
 # 3,154 with a quarter held back when its liveness logic was placed at a
 # density of 0.6, and with none held back its detailed routing did not
-# converge. It is now placed at a lower density and holds back 15%.
-array set layer_adjustment {nhr_level 0.25 nhr_adjacency 0.15 wewak_nhr 0.25}
+# converge. It is now placed at a lower density and held back 15% until
+# its scan enable and port buffers were kept through its clock stage
+# (adjacency_route_6): the router then ended with 6 overflows and asked for
+# 11%, so it holds back 12%.
+array set layer_adjustment {nhr_level 0.25 nhr_adjacency 0.12 wewak_nhr 0.25}
 set_global_routing_layer_adjustment M2-M7 $layer_adjustment($block)
 pin_access
 global_route -congestion_iterations 50 -verbose \
