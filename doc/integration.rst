@@ -121,10 +121,10 @@ All figures are at SS unless a corner is named.
    ================= =========================== ============= ========================= =========================
    block             run                         insertion     skew, SRAM pins counted   other figures
    ================= =========================== ============= ========================= =========================
-   ``nhr_level``     level_route_5, sign-off     349.7 ps to   87.7 ps (262.0 to         register skew 53.3 ps,
-                     level_signoff_7             the latest    349.7 ps), misses the     clock-pin transition
-                                                 of 3,410      80 ps target              33.9 ps at TT, latency
-                                                 sinks                                   165.4 to 227.9 ps at FF
+   ``nhr_level``     level_route_6, sign-off     343.9 ps to   79.8 ps (264.1 to         register skew 47.3 ps,
+                     level_signoff_10            the latest    343.9 ps)                 clock-pin transition
+                                                 of 3,410                                34.6 ps at TT, latency
+                                                 sinks                                   167.3 to 224.6 ps at FF
    ``nhr_adjacency`` adjacency_route_3, sign-off 371.4 ps      77.5 ps                   clock-pin transition
                      adj_signoff_2                                                       70.0 ps at TT on 16 pins
    ``wewak_nhr``     top_route_1, sign-off       617.5 ps from 136.5 ps (481.0 to        clock-pin transition
@@ -133,11 +133,10 @@ All figures are at SS unless a corner is named.
    ================= =========================== ============= ========================= =========================
 
 The level's insertion, skew and fast-corner latency come from
-``scripts/check_targets nhr_level`` on the database that level_signoff_7
-signed off, and its register skew and transition from that sign-off run.
-Routing made the latest registers about 28 ps later than the clock stage's
-estimate, which is why the skew target is missed (see the run record
-Level partition routing, section New outline).
+``scripts/check_targets nhr_level`` on the database that level_signoff_10
+signed off, its clock-pin transition from that sign-off run, and its
+register skew from the final stage's report. The skew with the SRAM clock
+pins is 0.2 ps inside its 80 ps target.
 
 The adjacency and top figures come from the runs on the previous
 outlines. Both blocks are being rebuilt on their new outlines, and these
@@ -148,8 +147,8 @@ routing, section New outline).
 The top's tree runs along the north strip and down each channel to the
 partition clock pin at the middle of the partition's west edge. Its share
 of the 595 ps insertion budget is 595 ps less the slowest partition's own
-insertion, so with the level at 349.7 ps the clock must reach the
-partition clock pins about 245 ps after the top's source. Skew across the
+insertion, so with the level at 343.9 ps the clock must reach the
+partition clock pins about 250 ps after the top's source. Skew across the
 hierarchy must stay within 100 ps.
 
 Scan and resets
@@ -167,7 +166,7 @@ synchronizer's first stage.
    =================== ======== ============ =====================================
    ``wewak_nhr``       0, 1     ``clk``      589 each (top_route_1)
    ``wewak_nhr``       2        ``apb_pclk`` 433 (top_route_1)
-   ``u_level_service`` 3 to 7   ``clk``      680 or 681 (level_route_5)
+   ``u_level_service`` 3 to 7   ``clk``      680 or 681 (level_route_6)
    ``u_level_tunnel``  8 to 12  ``clk``      as the service level
    ``u_level_lsp``     13 to 17 ``clk``      as the service level
    ``u_level_lag``     18 to 22 ``clk``      as the service level
@@ -256,7 +255,7 @@ and 3.5 mW for each 256x128 SRAM.
    ================= ======== ============================ ==========================================
    block             limit    measured                     run
    ================= ======== ============================ ==========================================
-   ``nhr_level``     0.75%    0.589% VSS, 0.514% VDD       level_signoff_7
+   ``nhr_level``     0.75%    0.589% VSS, 0.514% VDD       level_signoff_10
    ``nhr_adjacency`` 0.75%    0.92% VDD, 0.77% VSS, failed adj_signoff_2, previous outline and grid
    ``wewak_nhr``     2.25%    0.70%                        top_signoff_1, previous outlines
    ================= ======== ============================ ==========================================

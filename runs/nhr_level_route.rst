@@ -256,3 +256,59 @@ project's 80 ps: missed. The clock stage's own estimate on placement
 parasitics was 62.8 ps (284.9 to 321.7 ps for the registers), so routing
 made the latest registers about 28 ps later than the estimate, which takes
 clock wires on M5. Routing the clock on the upper layers is the next step.
+
+Rebuilt flow (level_route_6)
+----------------------------
+
+The stages after the clock tree now read the constraints once their
+parasitics are in (``runs/port_budget_reference.rst``), and the repair after
+routing runs a second, sizing-only round (``runs/route_repair.rst``). The
+level was built again from its clock stage with ``make abstract-nhr_level
+THREADS=6`` (placement unchanged). The clock stage's estimate was as
+before (registers 284.9 to 321.7 ps at SS, 62.8 ps with the SRAMs). Global
+routing read -17.3 ps before its repair and -4.7 ps after; detailed
+routing took 16.2 minutes; the repair changed 320 cells in its first round
+and 3 in its second.
+
+.. list-table:: level_signoff_10 (SRAM timing is typical-only: estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - verdict
+     - SIGNOFF PASS, figures recorded
+   * - setup slack, function mode, SS / TT / FF
+     - +10.4 / +72.5 / +105.7 ps
+   * - hold slack, function mode, SS / TT / FF
+     - +29.5 / +16.2 / +8.0 ps
+   * - setup slack, shift mode, SS / FF
+     - +2,962.7 / +3,187.9 ps
+   * - hold slack, shift mode, SS / FF
+     - +29.5 / +8.0 ps
+   * - register skew (sign-off's clock check), SS
+     - 47.3 ps
+   * - worst clock-pin transition, TT
+     - 34.6 ps
+   * - IR drop
+     - 0.589% (VSS), 0.514% (VDD)
+   * - DRC (deck) / router violations
+     - 0 / 0
+   * - cells / cell area / utilization
+     - 22,027 / 3,075.4 um2 / 49.3%
+   * - die area
+     - 23,796 um2 (limit 23,300 to 24,300)
+   * - power (workload, typical)
+     - 52.0 mW
+
+``scripts/check_targets nhr_level`` on the same database passes every
+target: utilization 49.3%, SLVT 9.3%, hold buffers 6.64% of the cell area,
+insertion 343.9 ps at SS, skew with the SRAM clock pins 79.8 ps (264.1 to
+343.9 ps, limit 80 ps), B0 forecast 1.05%, latency 9 cycles. Against
+level_route_5 (87.7 ps, 262.0 to 349.7 ps) the latest sink is 5.8 ps
+earlier and the earliest 2.1 ps later; the clock stage's own figures are
+the same in both runs, and the cause of the difference after routing was
+not traced. The margin to the skew target is 0.2 ps.
+
+The global routing stage's settings for the adjacency changed afterwards,
+which reran the level from global routing; the result was compared with
+this run's databases by SHA-256 (``build/level_route_6_identity.log``).
