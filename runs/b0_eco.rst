@@ -441,3 +441,58 @@ Not done
   the last few ps of hold and the last transitions; it was not tried.
 - ``make signoff-b0``, ``make eco-count`` on all three blocks and whole
   runs of the B0 sign-off configurations were not run.
+
+Rounds on fresh parasitics (b0_level_2)
+---------------------------------------
+
+The ECO now shares ``eco_route.tcl`` with the A0 repair after routing, so a
+change reroutes only the nets in its own row, and the stage runs further
+rounds: each extracts the previous round's routed result in a session of
+its own and runs the ECO again on those parasitics, sizing only (drivers
+of nets over the transition limit take the next drive, setup is repaired
+without buffering). It reads its constraints after the parasitics
+(``runs/port_budget_reference.rst``).
+
+b0_level_2 is ``make b0-nhr_level THREADS=6`` with two rounds, on
+level_route_6 (SIGNOFF PASS, level_signoff_10) and that run's parasitics::
+
+   A0 with B0 constraints, slow corner: setup WNS 12.5 ps, TNS 0.0 ps, hold WNS 24.5 ps, TNS 0.0 ps
+   A0 with B0 constraints, fast corner: setup WNS 105.9 ps, TNS 0.0 ps, hold WNS 3.0 ps, TNS 0.0 ps
+   A0 with B0 constraints: 712 pins over the transition limit, worst 152.0 ps
+
+.. list-table:: b0_level_2, slow corner setup and fast corner hold
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS
+     - Hold WNS, FF
+     - Pins over 120 ps
+     - Cells
+   * - round 1, estimated (new nets without wires)
+     - +8.8 ps
+     - +5.0 ps
+     - 33
+     - 664 added, 47 resized
+   * - round 1 routed, extracted
+     - -55.2 ps
+     - -2.6 ps
+     - 36 (worst 153.5 ps)
+     -
+   * - round 2, estimated
+     - +7.3 ps
+     - +5.0 ps
+     - 8
+     - 19 added, 44 resized (20 drivers upsized)
+   * - final stage (``final.spef``)
+     - -16.8 ps
+     - +4.2 ps
+     - 16 (worst 136.5 ps)
+     - 761 changed against A0 (3.45%), no new flip-flop
+
+The worst setup path is again the table read from ``u_lane0.slot_bank`` to
+``u_table.tbl_rdata[125]`` (3 endpoints): round 1's transition repair put
+five BUFx2 buffers on it, and each round's rerouting beside its changes
+moved it by about 20 ps. Its B0 sign-off run (level_b0_signoff_2) passed
+frozen, equivalence, DRC, LVS, IR and the rest and failed slack (setup
+-16.8 ps at SS, 3 endpoints) and electrical (16 pins over 120 ps, worst
+136.5 ps); hold passed (+4.2 ps at FF). The stage now runs a third round.

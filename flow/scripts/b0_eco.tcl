@@ -9,10 +9,13 @@ set reports $build_dir/reports
 # Read the routed A0 block with the B0 constraints
 # The stage runs with the B0 tree as project root, so the constraints read
 # here are the patched copies.
-# A second round starts from the first round's routed result and times it
-# on the flow's own extraction of it: the first round's new nets have no
+# Later rounds start from the previous round's routed result and time it
+# on the flow's own extraction of it: a round's new nets have no
 # parasitics until then, and one round left the level with 52 pins over
-# the transition limit and 2 hold endpoints under it (b0_level_1).
+# the transition limit and 2 hold endpoints under it (b0_level_1). Each
+# round's rerouting beside its changes moved the level's worst table read
+# by about 20 ps (b0_level_2: +7.3 ps estimated after round 2, -16.8 ps
+# routed), so there are three rounds, the second and third sizing only.
 set round 1
 if { [info exists ::env(ECO_ROUND)] } {
   set round $::env(ECO_ROUND)
