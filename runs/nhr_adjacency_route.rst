@@ -345,13 +345,47 @@ stopped in its repair after routing. The addition now takes the enable
 buffers off by hand and stops if any other buffer goes; adjacency_route_6
 is the same build with that fix.
 
+adjacency_route_6
+~~~~~~~~~~~~~~~~~
+
+The same build with the enable buffers taken off by hand
+(``make abstract-nhr_adjacency THREADS=6`` from the clock stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures (SS unless named)
+   * - clock tree (placement parasitics)
+     - 3,710 registers from 266.2 to 319.1 ps, skew 52.9 ps, 63.1 ps with the SRAMs
+   * - repair after the tree
+     - setup +0.7 ps, hold +25.9 / +8.6 ps (SS / FF)
+   * - global routing, 15% held back
+     - 6 overflows after 50 iterations (GRT-0116); the router asked for 11%
+   * - global routing, 12% held back
+     - no overflow (33.1% of tracks); setup -22.3 ps before repair and +1.2 ps after, hold at FF -16.8 ps after
+   * - detailed routing
+     - converged in 86.5 minutes: 17,680 violations after the first iteration, 10 or fewer from the 20th, 0 after the 34th
+   * - routed, extracted
+     - setup -25.4 ps, hold +14.3 / -14.1 ps (SS / FF), 219 pins over 180 ps
+   * - repair after routing, round 1
+     - 637 changed cells, wires taken off 1,640 nets; the incremental route stopped on DRT-1231 at ``u_lane0.command_wdata[74]/SE`` (unchanged, no changed cell within 2 um), and the route after taking 97 more nets' wires off was at 50,265 violations 60% into its first iteration when it was stopped
+
+The repair after routing therefore fails on the adjacency the way it did
+in adjacency_route_4: an unchanged scan flip-flop's SE pin loses its access
+and the retry does not converge. The cause was not traced; the scan enable
+nets, which reach most cells beside any change, are the first suspect.
+
+To measure the new outline anyway, the routed database was taken through
+the fill and final stages by hand, without the repair (in a scratch
+folder, ``5_2_route.odb`` copied as ``5_3_route_repair.odb``), and sign-off
+ran on that final database (adj_signoff_3, not recorded). It is not the
+committed flow's result, since the flow's repair stage stops.
+
 Open
 ~~~~
 
-The adjacency has no repaired, routed database on its new outline, and
-its whole sign-off was not run on it. Its last whole run is adj_signoff_2
-on the previous outline. Next steps: balance the stock tree on
-global-route parasitics instead of rebuilding it, relieve M3 in the spine
-so that the stock tree routes, and reroute only the changed cells'
-nets in the repair, with the wires near a failing pin taken off only when
-the router names it.
+The adjacency has no final database from the committed flow on its new
+outline. Its repair after routing must route on this block: the next steps
+are to keep the scan enable nets' wires unless their own pins changed, and
+to compare the pin's access before and after the incremental global route.
