@@ -125,8 +125,9 @@ All figures are at SS unless a corner is named.
                      level_signoff_10            the latest    343.9 ps)                 clock-pin transition
                                                  of 3,410                                34.6 ps at TT, latency
                                                  sinks                                   167.3 to 224.6 ps at FF
-   ``nhr_adjacency`` adjacency_route_3, sign-off 371.4 ps      77.5 ps                   clock-pin transition
-                     adj_signoff_2                                                       70.0 ps at TT on 16 pins
+   ``nhr_adjacency`` adjacency_route_6 without   406.8 ps,     110.9 ps (295.9 to        clock-pin transition
+                     the repair, sign-off        missed        406.8 ps), missed         34.4 ps at TT
+                     adj_signoff_3
    ``wewak_nhr``     top_route_1, sign-off       617.5 ps from 136.5 ps (481.0 to        clock-pin transition
                      top_signoff_1, flat timing  the source    617.5 ps) across the      39.2 ps at TT
                                                                hierarchy
@@ -138,11 +139,12 @@ signed off, its clock-pin transition from that sign-off run, and its
 register skew from the final stage's report. The skew with the SRAM clock
 pins is 0.2 ps inside its 80 ps target.
 
-The adjacency and top figures come from the runs on the previous
-outlines. Both blocks are being rebuilt on their new outlines, and these
-figures are superseded once that lands. The adjacency has no routed and
-repaired database on its new outline yet (run record Adjacency partition
-routing, section New outline).
+The adjacency's figures come from its routed database on the new outline
+taken through fill and final by hand, because the flow's repair after
+routing does not route on it (run record Adjacency partition routing,
+section adjacency_route_6): its routed tree spread well beyond the clock
+stage's estimate. The top's figures come from the runs on the previous
+outlines and are superseded once the top is rebuilt.
 
 The top's tree runs along the north strip and down each channel to the
 partition clock pin at the middle of the partition's west edge. Its share
@@ -256,13 +258,12 @@ and 3.5 mW for each 256x128 SRAM.
    block             limit    measured                     run
    ================= ======== ============================ ==========================================
    ``nhr_level``     0.75%    0.589% VSS, 0.514% VDD       level_signoff_10
-   ``nhr_adjacency`` 0.75%    0.92% VDD, 0.77% VSS, failed adj_signoff_2, previous outline and grid
+   ``nhr_adjacency`` 0.75%    0.222%                       adj_signoff_3, without the repair after routing
    ``wewak_nhr``     2.25%    0.70%                        top_signoff_1, previous outlines
    ================= ======== ============================ ==========================================
 
-The adjacency's grid was strengthened after adj_signoff_2, and its drop
-has not been measured on the new grid by sign-off (run record Adjacency
-power grid).
+The adjacency's grid has a second set of M5 straps (run record Adjacency
+power grid); with them sign-off measured 0.222% on the new outline.
 
 SRAM models
 -----------
@@ -317,25 +318,30 @@ be added, and the clock tree, SRAMs, pins and outline stay frozen.
 B0 sign-off configuration, with the same locked limits, a frozen table and
 the B0 clock entries.
 
-The ECO has been tried on the earlier A0 databases only. There the level
-changed 2.71% of its instances (b0_level_trial_4) and still missed hold by
-5.9 ps at FF on two endpoints, with 29 pins over 120 ps. The adjacency
-needed about 10% (b0_adjacency_trial_3) and was stopped before routing.
-The top was not tried. On the signed-off level (b0_level_1) the ECO
-changed 3.27% of the instances with no new flip-flop, and its B0 sign-off
-run (level_b0_signoff_1) passed the frozen, equivalence, DRC and IR checks
-but missed setup by 45.2 ps at SS on a table read path that the ECO's
-rerouting slowed, hold by 5.2 ps at FF, and left 52 pins over 120 ps. B0 is
-therefore not signed off for any block yet; the run record B0 hold and
+The ECO runs three rounds: the first repairs transition, hold (with the
+HB delay cells allowed) and setup on sign-off's A0 parasitics, and the
+second and third extract the previous round's result and size only, so
+that no net loses its parasitics. On the signed-off level (b0_level_3) it
+changed 764 of 22,027 instances (3.47%, no new flip-flop); the final
+stage's timing reads setup +7.6 ps at SS and hold +4.2 ps at FF, and 13
+pins stay over 120 ps (worst 135.2 ps), driven by cells that are already
+the largest of their family. Its B0 sign-off run is level_b0_signoff_3
+(SIGNOFF OPEN: setup +7.0 ps at SS and hold +4.2 ps at FF pass, and the electrical check fails on those 13 pins, worst 134.1 ps). The adjacency and the top have no A0 final database from
+the committed flow, so their B0 was not run. The run record B0 hold and
 transition ECO gives the details.
 
 Hand-off views
 --------------
 
-``make route-BLOCK`` builds each block to its final views, and
-``make abstract-PARTITION`` writes a partition's LEF and Liberty from its
-routed database. There is no single make target for the whole hand-off
-set yet, and the flow writes no SDC of its own.
+``make handoff`` builds the views of both revisions of every block and
+collects into ``build/handoff/REVISION/BLOCK`` the GDS, abstract LEF,
+Liberty view of each corner (each written in a session of its own),
+netlist, sign-off's SPEF of each corner, the SDC of each mode, sign-off's
+setup and hold reports at SS and FF in both modes and its static IR
+reports, with a manifest of SHA-256 sums. It needs the sign-off runs of
+both revisions (``make signoff``) and fails, naming each file, when any is
+missing; it has not yet collected a complete set, because the adjacency
+and the top have no final database from the committed flow.
 
 .. list-table:: Views of each block
    :header-rows: 1

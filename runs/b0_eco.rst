@@ -496,3 +496,29 @@ moved it by about 20 ps. Its B0 sign-off run (level_b0_signoff_2) passed
 frozen, equivalence, DRC, LVS, IR and the rest and failed slack (setup
 -16.8 ps at SS, 3 endpoints) and electrical (16 pins over 120 ps, worst
 136.5 ps); hold passed (+4.2 ps at FF). The stage now runs a third round.
+
+Third round (b0_level_3)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same stage with a third, sizing-only round (``make b0-nhr_level
+THREADS=6``). Read on its own extraction, the second round's result was
+at -16.8 ps; the third round resized 5 cells and added 1, rerouted 2 nets,
+and the final stage's extraction reads::
+
+   B0 final, slow corner: setup WNS 7.6 ps, TNS 0.0 ps, hold WNS 24.4 ps, TNS 0.0 ps
+   B0 final, fast corner: setup WNS 106.1 ps, TNS 0.0 ps, hold WNS 4.2 ps, TNS 0.0 ps
+   B0 final: 13 pins over the transition limit, worst 135.2 ps
+
+``scripts/check_eco_count --build build nhr_level``: 764 changed instances,
+3.47% of 22,027, no new flip-flop (pass). The 13 pins left over 120 ps are
+driven by cells that are already the largest of their family
+(``OA211x2_ASAP7_75t_R`` on three nets, a ``BUFx24_ASAP7_75t_R`` on a long
+wire) or by a buffer whose upsizing did not bring the pin under the limit;
+the sizing-only rounds cannot mend them, and a round that buffers them on
+extracted parasitics is the next step.
+
+Its B0 sign-off run (level_b0_signoff_3, figures recorded) ended SIGNOFF
+OPEN: slack passes (setup +7.0 ps at SS, hold +4.2 ps at FF), and frozen,
+equivalence, DRC, LVS, IR (0.589%), clocks and the rest pass; electrical
+is open with 13 pins over 120 ps at SS (worst ``wire7794/A`` at
+134.1 ps). Sign-off's own count of the changes is 3.63% of the instances.

@@ -54,3 +54,8 @@ b0_level_1,nhr_level,signoff whole run,func,-45.2,-88.6,-5.2,0,0,,23050,,B0 ECO 
 adjacency_route_5,nhr_adjacency,detailed route,func,-36.2,-479.6,-3.1,0,0,,,,stopped in its repair after routing: every buffer had been removed in the clock stage (remove_buffers); 4118 scan enable pins at 207 ns
 level_route_6,nhr_level,final,func,12.5,0.0,8.0,0,0,3075.4,22027,49.3,rebuilt from the clock stage with constraints read after parasitics; repair after routing in two rounds (320 then 3 cells); hold is the fast corner's
 level_route_6,nhr_level,signoff whole run,func,10.4,,8.0,0,0,3075.4,22027,49.3,SIGNOFF PASS (level_signoff_10); hold +29.5 SS; IR 0.589%; clock slew 34.6 ps at TT; check_targets: insertion 343.9 ps; skew with SRAMs 79.8 ps; hold buffers 6.64%; SLVT 9.3%; B0 forecast 1.05%; latency 9
+adjacency_route_6,nhr_adjacency,global route,func,1.2,0.0,-16.8,0,,,,,12% of tracks held back (6 overflows at 15%); after repair; hold is the fast corner's
+adjacency_route_6,nhr_adjacency,detailed route,func,-25.4,-360.8,-14.1,0,0,,,,extracted; 219 pins over 180 ps; converged in 86.5 min; repair after routing stopped (DRT-1231 on an unchanged SE pin then 50265 violations in the retry)
+adjacency_route_6,nhr_adjacency,signoff whole run,func,-25.3,,-14.1,0,0,2994.3,18543,54.3,adj_signoff_3 on the routed database taken through fill and final by hand without repair (not recorded): FAIL slack electrical clocks record; IR 0.222%; DRC 0; clock slew 34.4 ps at TT; check_targets: insertion 406.8 ps and skew 110.9 ps missed; B0 forecast 5.32% missed
+b0_level_2,nhr_level,signoff whole run,func,-16.8,-23.5,4.2,0,0,3132.1,,,two ECO rounds on level_route_6: 761 changed (3.45%); level_b0_signoff_2 FAIL: slack (3 endpoints) electrical (16 pins over 120 ps; worst 136.5 ps); hold at FF
+b0_level_3,nhr_level,signoff whole run,func,7.0,,4.2,0,0,3132.3,,,three ECO rounds on level_route_6: 764 changed (3.47%; no new flip-flop); level_b0_signoff_3 OPEN: electrical only (13 pins over 120 ps; worst 134.1 ps); IR 0.589%; DRC 0; frozen and equivalence pass; hold at FF

@@ -13,31 +13,51 @@ a top.
 
 ## Status
 
-The locked limits now fix each partition's outline (level 23,300 to
-24,300 um2, adjacency 15,600 to 16,300 um2, top at most 164,000 um2), so
-every block is being built again on them by the project's own stages
-(`make route-BLOCK`).
+The locked limits fix each partition's outline (level 23,300 to
+24,300 um2, adjacency 15,600 to 16,300 um2, top at most 164,000 um2), and
+every block is built on them by the project's own stages
+(`make route-BLOCK`, `THREADS=6` by default, the count of every recorded
+run).
 
-- `nhr_level` is signed off on its new outline (23,796 um2): SIGNOFF PASS,
-  level_signoff_7 on run level_route_5 (commit 47ba239 flow, figures
-  recorded in `runs/signoff.csv`). Its routed picture is
+- `nhr_level` is signed off on its outline (23,796 um2): SIGNOFF PASS,
+  level_signoff_10 on run level_route_6 (figures recorded in
+  `runs/signoff.csv`), and `scripts/check_targets` passes every project
+  target on the same database. Its routed picture is
   `runs/nhr_level_routed.png`.
-- `nhr_adjacency` is not signed off. On its new outline (16,240 um2) it was
-  routed without violations, but it misses setup by 111.2 ps at SS and its
-  repair after routing did not converge, so it has no final database there
-  (`runs/nhr_adjacency_route.rst`). Its last whole sign-off run is
-  adj_signoff_2 on the previous outline (OPEN).
-- `wewak_nhr` is not signed off and was not rebuilt on the new partition
-  outlines, since it is placed on the partitions' final views. Its last whole
-  run is top_signoff_1 on the previous outlines. Its configuration now lists
-  every clock-domain crossing and the unread `apb_pprot`.
-- B0: the ECO stage (`make b0-BLOCK`, `eco/`, `signoff/BLOCK_b0.toml`,
-  `scripts/check_eco_count`) was run on the signed-off level (b0_level_1):
-  732 instances changed (3.27%, no new flip-flop, check passes), and its B0
-  sign-off run (level_b0_signoff_1) passes frozen, equivalence, DRC, IR
-  (0.588%) and the rest but fails slack (setup -45.2 ps at SS on 5
-  endpoints, hold -5.2 ps at FF on 2) and electrical (52 pins over 120 ps,
-  worst 153.9 ps); see `runs/b0_eco.rst`. Release 1.0 is not recorded.
+- `nhr_adjacency` is not signed off. It is built on its outline
+  (16,240 um2) with its table command kept under the table port
+  (adjacency_route_6): global routing without overflow, detailed routing
+  converged, but the repair after routing stops on DRT-1231 and does not
+  route, so the committed flow gives it no final database. Taken through
+  fill and final by hand without the repair, its sign-off run
+  (adj_signoff_3, not recorded) passes IR (0.222%), DRC, the outline goal
+  and the function checks and fails slack, electrical and clocks; its
+  routed clock spread to 406.8 ps of insertion and 110.9 ps of skew
+  (`runs/nhr_adjacency_route.rst`).
+- `wewak_nhr` is not signed off and was not rebuilt on the partitions' new
+  outlines, since it is placed on their final views and the adjacency has
+  none from the committed flow. Its last whole run is top_signoff_1 on the
+  previous outlines.
+- B0: the ECO stage (`make b0-BLOCK`) now runs three rounds, the later two
+  sizing only on the previous round's extraction. On the signed-off level
+  (b0_level_3): 764 instances changed (3.47%, no new flip-flop), setup
+  +7.6 ps and hold +4.2 ps at FF in the final stage's timing, 13 pins left
+  over 120 ps (worst 135.2 ps). Its sign-off run level_b0_signoff_3 is
+  SIGNOFF OPEN: every check passes but electrical, with 13 pins over
+  120 ps (worst 134.1 ps at SS) (`runs/b0_eco.rst`). The adjacency and the top have no A0
+  final database from the committed flow, so their B0 was not run, and
+  release 1.0 is not recorded.
+
+Recent flow changes, each with its record: the stages after the clock
+tree read their constraints after their parasitics, so that the port
+budgets count from the right register (`runs/port_budget_reference.rst`);
+the repair after routing and the B0 ECO share one set of routing
+procedures, and both go on in sizing-only rounds on their own
+extraction (two rounds for the repair, three for the ECO)
+(`runs/route_repair.rst`); the adjacency keeps its table command under
+the table port and the tree builder's ungated branch
+(`runs/nhr_adjacency_route.rst`); `make handoff` collects the hand-off
+views.
 
 RTL freeze: the RTL was frozen at commit 382129f. Two changes followed, both
 in the adjacency, each named with the report that called for it
@@ -52,62 +72,75 @@ Figures come from the runs named in `runs/runs.csv` and the records in
 `runs/`. Timing is at the slow (SS), typical (TT) and fast (FF) corners with
 5% derates and 25 ps (setup) and 5 ps (hold) of uncertainty. The SRAM
 macros have typical-only timing, power and no layout, so every timing,
-power and IR figure here is an estimate. The adjacency and top columns are
-from the previous outlines and are superseded once those blocks are
-rebuilt.
+power and IR figure here is an estimate. The top column is from the
+previous outlines (top_signoff_1) and is superseded once the top is rebuilt.
 
-| target | limit | `nhr_level` (level_signoff_7) | `nhr_adjacency` (adj_signoff_2, previous outline) | `wewak_nhr` (top_signoff_1, previous outlines) |
+| target | limit | `nhr_level` (level_signoff_10) | `nhr_adjacency` (adj_signoff_3, hand-finished, unrepaired) | `wewak_nhr` (top_signoff_1, previous outlines) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | OPEN | not signed off |
-| setup WNS, function, SS / FF | at least 0 | +8.0 / +109.0 ps | -62.3 / +79.7 ps | +72.1 ps / met |
-| hold WNS, function, SS / FF | at least 0 | +28.1 / +5.1 ps | +19.9 / -9.2 ps | -22.4 / -16.1 ps |
-| setup WNS, shift, SS / FF | at least 0 | +2,976.6 / +3,198.1 ps | +3,059.2 / +3,244.8 ps | met / met |
-| hold WNS, shift, SS / FF | at least 0 | +28.1 / +5.1 ps | +19.9 / -9.2 ps | -22.4 / -16.1 ps |
+| sign-off verdict | SIGNOFF PASS | PASS | FAIL (slack, electrical, clocks, record) | not signed off |
+| setup WNS, function, SS / FF | at least 0 | +10.4 / +105.7 ps | -25.3 / +93.0 ps | +72.1 ps / met |
+| hold WNS, function, SS / FF | at least 0 | +29.5 / +8.0 ps | +14.3 / -14.1 ps | -22.4 / -16.1 ps |
+| setup WNS, shift, SS / FF | at least 0 | +2,962.7 / +3,187.9 ps | +3,038.4 / +3,225.7 ps | met / met |
+| hold WNS, shift, SS / FF | at least 0 | +29.5 / +8.0 ps | +14.3 / -14.1 ps | -22.4 / -16.1 ps |
 | DRC (deck) / router violations | 0 | 0 / 0 | 0 / 0 | 0 (305 of 1,521 windows) / 0 |
-| static IR drop | 0.75% (partitions), 2.25% (top) | 0.589% | 0.92% VDD, 0.77% VSS | 0.70% |
-| insertion delay, SS | 350 ps (partition), 595 ps (top) | 349.7 ps | 371.4 ps | 617.5 ps (flat) |
-| skew with SRAM clock pins, SS | 80 ps (partition), 100 ps (hierarchy) | 87.7 ps (missed) | 77.5 ps | 136.5 ps (flat) |
-| clock-pin transition, TT | at most 60 ps | 33.9 ps | 70.0 ps (16 pins) | 39.2 ps |
-| die area | level 23,300 to 24,300, adjacency 15,600 to 16,300, top at most 164,000 um2 | 23,796 um2 | 14,825 um2 (previous limit) | 150,410 um2 |
-| utilization | 50% / 54% within one point | 49.4% | 57.4% | 72.3% (partitions as macros) |
-| cells | about 110,000 in all | 22,359 | 17,979 | 14,290 |
-| SLVT share | at most 25% | 9.2% | 13.8% | 11.4% |
-| hold-buffer area | under 10% of cell area | 7.35% | 7.05% | 4.90% |
-| B0 forecast | at most 4% of instances | 1.07% | 5.62% | 5.24% |
+| static IR drop | 0.75% (partitions), 2.25% (top) | 0.589% | 0.222% | 0.70% |
+| insertion delay, SS | 350 ps (partition), 595 ps (top) | 343.9 ps | 406.8 ps (missed) | 617.5 ps (flat) |
+| skew with SRAM clock pins, SS | 80 ps (partition), 100 ps (hierarchy) | 79.8 ps | 110.9 ps (missed) | 136.5 ps (flat) |
+| clock-pin transition, TT | at most 60 ps | 34.6 ps | 34.4 ps | 39.2 ps |
+| die area | level 23,300 to 24,300, adjacency 15,600 to 16,300, top at most 164,000 um2 | 23,796 um2 | 16,240 um2 | 150,410 um2 (previous limit) |
+| utilization | 50% / 54% within one point | 49.3% | 54.3% | 72.3% (partitions as macros) |
+| cells | about 110,000 in all | 22,027 | 18,543 | 14,290 |
+| SLVT share | at most 25% | 9.3% | 14.3% | 11.4% |
+| hold-buffer area | under 10% of cell area | 6.64% | +14.3 / -14.1 psA | 4.90% |
+| B0 forecast | at most 4% of instances | 1.05% | 5.32% (missed) | 5.24% |
 | latency per level | at most 10 cycles | 9 | | |
 | throughput / latency | 2 lookups a cycle / 48 cycles | | | 2.0 / 45 (bench) |
 
 Sign-off figures come from `build/signoff/NAME/report.json` of the runs
-named; the insertion delay, skew, utilization, SLVT, hold-buffer and B0
-rows come from `scripts/check_targets` on the same final databases.
+named; the insertion delay, skew, utilization, cells, SLVT, hold-buffer
+and B0 rows come from `scripts/check_targets` on the same final databases.
+
+B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
+
+| B0 figure | limit | `nhr_level` | `nhr_adjacency` | `wewak_nhr` |
+|---|---|---|---|---|
+| run | | b0_level_3, level_b0_signoff_3 | not run | not run |
+| sign-off verdict | SIGNOFF PASS | OPEN (electrical) | | |
+| setup WNS, SS / FF | at least 0 (25 ps uncertainty) | +7.0 / +106.1 ps | | |
+| hold WNS, SS / FF | at least 0 (10 ps uncertainty) | +24.4 / +4.2 ps | | |
+| worst data transition | 120 ps | 134.1 ps at SS, 13 pins over (missed) | | |
+| instances changed against A0 | at most 4%, no new flip-flop | 764 (3.47%), 0 new flip-flops | | |
+| static IR drop | 0.75% | 0.589% | | |
 
 ## Open items
 
-- `nhr_adjacency` on its new outline: setup -111.2 ps at SS after routing
-  (input `tbl_req` to the table command registers, whose clock arrives
-  87 ps before the budget's reference once the clock is routed), and the
-  repair after routing did not converge (57,122 to 32,333 violations in
-  three iterations after a DRT-1231 round). Without the adjacency's own
-  clock addition the tree is better balanced but global routing overflows.
-  Its IR drop, clock transition and insertion are not measured on the new
-  outline. `signoff/pending` keeps the rows of its last whole run.
-- `nhr_level`: skew with the SRAM clock pins is 87.7 ps after routing
-  against the project's 80 ps (62.8 ps on the clock stage's estimate).
-- `wewak_nhr`: not rebuilt on the new outlines. Its clock stage now splits
-  the north strip's registers in three (register skew 33.0 ps instead of
+- `nhr_adjacency`: the repair after routing does not route on this block.
+  In adjacency_route_6 its incremental route stopped on DRT-1231 at an
+  unchanged scan flip-flop's SE pin, and the retry did not converge, as in
+  adjacency_route_4; so the committed flow gives it no final database. Its
+  routed clock also spread far beyond the clock stage's estimate
+  (registers 281.2 to 380.2 ps at SS after routing, against 266.2 to
+  319.1 ps on placement parasitics), which breaks the insertion (350 ps)
+  and skew (80 ps) targets. Both are causes to fix at their source before
+  the adjacency can be signed off (`runs/nhr_adjacency_route.rst`).
+- `wewak_nhr` was not rebuilt on the partitions' new outlines, since it is
+  placed on the adjacency's final views. Its clock stage now splits the
+  north strip's registers in three (register skew 33.0 ps instead of
   93.5 ps on the previous top's placement) but has not been routed. Flat
-  timing now times shift mode too; on the previous databases it misses
-  setup by 55.5 ps and hold by 21.0 ps (SS) and 6.1 ps (FF), insertion
-  617.5 ps and skew 136.5 ps (`runs/flat_timing.rst`).
+  timing on the previous databases misses setup by 55.5 ps and hold by
+  21.0 ps (SS) and 6.1 ps (FF), insertion 617.5 ps and skew 136.5 ps
+  (`runs/flat_timing.rst`).
+- B0: the level's last transitions need a buffering round on extracted
+  parasitics (its drivers are the largest of their family); the
+  adjacency's and the top's B0 wait for their A0 final databases.
 - Macro enables: the specification states when each macro may be enabled,
   but no bench assertion checks it, because sign-off's design check rejects
   a bench that reaches inside the design (`doc/verification.rst`). Mutant
   survivors stay listed there.
-- B0: the level's ECO round rerouted 5,819 nets beside its 732 changes and
-  lost 53 ps of setup on a table read path; rerouting only the changed
-  nets and a second round are next (`runs/b0_eco.rst`). The adjacency and
-  the top have no A0 database on their new outlines to start from. The
-  hand-off views have no single make target yet.
+- The hand-off target (`make handoff`) is written and fails, as it must,
+  while a revision's views or sign-off reports are missing; it has not
+  collected a complete set, since the adjacency and the top have no final
+  databases from the committed flow. Release 1.0 is not recorded.
 - The SRAMs have typical-only timing and no layout, so all timing, power
   and IR figures are estimates.
 
