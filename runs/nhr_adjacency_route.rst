@@ -382,10 +382,21 @@ folder, ``5_2_route.odb`` copied as ``5_3_route_repair.odb``), and sign-off
 ran on that final database (adj_signoff_3, not recorded). It is not the
 committed flow's result, since the flow's repair stage stops.
 
+A probe on the same routed database (scratch copy, eight threads, the
+repair run by hand) kept the wires of every net of more than eight pins
+unless a changed cell was on it, which took 1,487 nets' wires off instead
+of 1,640. Its incremental route was at 22,616 violations 60% into its
+first iteration and then stopped on the same pin,
+``u_lane0.command_wdata[74]/SE``. The size of the neighbourhood is
+therefore not the cause; that register is one of lane 0's table command
+registers. Why its pin loses access was not traced. The probe was stopped
+there.
+
 Open
 ~~~~
 
 The adjacency has no final database from the committed flow on its new
 outline. Its repair after routing must route on this block: the next steps
-are to keep the scan enable nets' wires unless their own pins changed, and
-to compare the pin's access before and after the incremental global route.
+are to compare that pin's access before and after the incremental global
+route, and to let the incremental route run as many iterations as the
+block's own detailed route needed (34).
