@@ -72,8 +72,12 @@ Figures come from the runs named in `runs/runs.csv` and the records in
 `runs/`. Timing is at the slow (SS), typical (TT) and fast (FF) corners with
 5% derates and 25 ps (setup) and 5 ps (hold) of uncertainty. The SRAM
 macros have typical-only timing, power and no layout, so every timing,
-power and IR figure here is an estimate. The top column is from the
-previous outlines (top_signoff_1) and is superseded once the top is rebuilt.
+power and IR figure here is an estimate. The level's A0 figures come from
+the flow as committed at 6f3ba6c (level_route_6; its rerun there gave
+byte-identical databases), its B0 figures from e63fd22 (b0_level_3), and
+the adjacency's from 6f3ba6c (adjacency_route_6, finished by hand without
+its repair after routing). The top column is from the previous outlines
+(top_signoff_1) and is superseded once the top is rebuilt.
 
 | target | limit | `nhr_level` (level_signoff_10) | `nhr_adjacency` (adj_signoff_3, hand-finished, unrepaired) | `wewak_nhr` (top_signoff_1, previous outlines) |
 |---|---|---|---|---|
