@@ -353,4 +353,98 @@ What the runs leave out
   runs it on netlists as well, and its design check fails a testbench that
   reaches inside the design, whether by a hierarchical name or by a probe
   bound to the macro models. The mutants that break the rule therefore
-  survive (section Mutants).
+  survive the sign-off command's mutant check (section Mutants). The macro
+  enable check below watches the enables of the RTL instead.
+
+Macro enable check
+~~~~~~~~~~~~~~~~~~
+
+The macro enable check simulates ``nhr_level`` and ``nhr_adjacency`` alone
+in Icarus, outside the sign-off command, so its testbench
+(``tests/macro_enables/macro_enables_tb.sv``) may read the signals that the
+specification names for each term (section Memories, table Signals of the
+macro enables). You run it from the project root with ``make
+macro-enables``, or with ``scripts/macro_enables --seed N --cycles N`` for
+another seed or length. ``make macro-enables-bad`` runs it on each bad input
+and passes only when every one fails.
+
+Between clock edges the testbench computes the expected ``ce`` of each of
+the 12 macros as its bank's lookup term OR its bank's table term, and the
+expected ``we`` as the table term of its lane and table AND the command's
+write bit. It compares them with the pins of the macro wrappers, and an
+unknown value on either side counts as a mismatch. The first mismatch ends
+the run with the cycle, the wrapper pin, and the expected and seen values.
+The testbench also checks the following:
+
+* The C1 and A1 terms (valid, drop bit, pointer range and bank) equal the
+  lookup that the testbench drove a cycle earlier, and a lookup that
+  arrived dropped or out of range reaches C5 valid and dropped.
+* The lookup term and the table term of a lane never meet in one cycle.
+* Each lane that a command names acts once, in the first cycle from the
+  second after ``tbl_req`` in which the table's read stage holds no lookup,
+  and no lane acts at any other time.
+
+After reset the testbench writes every group, slot and adjacency word in
+both lanes. About a third of the group entries are invalid, empty,
+uncorrectable, corrected or close to the end of the slot table, so lookups
+are also dropped at C3 and C5. Lookups and table commands then run together
+for 40,000 cycles. Each partition changes its load every 64 to 511 cycles
+between idle, 25%, 85% and a lookup every cycle on both lanes. Of the
+lookups, 15% arrive with the drop bit set and 15% carry a pointer out of
+range (512 or more in the level, 1,024 or more in the adjacency). A new
+command follows a few cycles after ``tbl_done``. Commands write one or both
+lanes and read either lane of every table of the partition, read and write
+liveness words, and name tables that the partition lacks. While ``tbl_req``
+is low the other table port inputs carry random values. The run fails when
+a macro never saw a lookup read, a table read or a write, when a drop case
+of either lane never reached its read stage, or when no command waited for
+a lookup.
+
+.. table:: Macro enable run on the RTL of commit 06230d8
+
+   ======================= ==================================================
+   command                 result
+   ======================= ==================================================
+   ``make macro-enables``  ``ENABLES PASS 45204 cycles, every enable of the
+                           12 macros matched its terms`` (seed 1, 3,187 level
+                           and 3,391 adjacency commands, at least 4,993
+                           lookup reads, 141 table reads and 457 writes in
+                           every macro, about 40 s)
+   ======================= ==================================================
+
+Each bad input in ``tests/cases/macro_enables`` makes in the lane module a
+change of a surviving sign-off mutant, so both lanes carry it, where the
+mutant changes one lane. ``make macro-enables-bad`` passed on commit 06230d8,
+every case failing at its first mismatch.
+
+.. table:: Bad inputs of the macro enable check
+
+   ================================= ================================ =========================== ======================================================
+   case                              change                           mutant                      first mismatch
+   ================================= ================================ =========================== ======================================================
+   ``level_group_read_when_dropped`` drop bit left out of ``c1_read`` mut_level 109               cycle 5131, ``u_level.u_lane0_group_bank0.ce`` 0, seen 1
+   ``level_slot_read_when_dropped``  drop bit left out of ``c5_read`` mut_level 30, 103           cycle 5135, ``u_level.u_lane0_slot_bank0.ce`` 0, seen 1
+   ``adjacency_read_when_dropped``   drop bit left out of             mut_adj 104                 cycle 5138, ``u_adjacency.u_lane1.u_bank0.ce`` 0, seen 1
+                                     ``lookup_read``
+   ``adjacency_read_without_lookup`` ``lookup_read`` is the pointer   mut_adj 10                  cycle 0, ``u_adjacency.u_lane0.u_bank1.ce`` 0, seen 1
+                                     range alone
+   ``adjacency_bank1_on_every_read`` pointer bit 9 left out of        mut_adj 17                  cycle 5130, ``u_adjacency.u_lane1.u_bank1.ce`` 0, seen 1
+                                     ``bank1_enable``
+   ``adjacency_read_out_of_range``   pointer range left out of        mut_top 104                 cycle 5132, ``u_adjacency.u_lane0.u_bank0.ce`` 0, seen 1
+                                     ``lookup_read``
+   ================================= ================================ =========================== ======================================================
+
+The sign-off mutants still survive the sign-off testbench, which cannot
+watch the enables. This check catches their changes on the RTL when both
+lanes carry them. It does not cover the following:
+
+* Netlists. The check runs on the RTL only.
+* The drop bit at C5 for causes at C3 and C5. The testbench has no model of
+  the group read, the hash or the slot sum, so it takes that bit from the
+  lane. A lane that sets it wrongly and enables its slot bank to match
+  passes here, and only the top-level testbench sees the result.
+* Read-data registers that load when nothing reads (mut_adj 18, mut_level
+  91 and 105, mut_top 105), and ``tbl_done`` and ``tbl_rdata``.
+* Resets during traffic, and ``test_mode`` and scan, which stay low.
+* The partitions inside the top, with the table port driven by the command
+  engine. A run uses one seed.

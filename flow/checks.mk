@@ -4,13 +4,13 @@ CHECK_JOBS ?= 2
 BLOCK ?= nhr_level
 
 .PHONY: checks checks-bad flat-timing flat-timing-bad check-targets check-targets-all \
-  check-targets-bad fourstate fourstate-bad
+  check-targets-bad fourstate fourstate-bad macro-enables macro-enables-bad
 
 # Run every check on the newest databases
-checks: flat-timing check-targets-all fourstate
+checks: flat-timing check-targets-all fourstate macro-enables
 
 # Show each check failing on its bad input
-checks-bad: flat-timing-bad check-targets-bad fourstate-bad eco-count-bad
+checks-bad: flat-timing-bad check-targets-bad fourstate-bad macro-enables-bad eco-count-bad
 
 # Time the top and its partitions flat
 # Final views are read where every block has them, else the placed
@@ -44,3 +44,15 @@ fourstate:
 fourstate-bad:
 	scripts/fourstate_reset --patch tests/cases/fourstate_reset/request_valid_without_reset.patch \
 	  --expect-failure
+
+# Check the SRAM macro enables of both partitions
+macro-enables:
+	scripts/macro_enables
+
+macro-enables-bad:
+	status=0; \
+	for patch in tests/cases/macro_enables/*.patch; do \
+	  scripts/macro_enables --patch $$patch --work $(BUILD)/macro_enables/$$(basename $$patch .patch) \
+	    --expect-failure || status=1; \
+	done; \
+	exit $$status

@@ -65,3 +65,6 @@ ci-checks: eco-count-bad
 .PHONY: ci-shift
 ci-shift: $(BUILD)/nhr_level/3_3_place.v
 	scripts/scan_shift_sim $(BUILD)/nhr_level/3_3_place.v $(BUILD)/nhr_level/scan_chains.json
+
+# The SRAM macro enable rule, shown failing on its bad cases
+ci-checks: macro-enables macro-enables-bad

@@ -137,10 +137,13 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
 - B0: the level's last transitions need a buffering round on extracted
   parasitics (its drivers are the largest of their family); the
   adjacency's and the top's B0 wait for their A0 final databases.
-- Macro enables: the specification states when each macro may be enabled,
-  but no bench assertion checks it, because sign-off's design check rejects
-  a bench that reaches inside the design (`doc/verification.rst`). Mutant
-  survivors stay listed there.
+- Macro enables: sign-off's design check rejects a bench that reaches
+  inside the design, so the sign-off mutants that enable an unused SRAM
+  read still survive its bench. The project's macro enable check
+  (`make macro-enables`, an RTL simulation of both partitions with
+  assertions on every macro's chip and write enable) checks the
+  specification's rule and fails on each of six bad inputs made from those
+  mutants; it does not run on netlists (`doc/verification.rst`).
 - The hand-off target (`make handoff`) is written and fails, as it must,
   while a revision's views or sign-off reports are missing; it has not
   collected a complete set, since the adjacency and the top have no final
@@ -177,5 +180,5 @@ make ci
 
 `make ci` runs the sign-off command's lock, design, bench and mutant checks
 for the top and both partitions, its early constraint check on every level,
-the level partition through placement, and the project's floorplan, scan and
-shift checks. `.ci/run` installs what it needs and calls it.
+the level partition through placement, and the project's floorplan, scan,
+shift and macro enable checks. `.ci/run` installs what it needs and calls it.
