@@ -400,3 +400,93 @@ outline. Its repair after routing must route on this block: the next steps
 are to compare that pin's access before and after the incremental global
 route, and to let the incremental route run as many iterations as the
 block's own detailed route needed (34).
+
+The repair after routing now routes every signal net again on this block
+(``runs/route_repair.rst``): its first round converged in 114 minutes, and
+its second round's incremental global route ended congested. The stage
+with that fixed was started on adjacency_route_6's routed database and had
+not ended when this record was written.
+
+Routed clock against its estimate
+---------------------------------
+
+The routed tree is late and wide because the clock stage balances it on
+placement parasitics, with every clock wire taken as M5, while the router
+lays most of it lower. Register clock arrivals of clk at SS on
+adjacency_route_6's own databases (``report_clock_arrivals`` of
+``route_setup.tcl``, one session per database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Mean
+     - Earliest to latest
+     - Register skew
+     - With SRAM pins
+   * - placement (``4_2_repair.odb``)
+     - 294.5 ps
+     - 266.0 to 317.1 ps
+     - 51.1 ps
+     - 62.1 ps
+   * - global routes (``5_1_grt.odb``)
+     - 326.7 ps
+     - 286.4 to 374.0 ps
+     - 87.6 ps
+     - 98.1 ps
+   * - extracted routes (``5_2_route.odb``)
+     - 328.6 ps
+     - 281.2 to 380.2 ps
+     - 99.0 ps
+     - 101.7 ps
+
+The global routes predict the routed tree to within 6 ps at both ends, so
+the tree can be judged and balanced at global routing. The routed clock
+nets run 6.3 mm on M2, 11.5 mm on M3, 4.4 mm on M4, 5.3 mm on M5 and
+0.5 mm on M6 (wire lengths read from ``5_2_route.odb``).
+
+Two probes from ``4_2_repair.odb`` (scratch, two threads each) routed the
+clock on the upper layers only, with 12% of the tracks held back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock layers
+     - Overflow
+     - Earliest to latest at SS
+     - Register skew
+     - Setup SS, hold FF
+   * - M2 to M6 (adjacency_route_6)
+     - 0
+     - 286.4 to 374.0 ps
+     - 87.6 ps
+     - +1.2 ps, -16.8 ps (after repair)
+   * - M4 to M6
+     - 0
+     - 286.7 to 366.7 ps
+     - 80.0 ps
+     - -23.0 ps, -28.6 ps
+   * - M5 to M6
+     - 0
+     - 281.4 to 361.4 ps
+     - 80.0 ps
+     - -27.1 ps, -15.5 ps
+
+The upper layers take 7 to 13 ps off the latest register and leave the
+spread, so the layers are not the main cause. Register by register, the
+global routes add 16 to 62 ps to the placement estimate (mean 31.9 ps over
+619 leaf nets), and the most is added upstream of the leaves, whose own
+nets are short: the leaves of ``clkbuf_leaf_8``, ``_10`` and ``_11`` of
+``clk_regs``, of ``u_liveness.g_word[44]`` and ``[45]``, of
+``u_lane1.m1_clk`` and of ``u_table.rdata_clk`` (6 to 35 um of half
+perimeter) gain 50 to 62 ps, most leaves of the ungated branch 16 to
+20 ps. Which upstream nets take the difference was not traced. A third probe moved the
+branch heads on the global routes with ``balance_branches`` (a head whose
+registers are late moves up its buffer chain, an early one gets a delay
+stage): 20 late liveness branches moved onto the one net
+``delaynet_16_clk`` and the spread grew to 278.2 to 413.3 ps (skew
+135.2 ps), so balancing branch by branch after the tree is not the fix
+either. The tree has to be built on wire parasitics close to the global
+routes: a clock wire model taken from the global routes of a first pass,
+or the liveness words' leaves placed so that their wires stay short. That
+is the next step, with a new build from the clock stage.

@@ -123,3 +123,73 @@ is missed. The B0 ECO's second round works the same way.
      - 2
      - +12.5 ps
      - 0
+
+Routing every signal net again (adjacency and top)
+--------------------------------------------------
+
+The row-neighbour route did not work on the adjacency or the top. On
+adjacency_route_6 the first round's incremental route (637 changes, the
+wires of 1,640 nets taken off) stood at 28,934 violations at 80% of its
+first pass, against 15,072 for the whole first pass of the stage's own
+detailed route, and stopped with DRT-1231 on an unchanged pin::
+
+   [ERROR DRT-1231] Pin u_lane0.command_wdata\[74\]$_DFF_PP_/SE does not have access point
+   Route repair round 1: round 1 stopped on u_lane0.command_wdata\[74\]$_DFFE_PP_/SE (unchanged, 0 changed cells within 2 um); wires taken off 97 nets
+
+A trial of the top on the new outlines (scratch build on views of the
+adjacency without repair, four threads) met the same in its first round
+(124 changes, 280 nets rerouted): 3,328 and then 251 violations, then
+DRT-1231 on ``_16309_/A`` and ``u_apb_regs.command_wdata[22]/SE``, both
+unchanged and with no change within 2 um.
+
+In every case the router ran its first pass without the error and stopped
+in the second or third, where its search-and-repair windows take up nets
+that the round did not touch. That fits pin access computed with the
+other nets' wires in place: a pin that a routed net passes close to has no
+free access point once its own net is ripped up. This is inferred from the
+logs and was not traced in the router.
+
+The adjacency and the top now route a round's changes as follows
+(``flow/nhr_adjacency/route_repair.tcl``, which the top's addition
+sources). With more than 100 changes, the incremental global route gives
+the changed nets their guides, every other signal net keeps the guides of
+the global routing stage, the wires of every signal net come off, and the
+block is routed again from the guides. Clock nets keep their wires, so
+that the tree's routed latencies stand. With 100 changes or fewer the
+round first tries the row-neighbour route and falls back to the whole
+route where it stops. The incremental global route may end congested,
+because the adjacency's second round otherwise stopped there::
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   [ERROR DRT-0352] Input route guides are congested.
+
+.. list-table:: Repair after routing on adjacency_route_6's routed database, six threads
+   :header-rows: 1
+
+   * - Round
+     - Changes
+     - Route
+     - Result
+   * - 1
+     - 637 cells
+     - 17,418 signal nets again: 20,575, 3,361, 1,762, 1,294 ... 9, 0 violations
+     - converged in 114 minutes (1:54:23); extracted: setup -71.4 ps at SS, hold +25.4 / +5.5 ps (SS / FF), 72 pins over 180 ps
+   * - 2, first run
+     - 63 cells (27 drivers upsized)
+     - incremental global route ended congested (GRT-0116)
+     - stopped (DRT-0352)
+   * - 2, trial with the congestion allowed (scratch, three threads)
+     - 63 cells
+     - 92 nets beside the changes: 2,069 and 331 violations, then DRT-1231 on ``u_liveness.g_word[6].word[3]/SE`` (unchanged)
+     - fell back to the whole route; stopped for time
+
+Before the first round the routed block missed setup by 25.4 ps and hold
+at FF by 14.1 ps with 219 pins over 180 ps. The whole route fixed hold and
+most transitions, but its worst setup path now runs through a buffer that
+the round placed without parasitics (``chain0_in[0]`` to
+``u_table.access[0]``, ``wire9880`` a BUFx2 driving 29.8 fF at 149 ps),
+which the second round resizes (to BUFx5). Each whole route of the
+adjacency takes about two hours on six threads, so its repair stage now
+takes about four. The full stage with the fixed second round was started
+on the same routed database and had not ended when this record was
+written.

@@ -59,3 +59,6 @@ adjacency_route_6,nhr_adjacency,detailed route,func,-25.4,-360.8,-14.1,0,0,,,,ex
 adjacency_route_6,nhr_adjacency,signoff whole run,func,-25.3,,-14.1,0,0,2994.3,18543,54.3,adj_signoff_3 on the routed database taken through fill and final by hand without repair (not recorded): FAIL slack electrical clocks record; IR 0.222%; DRC 0; clock slew 34.4 ps at TT; check_targets: insertion 406.8 ps and skew 110.9 ps missed; B0 forecast 5.32% missed
 b0_level_2,nhr_level,signoff whole run,func,-16.8,-23.5,4.2,0,0,3132.1,,,two ECO rounds on level_route_6: 761 changed (3.45%); level_b0_signoff_2 FAIL: slack (3 endpoints) electrical (16 pins over 120 ps; worst 136.5 ps); hold at FF
 b0_level_3,nhr_level,signoff whole run,func,7.0,,4.2,0,0,3132.3,,,three ECO rounds on level_route_6: 764 changed (3.47%; no new flip-flop); level_b0_signoff_3 OPEN: electrical only (13 pins over 120 ps; worst 134.1 ps); IR 0.589%; DRC 0; frozen and equivalence pass; hold at FF
+level_route_6,nhr_level,signoff whole run,func,10.4,,8.0,0,0,3075.4,22027,49.3,level_signoff_11 SIGNOFF PASS on the level rebuilt from its repair stage after the stage's block addition was added (final.odb not byte-identical; every figure equal to level_signoff_10)
+top_trial_s5,wewak_nhr,repair after routing,func,-4.1,-4.1,-1.9,0,,,,,scratch on views of the unrepaired adjacency (four threads): global route -8.4 ps setup after repair; routed setup -4.1 SS; hold -8.0 SS -1.9 FF; repair round 1 stopped on DRT-1231 at unchanged pins
+adjacency_route_6,nhr_adjacency,repair after routing,func,-71.4,-613.0,5.5,,,,,,round 1 routed every signal net again (converged in 114 min; hold +25.4 SS +5.5 FF; 72 pins over 180 ps); round 2 stopped on GRT-0116 then DRT-0352; stage rerun with the congestion allowed not ended in this record

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] flow_setup.tcl]
 source $script_dir/route_setup.tcl
 source $script_dir/eco_route.tcl
+source_block_additions route_repair
 
 # Time on the parasitics extracted from the routes at each corner
 # A second round reads the first round's result. Rerouting beside the
