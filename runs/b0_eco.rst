@@ -522,3 +522,34 @@ OPEN: slack passes (setup +7.0 ps at SS, hold +4.2 ps at FF), and frozen,
 equivalence, DRC, LVS, IR (0.589%), clocks and the rest pass; electrical
 is open with 13 pins over 120 ps at SS (worst ``wire7794/A`` at
 134.1 ps). Sign-off's own count of the changes is 3.63% of the instances.
+
+Splitting the nets of the largest drivers (b0_level_4, b0_level_5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first try ran ``repair_design`` in the second round after the sizing.
+With the round-1 nets on the parasitics of their extraction and its own
+estimate for the wires it adds, it found 100 slew violations where 8 pins
+missed, and inserted 89 buffers in 100 nets. The final stage still had
+8 pins over 120 ps (worst 129.0 ps), and the ECO had changed 874 cells,
+nearly all of the 4% allowed, so it was withdrawn without a sign-off run.
+
+The later rounds now split only the nets whose load pins stay over the
+limit after the sizing (``split_slew_nets`` in ``b0_eco.tcl``): a
+BUFx4f_ASAP7_75t_R halfway between the driver and the late loads takes
+those loads over. On level_route_6 (rebuilt, level_signoff_11) and that
+run's parasitics, with the split in the second round only (b0_level_4):
+
+::
+
+   Net split: net6408 from place6408, 1 late loads
+   Net split: net7795 from wire7795, 6 late loads
+   Net split: _10208_ from _23740_, 1 late loads
+   B0 final, slow corner: setup WNS 7.3 ps, TNS 0.0 ps, hold WNS 24.4 ps, TNS 0.0 ps
+   B0 final, fast corner: setup WNS 106.0 ps, TNS 0.0 ps, hold WNS 5.0 ps, TNS 0.0 ps
+   B0 final: 2 pins over the transition limit, worst 129.7 ps
+
+The split took every pin of the second round under the limit, 770 cells
+changed (3.50%), and the rerouting of the third round left two more behind
+OA211x2 drivers (``_23517_/A`` at 129.7 ps and ``_23388_/A`` at
+120.3 ps), which the third round could only size. The third round now
+splits too (b0_level_5).

@@ -3,6 +3,15 @@
 source [file join [file dirname [info script]] flow_setup.tcl]
 source $script_dir/route_setup.tcl
 source $script_dir/eco_route.tcl
+
+# Add the block's own routing of repairs
+# The B0 tree is the project root here, so the addition is found beside
+# this script.
+set additions [file join [file dirname $script_dir] $block route_repair.tcl]
+if { [file exists $additions] } {
+  puts "Sourcing $additions"
+  source $additions
+}
 set ::clock_tree_built 1
 set reports $build_dir/reports
 
@@ -15,7 +24,11 @@ set reports $build_dir/reports
 # the transition limit and 2 hold endpoints under it (b0_level_1). Each
 # round's rerouting beside its changes moved the level's worst table read
 # by about 20 ps (b0_level_2: +7.3 ps estimated after round 2, -16.8 ps
-# routed), so there are three rounds, the second and third sizing only.
+# routed), so there are three rounds, the second and third sizing only,
+# except that they also split the nets whose drivers were already the
+# largest of their family: b0_level_3 kept 13 pins over the limit, at up
+# to 135 ps, behind OA211x2 and BUFx24 drivers, and with the split in the
+# second round alone the third found two more such nets (b0_level_4).
 set round 1
 if { [info exists ::env(ECO_ROUND)] } {
   set round $::env(ECO_ROUND)
@@ -97,20 +110,72 @@ remove_fillers
 set before [record_cells]
 set flops_before [llength [all_registers -edge_triggered]]
 
+# Split each net whose load pins stay over the transition limit
+# A buffer halfway between the driver and the late loads takes those loads
+# over. repair_design in its place buffered 89 of 100 nets that its own
+# estimate of the new wires flagged, where 8 pins missed on the extracted
+# parasitics, and took the level's ECO to 874 changed cells of the 4%
+# allowed. Returns the number of buffers.
+proc split_slew_nets {} {
+  set late_loads [dict create]
+  foreach name [slew_violator_pins] {
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] == 0 } {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if { [llength $pin] == 0 || [get_property $pin direction] ne "input" } {
+      continue
+    }
+    dict lappend late_loads [[db_pin_of $pin] getNet] $pin
+  }
+  set buffers 0
+  dict for {net load_pins} $late_loads {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      puts "Net split: [$net getName] has no driving cell"
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set sum_x 0
+    set sum_y 0
+    foreach pin $load_pins {
+      lassign [[[db_pin_of $pin] getInst] getLocation] load_x load_y
+      incr sum_x $load_x
+      incr sum_y $load_y
+    }
+    set count [llength $load_pins]
+    set middle_x [expr { ($x + $sum_x / $count) / 2 }]
+    set middle_y [expr { ($y + $sum_y / $count) / 2 }]
+    incr buffers
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets -of_objects [lindex $load_pins 0]] -load_pins $load_pins \
+      -location [list [ord::dbu_to_microns $middle_x] [ord::dbu_to_microns $middle_y]] \
+      -buffer_name b0_split_$buffers -net_name b0_split_net_$buffers
+    puts "Net split: [$net getName] from [$driver getName], $count late loads"
+  }
+  return $buffers
+}
+
 # Repair transitions in an incremental round
 # Transitions are repaired to 108 ps, 10% under the limit, because the
 # rerouted nets are extracted again at sign-off. Hold gets 5 ps of margin,
 # because the rerouted neighbours of a change move hold by a few ps, and
 # repair_timing keeps 10 ps of setup at each hold buffer. Setup repair does
 # no gate cloning or buffer removal, so that the netlist keeps the A0 logic.
-# The second round sizes drivers only, so that every net keeps the
-# parasitics extracted from the first round's result (upsize_slew_drivers
-# in eco_route.tcl).
+# Later rounds size drivers, and split a net only where its driver is
+# already the largest, so that nearly every net keeps the parasitics
+# extracted from the previous round's result (upsize_slew_drivers in
+# eco_route.tcl).
 global_route -start_incremental
 if { $round == 1 } {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
 } else {
-  puts "B0 ECO round 2: [upsize_slew_drivers] drivers upsized for transition"
+  puts "B0 ECO round $round: [upsize_slew_drivers] drivers upsized for transition"
+  puts "B0 ECO round $round: [split_slew_nets] nets split for transition"
 }
 report_corner_slacks "After transition repair"
 
