@@ -551,5 +551,59 @@ run's parasitics, with the split in the second round only (b0_level_4):
 The split took every pin of the second round under the limit, 770 cells
 changed (3.50%), and the rerouting of the third round left two more behind
 OA211x2 drivers (``_23517_/A`` at 129.7 ps and ``_23388_/A`` at
-120.3 ps), which the third round could only size. The third round now
-splits too (b0_level_5).
+120.3 ps), which the third round could only size. Its sign-off run
+(level_b0_signoff_4) was SIGNOFF OPEN on electrical alone, with those two
+pins (129.7 and 120.3 ps at SS), setup +6.7 ps at SS and hold +5.0 ps at
+FF.
+
+The third round now splits too (b0_level_5, ``make b0-nhr_level
+THREADS=6`` at 4b01b7b). It split the two nets behind ``_23387_`` and
+``_23516_``::
+
+   B0 ECO round 3: 2 nets split for transition
+   B0 final, slow corner: setup WNS 7.3 ps, TNS 0.0 ps, hold WNS 24.4 ps, TNS 0.0 ps
+   B0 final, fast corner: setup WNS 106.0 ps, TNS 0.0 ps, hold WNS 5.0 ps, TNS 0.0 ps
+   B0 final: 0 pins over the transition limit, worst 119.9 ps
+
+``scripts/check_eco_count --build build nhr_level``: 692 added, 80
+resized, 0 moved, 772 changed instances, 3.50% of 22,027, no new
+flip-flop (pass). Sign-off (level_b0_signoff_5) passed every check on its
+own items, electrical included, and failed only because the pending row
+for the transitions no longer matched a miss. With the row removed, the
+recorded run level_b0_signoff_6 (``signoff run signoff/nhr_level_b0.toml
+-j 8 --record``) gave SIGNOFF PASS: setup +6.7 / +107.1 ps and hold
++24.4 / +5.0 ps (SS / FF) in both modes, IR 0.589%, DRC 0, frozen and
+equivalence pass, 3.66% of the instances changed in sign-off's count.
+
+.. list-table:: B0 of the level, sign-off at SS and FF
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup SS
+     - Hold FF
+     - Pins over 120 ps (worst)
+     - Changed (sign-off's count)
+   * - b0_level_3
+     - OPEN (electrical)
+     - +7.0 ps
+     - +4.2 ps
+     - 13 (134.1 ps)
+     - 3.63%
+   * - b0_level_4 (split in round 2)
+     - OPEN (electrical)
+     - +6.7 ps
+     - +5.0 ps
+     - 2 (129.7 ps)
+     - 3.65%
+   * - b0_level_5 (split in rounds 2 and 3)
+     - PASS (level_b0_signoff_6)
+     - +6.7 ps
+     - +5.0 ps
+     - 0
+     - 3.66%
+
+The split cell is always BUFx4f_ASAP7_75t_R, placed at the midpoint of
+the origins of the driver and the late loads and legalized with the other
+changes. The worst pin of b0_level_5 stands at 119.9 ps in the flow's
+timing, so there is no margin left on it.

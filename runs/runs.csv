@@ -62,3 +62,5 @@ b0_level_3,nhr_level,signoff whole run,func,7.0,,4.2,0,0,3132.3,,,three ECO roun
 level_route_6,nhr_level,signoff whole run,func,10.4,,8.0,0,0,3075.4,22027,49.3,level_signoff_11 SIGNOFF PASS on the level rebuilt from its repair stage after the stage's block addition was added (final.odb not byte-identical; every figure equal to level_signoff_10)
 top_trial_s5,wewak_nhr,repair after routing,func,-4.1,-4.1,-1.9,0,,,,,scratch on views of the unrepaired adjacency (four threads): global route -8.4 ps setup after repair; routed setup -4.1 SS; hold -8.0 SS -1.9 FF; repair round 1 stopped on DRT-1231 at unchanged pins
 adjacency_route_6,nhr_adjacency,repair after routing,func,-71.4,-613.0,5.5,,,,,,round 1 routed every signal net again (converged in 114 min; hold +25.4 SS +5.5 FF; 72 pins over 180 ps); round 2 stopped on GRT-0116 then DRT-0352; stage rerun with the congestion allowed not ended in this record
+b0_level_4,nhr_level,signoff whole run,func,6.7,,5.0,0,0,3133.0,,,ECO rounds 2 and 3 on level_route_6 (rebuilt) with nets of the largest drivers split in round 2: 770 changed (3.50%); level_b0_signoff_4 OPEN: electrical only (2 pins over 120 ps; worst 129.7 ps)
+b0_level_5,nhr_level,signoff whole run,func,6.7,,5.0,0,0,3133.3,,,split in rounds 2 and 3 (4b01b7b): 772 changed (3.50%; no new flip-flop); level_b0_signoff_6 SIGNOFF PASS (recorded); 0 pins over 120 ps; IR 0.589%; sign-off's change count 3.66%

@@ -23,12 +23,18 @@ run).
   level_signoff_10 on run level_route_6 (figures recorded in
   `runs/signoff.csv`), and `scripts/check_targets` passes every project
   target on the same database. Its routed picture is
-  `runs/nhr_level_routed.png`.
+  `runs/nhr_level_routed.png`. The level was rebuilt from its repair stage
+  at bdc2a02 (the stage gained a block addition, which the level does not
+  have); the final database differs in its bytes, and level_signoff_11 on
+  it gave SIGNOFF PASS with every figure equal to level_signoff_10's.
 - `nhr_adjacency` is not signed off. It is built on its outline
   (16,240 um2) with its table command kept under the table port
   (adjacency_route_6): global routing without overflow, detailed routing
-  converged, but the repair after routing stops on DRT-1231 and does not
-  route, so the committed flow gives it no final database. Taken through
+  converged. Its repair after routing now routes every signal net again
+  from the guides, since the incremental route stopped on DRT-1231 at
+  unchanged pins; the first round converged in 114 minutes, and a run of
+  the whole stage with its second round mended had not ended, so the
+  committed flow has not yet given it a final database. Taken through
   fill and final by hand without the repair, its sign-off run
   (adj_signoff_3, not recorded) passes IR (0.222%), DRC, the outline goal
   and the function checks and fails slack, electrical and clocks; its
@@ -37,24 +43,32 @@ run).
 - `wewak_nhr` is not signed off and was not rebuilt on the partitions' new
   outlines, since it is placed on their final views and the adjacency has
   none from the committed flow. Its last whole run is top_signoff_1 on the
-  previous outlines.
-- B0: the ECO stage (`make b0-BLOCK`) now runs three rounds, the later two
-  sizing only on the previous round's extraction. On the signed-off level
-  (b0_level_3): 764 instances changed (3.47%, no new flip-flop), setup
-  +7.6 ps and hold +4.2 ps at FF in the final stage's timing, 13 pins left
-  over 120 ps (worst 135.2 ps). Its sign-off run level_b0_signoff_3 is
-  SIGNOFF OPEN: every check passes but electrical, with 13 pins over
-  120 ps (worst 134.1 ps at SS) (`runs/b0_eco.rst`). The adjacency and the top have no A0
-  final database from the committed flow, so their B0 was not run, and
-  release 1.0 is not recorded.
+  previous outlines. A trial on the new outlines, on views of the
+  unrepaired adjacency (scratch, not recorded as a sign-off), routed with
+  setup -4.1 ps and hold -8.0 ps at SS, and its repair's incremental route
+  stopped on DRT-1231, so the top now routes its repairs as the adjacency
+  does (`runs/route_repair.rst`).
+- B0: the ECO stage (`make b0-BLOCK`) runs three rounds, the later two on
+  the previous round's extraction, sizing drivers and splitting the nets
+  whose drivers are already the largest of their family. The level's B0
+  is signed off: SIGNOFF PASS, level_b0_signoff_6 on run b0_level_5
+  (figures recorded), with 772 instances changed (3.50% by
+  `scripts/check_eco_count`, 3.66% by sign-off's count, no new
+  flip-flop), setup +6.7 ps at SS, hold +5.0 ps at FF and no pin over
+  120 ps (`runs/b0_eco.rst`). The adjacency and the top have no A0 final
+  database from the committed flow, so their B0 was not run, and release
+  1.0 is not recorded.
 
 Recent flow changes, each with its record: the stages after the clock
 tree read their constraints after their parasitics, so that the port
 budgets count from the right register (`runs/port_budget_reference.rst`);
 the repair after routing and the B0 ECO share one set of routing
-procedures, and both go on in sizing-only rounds on their own
-extraction (two rounds for the repair, three for the ECO)
-(`runs/route_repair.rst`); the adjacency keeps its table command under
+procedures, and both go on in later rounds on their own extraction (two
+rounds for the repair, three for the ECO) (`runs/route_repair.rst`);
+the adjacency and the top route each repair round by routing every
+signal net again from the guides (`runs/route_repair.rst`); the later
+ECO rounds split the nets of the largest drivers (`runs/b0_eco.rst`);
+`make macro-enables` checks the SRAM enable rule on the RTL; the adjacency keeps its table command under
 the table port and the tree builder's ungated branch
 (`runs/nhr_adjacency_route.rst`); `make handoff` collects the hand-off
 views.
@@ -74,7 +88,9 @@ Figures come from the runs named in `runs/runs.csv` and the records in
 macros have typical-only timing, power and no layout, so every timing,
 power and IR figure here is an estimate. The level's A0 figures come from
 the flow as committed at 6f3ba6c (level_route_6; its rerun there gave
-byte-identical databases), its B0 figures from e63fd22 (b0_level_3), and
+byte-identical databases, and its rebuild from the repair stage at
+bdc2a02 gave the same sign-off figures, level_signoff_11), its B0 figures
+from 4b01b7b (b0_level_5), and
 the adjacency's from 6f3ba6c (adjacency_route_6, finished by hand without
 its repair after routing). The top column is from the previous outlines
 (top_signoff_1) and is superseded once the top is rebuilt.
@@ -95,7 +111,7 @@ its repair after routing). The top column is from the previous outlines
 | utilization | 50% / 54% within one point | 49.3% | 54.3% | 72.3% (partitions as macros) |
 | cells | about 110,000 in all | 22,027 | 18,543 | 14,290 |
 | SLVT share | at most 25% | 9.3% | 14.3% | 11.4% |
-| hold-buffer area | under 10% of cell area | 6.64% | +14.3 / -14.1 psA | 4.90% |
+| hold-buffer area | under 10% of cell area | 6.64% | 2.79% | 4.90% |
 | B0 forecast | at most 4% of instances | 1.05% | 5.32% (missed) | 5.24% |
 | latency per level | at most 10 cycles | 9 | | |
 | throughput / latency | 2 lookups a cycle / 48 cycles | | | 2.0 / 45 (bench) |
@@ -108,25 +124,29 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
 
 | B0 figure | limit | `nhr_level` | `nhr_adjacency` | `wewak_nhr` |
 |---|---|---|---|---|
-| run | | b0_level_3, level_b0_signoff_3 | not run | not run |
-| sign-off verdict | SIGNOFF PASS | OPEN (electrical) | | |
-| setup WNS, SS / FF | at least 0 (25 ps uncertainty) | +7.0 / +106.1 ps | | |
-| hold WNS, SS / FF | at least 0 (10 ps uncertainty) | +24.4 / +4.2 ps | | |
-| worst data transition | 120 ps | 134.1 ps at SS, 13 pins over (missed) | | |
-| instances changed against A0 | at most 4%, no new flip-flop | 764 (3.47%), 0 new flip-flops | | |
+| run | | b0_level_5, level_b0_signoff_6 | not run | not run |
+| sign-off verdict | SIGNOFF PASS | PASS | | |
+| setup WNS, SS / FF | at least 0 (25 ps uncertainty) | +6.7 / +107.1 ps | | |
+| hold WNS, SS / FF | at least 0 (10 ps uncertainty) | +24.4 / +5.0 ps | | |
+| worst data transition | 120 ps | no pin over at SS (119.9 ps in the flow's final timing) | | |
+| instances changed against A0 | at most 4%, no new flip-flop | 772 (3.50%; 3.66% by sign-off), 0 new flip-flops | | |
 | static IR drop | 0.75% | 0.589% | | |
 
 ## Open items
 
-- `nhr_adjacency`: the repair after routing does not route on this block.
-  In adjacency_route_6 its incremental route stopped on DRT-1231 at an
-  unchanged scan flip-flop's SE pin, and the retry did not converge, as in
-  adjacency_route_4; so the committed flow gives it no final database. Its
-  routed clock also spread far beyond the clock stage's estimate
-  (registers 281.2 to 380.2 ps at SS after routing, against 266.2 to
-  319.1 ps on placement parasitics), which breaks the insertion (350 ps)
-  and skew (80 ps) targets. Both are causes to fix at their source before
-  the adjacency can be signed off (`runs/nhr_adjacency_route.rst`).
+- `nhr_adjacency`: its repair after routing takes two whole routes of about
+  two hours each, and the run of the mended stage had not ended, so the
+  committed flow has not yet given it a final database. Its routed clock
+  spreads far beyond the clock stage's estimate (registers 281.2 to
+  380.2 ps at SS after routing, against 266.0 to 317.1 ps on the placement
+  parasitics that the tree is balanced on), which breaks the insertion
+  (350 ps) and skew (80 ps) targets. The global routes already show the
+  spread (286.4 to 374.0 ps), 16 to 62 ps added by branch upstream of the
+  leaves; routing the clock on M4 to M6 only took 7 to 13 ps off the
+  latest register, and balancing branch heads on the global routes made it
+  worse. The tree has to be built on a wire model close to the global
+  routes, with a new build from the clock stage
+  (`runs/nhr_adjacency_route.rst`).
 - `wewak_nhr` was not rebuilt on the partitions' new outlines, since it is
   placed on the adjacency's final views. Its clock stage now splits the
   north strip's registers in three (register skew 33.0 ps instead of
@@ -134,9 +154,8 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
   timing on the previous databases misses setup by 55.5 ps and hold by
   21.0 ps (SS) and 6.1 ps (FF), insertion 617.5 ps and skew 136.5 ps
   (`runs/flat_timing.rst`).
-- B0: the level's last transitions need a buffering round on extracted
-  parasitics (its drivers are the largest of their family); the
-  adjacency's and the top's B0 wait for their A0 final databases.
+- B0: the adjacency's and the top's B0 wait for their A0 final databases.
+  The level's worst B0 transition stands at 119.9 ps, with no margin.
 - Macro enables: sign-off's design check rejects a bench that reaches
   inside the design, so the sign-off mutants that enable an unused SRAM
   read still survive its bench. The project's macro enable check
