@@ -490,3 +490,21 @@ either. The tree has to be built on wire parasitics close to the global
 routes: a clock wire model taken from the global routes of a first pass,
 or the liveness words' leaves placed so that their wires stay short. That
 is the next step, with a new build from the clock stage.
+
+Reset to the liveness clock gates
+---------------------------------
+
+The other setup miss before and after the first repair round is
+``rst_n`` to the enables of the liveness words' clock gates (-33.0 ps at
+SS on the first round's extraction, 18 gates under 0). On that
+extraction the port's input delay is 311.0 ps after the reference
+register's clock (351.7 ps), the reset fans out through four buffers
+(one a BUFx8 clone with 16 loads and 114.9 ps) and an OAI21 to the gate's
+ENA, and the check is taken at the gate's own clock pin, which is clocked
+at 208.3 ps, 143 ps ahead of the reference, with 54.4 ps of gating setup.
+The gates sit at the root of their branches, so their clock is early by
+the branch below them, and the port budget, which counts from the
+registers' mean, does not allow for it. Repair can only shorten the
+buffer chain. A reset register in the adjacency ahead of the gates'
+enable logic, or a budget for this port that counts from the gates'
+clock, removes the cause; neither was tried.
