@@ -487,9 +487,40 @@ stage): 20 late liveness branches moved onto the one net
 ``delaynet_16_clk`` and the spread grew to 278.2 to 413.3 ps (skew
 135.2 ps), so balancing branch by branch after the tree is not the fix
 either. The tree has to be built on wire parasitics close to the global
-routes: a clock wire model taken from the global routes of a first pass,
-or the liveness words' leaves placed so that their wires stay short. That
-is the next step, with a new build from the clock stage.
+routes. Two first probes of that (scratch builds from ``3_3_place.odb``
+through global routing, four threads each) built the tree with the clock
+wire taken as M3 or M4 instead of M5, with the stages' code otherwise as
+committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock wire model
+     - Tree on placement parasitics
+     - Global routes, earliest to latest
+     - Skew, registers / with SRAM pins
+     - Setup SS, hold FF after repair at global routing
+   * - M5 (adjacency_route_6)
+     - 266.0 to 317.1 ps
+     - 286.4 to 374.0 ps
+     - 87.6 / 98.1 ps
+     - +1.2 / -16.8 ps
+   * - M3
+     - 270.0 to 330.0 ps
+     - 286.3 to 365.0 ps
+     - 78.7 / 85.4 ps
+     - -24.3 / -12.3 ps
+   * - M4
+     - 291.1 to 371.2 ps
+     - 301.3 to 381.1 ps
+     - 79.8 / 97.7 ps
+     - -54.7 / -14.6 ps
+
+The M3 model brings the global routes' skew with the SRAM pins from 98.1
+to 85.4 ps and the latest register from 374.0 to 365.0 ps, still over the
+80 ps and 350 ps targets, and costs setup. The model alone is therefore
+not enough; the branches that gain most on the global routes (above) are
+where the next build has to look, at their upper nets' routes.
 
 Reset to the liveness clock gates
 ---------------------------------
