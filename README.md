@@ -144,9 +144,11 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
   spread (286.4 to 374.0 ps), 16 to 62 ps added by branch upstream of the
   leaves; routing the clock on M4 to M6 only took 7 to 13 ps off the
   latest register, and balancing branch heads on the global routes made it
-  worse. The tree has to be built on a wire model close to the global
-  routes, with a new build from the clock stage
-  (`runs/nhr_adjacency_route.rst`).
+  worse. A tree built on an M3 clock wire model instead of M5 brought the
+  global routes' skew with the SRAM pins from 98.1 to 85.4 ps and the
+  latest register to 365.0 ps, short of both targets, so the branches
+  that gain most on the global routes are the next thing to trace, in a
+  new build from the clock stage (`runs/nhr_adjacency_route.rst`).
 - `wewak_nhr` was not rebuilt on the partitions' new outlines, since it is
   placed on the adjacency's final views. Its clock stage now splits the
   north strip's registers in three (register skew 33.0 ps instead of
