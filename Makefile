@@ -33,7 +33,9 @@ ABSTRACTS := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef $(fore
 PARTITION_GDS := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds)
 ROUTE_SETUP := flow/scripts/route_setup.tcl
 TOP_SCRIPTS := flow/scripts/top_outline.tcl flow/scripts/top_pins.tcl flow/scripts/top_power_grid.tcl \
-  flow/scripts/global_place.tcl flow/nhr_adjacency/route_repair.tcl
+  flow/scripts/global_place.tcl
+# The block's own routing of repairs; the top's addition sources the adjacency's
+REPAIR_ADDITIONS = $(wildcard flow/$(1)/route_repair.tcl) $(if $(filter wewak_nhr,$(1)),flow/nhr_adjacency/route_repair.tcl)
 KLAYOUT ?= klayout
 KLAYOUT_STREAM = $(KLAYOUT) -zz -r flow/scripts/stream_gds.py
 STAGE_ENV = env QT_QPA_PLATFORM=offscreen BLOCK=$(1) BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) PROJECT_ROOT=$(CURDIR) \
@@ -98,7 +100,7 @@ $(eval $(call stage_rule,cts,$(1),$(if $(filter wewak_nhr,$(1)),top_clock_tree,c
 $(eval $(call stage_rule,postcts,$(1),cts_repair,cts,4_1_cts.odb,4_2_repair.odb,$(ROUTE_SETUP) $(2)))
 $(eval $(call stage_rule,groute,$(1),global_route,postcts,4_2_repair.odb,5_1_grt.odb,$(ROUTE_SETUP) $(2)))
 $(eval $(call stage_rule,droute,$(1),detail_route,groute,5_1_grt.odb,5_2_route.odb,$(ROUTE_SETUP) $(2)))
-$(eval $(call stage_rule,rrepair,$(1),route_extract,droute,5_2_route.odb,5_3_route_repair.odb,$(ROUTE_SETUP) flow/scripts/route_repair.tcl flow/scripts/eco_route.tcl $(wildcard flow/$(1)/route_repair.tcl) $(2),:: $$(call STAGE_ENV,$(1)) $$(RUN_OPENROAD) flow/scripts/route_repair.tcl :: $$(call STAGE_ENV,$(1)) REPAIR_ROUND=2 $$(RUN_OPENROAD) flow/scripts/route_extract.tcl :: $$(call STAGE_ENV,$(1)) REPAIR_ROUND=2 $$(RUN_OPENROAD) flow/scripts/route_repair.tcl))
+$(eval $(call stage_rule,rrepair,$(1),route_extract,droute,5_2_route.odb,5_3_route_repair.odb,$(ROUTE_SETUP) flow/scripts/route_repair.tcl flow/scripts/eco_route.tcl $(call REPAIR_ADDITIONS,$(1)) $(2),:: $$(call STAGE_ENV,$(1)) $$(RUN_OPENROAD) flow/scripts/route_repair.tcl :: $$(call STAGE_ENV,$(1)) REPAIR_ROUND=2 $$(RUN_OPENROAD) flow/scripts/route_extract.tcl :: $$(call STAGE_ENV,$(1)) REPAIR_ROUND=2 $$(RUN_OPENROAD) flow/scripts/route_repair.tcl))
 $(eval $(call stage_rule,fill,$(1),fill,rrepair,5_3_route_repair.odb,5_4_fill.odb,$(ROUTE_SETUP) $(2)))
 $(eval $(call stage_rule,final,$(1),final,fill,5_4_fill.odb,final.gds,$(ROUTE_SETUP) flow/scripts/save_image.tcl flow/scripts/stream_gds.py $(2) $(3),:: $$(call STAGE_ENV,$(1)) $$(KLAYOUT_STREAM)))
 
