@@ -607,3 +607,6 @@ The split cell is always BUFx4f_ASAP7_75t_R, placed at the midpoint of
 the origins of the driver and the late loads and legalized with the other
 changes. The worst pin of b0_level_5 stands at 119.9 ps in the flow's
 timing, so there is no margin left on it.
+
+The routed picture of b0_level_5, written by the B0 final stage
+(``save_image.tcl``), is ``runs/nhr_level_b0_routed.png``.
