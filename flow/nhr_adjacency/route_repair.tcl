@@ -14,13 +14,18 @@
 # block is routed again from those guides. Clock nets keep their wires,
 # so that the tree's routed latencies stand.
 #
-# A round with few changes first routes incrementally, with the wires of
-# the changed cells' nets and of their row neighbours taken off, and falls
-# back to the whole route where that stops. On adjacency_route_6 the
-# incremental global route of the second round (63 resized cells) ended
+# A round with few changes first routes incrementally, as eco_route.tcl's
+# route_changes does: the wires of the changed cells' nets and of their row
+# neighbours come off, and where a pin has no access point the wires of the
+# nets on the cells within 2 um of it come off too before the next try. The
+# block falls back to the whole route where that stops. On adjacency_route_6
+# the incremental global route of the second round (63 resized cells) ended
 # with overflow (GRT-0116), and the detailed router then refused its guides
 # (DRT-0352), so the global route is allowed to end congested and the
-# detailed router clears what is left.
+# detailed router clears what is left. On the second round of the
+# adjacency's run route_adj_s5b the incremental route stopped in its second
+# iteration with DRT-1231 on an unchanged scan-enable pin, when the router
+# ripped up that pin's net, which the retry clears.
 
 proc route_all_signal_nets { report label } {
   set nets {}
@@ -33,24 +38,18 @@ proc route_all_signal_nets { report label } {
   detailed_route -output_drc $report -drc_report_iter_step 10 -droute_end_iter 64 -verbose 1
 }
 
+rename route_changes route_changes_beside
+
+# Returns the incremental rounds taken, or 7 after the whole route
 proc route_changes { changed report label } {
   if { [llength $changed] <= 100 } {
-    index_cells
-    set nets {}
-    foreach inst $changed {
-      foreach neighbour [cells_beside $inst 0.11 -0.01] {
-        lappend nets {*}[instance_nets $neighbour]
-      }
+    if { ![catch { route_changes_beside $changed $report $label -allow_congestion } rounds] } {
+      return $rounds
     }
-    puts "$label: wires taken off [destroy_wires $nets] nets beside the changes"
-    global_route -end_incremental -allow_congestion
-    if { ![catch { detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 } message] } {
-      return 1
-    }
-    puts "$label: the incremental route stopped ($message); routing every signal net again"
+    puts "$label: the incremental route stopped ($rounds); routing every signal net again"
   } else {
     global_route -end_incremental -allow_congestion
   }
   route_all_signal_nets $report $label
-  return 2
+  return 7
 }

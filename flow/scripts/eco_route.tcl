@@ -134,7 +134,8 @@ proc report_moved_cells { record label } {
 # route must have been started before the edits. Where a pin still has no
 # access point, the wires of every net on the cells within 2 um of that pin
 # come off too, and detailed routing runs again. Returns the rounds taken.
-proc route_changes { changed report label } {
+# Further arguments go to the incremental global route.
+proc route_changes { changed report label args } {
   index_cells
   set nets {}
   foreach inst $changed {
@@ -143,7 +144,7 @@ proc route_changes { changed report label } {
     }
   }
   puts "$label: wires taken off [destroy_wires $nets] nets beside the changes"
-  global_route -end_incremental
+  global_route -end_incremental {*}$args
 
   for { set round 1 } { 1 } { incr round } {
     utl::teeStringBegin
