@@ -1,6 +1,11 @@
 # Wewak-NHR implementation flow
 
 THREADS ?= 6
+# The top's stages after synthesis may run at another count, so that it
+# can take the whole machine once the partitions are built without
+# changing their stamps
+TOP_THREADS ?= $(THREADS)
+BLOCK_THREADS = $(if $(filter wewak_nhr,$(1)),$(TOP_THREADS),$(THREADS))
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -14,7 +19,7 @@ BUILD := build
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 STAGE = $(PYTHON) flow/scripts/stage.py
-RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(call BLOCK_THREADS,$(1)) -exit
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs \
@@ -39,7 +44,7 @@ REPAIR_ADDITIONS = $(wildcard flow/$(1)/route_repair.tcl) $(if $(filter wewak_nh
 KLAYOUT ?= klayout
 KLAYOUT_STREAM = $(KLAYOUT) -zz -r flow/scripts/stream_gds.py
 STAGE_ENV = env QT_QPA_PLATFORM=offscreen BLOCK=$(1) BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) PROJECT_ROOT=$(CURDIR) \
-  FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS)
+  FLOW_HOME=$(FLOW_HOME) THREADS=$(call BLOCK_THREADS,$(1))
 
 .PHONY: help synth-all place-all route-all clean-all
 help:
@@ -80,9 +85,9 @@ define stage_rule
 $(1)-$(2): $(4)-$(2)
 	$$(STAGE) --name $(1)-$(2) --stamp $(BUILD)/$(2)/$(1).stamp \
 	  $$(addprefix --input ,flow/scripts/$(3).tcl $$(wildcard flow/$(2)/$(3).tcl flow/$(2)/$(3)_*.tcl) $$(SETUP_SCRIPTS) $$(call SDC_FILES,$(2)) $(BUILD)/$(2)/$(5) $(7)) \
-	  --var THREADS=$$(THREADS) \
+	  --var THREADS=$$(call BLOCK_THREADS,$(2)) \
 	  --output $(BUILD)/$(2)/$(6) --log $(BUILD)/$(2)/logs/$(1).log -- \
-	  $$(call STAGE_ENV,$(2)) $$(RUN_OPENROAD) flow/scripts/$(3).tcl $(8)
+	  $$(call STAGE_ENV,$(2)) $$(call RUN_OPENROAD,$(2)) flow/scripts/$(3).tcl $(8)
 endef
 
 define block_stages
@@ -94,17 +99,17 @@ $(eval $(call stage_rule,pdn,$(1),power_grid,taps,2_4_taps.odb,2_5_pdn.odb,$(2))
 $(eval $(call stage_rule,gplace,$(1),$(if $(filter wewak_nhr,$(1)),top_global_place,global_place),pdn,2_5_pdn.odb,3_1_gplace.odb,$(SCAN_STITCH) $(2)))
 $(eval $(call stage_rule,resize,$(1),resize,gplace,3_1_gplace.odb,3_2_resize.odb,$(2)))
 $(eval $(call stage_rule,dplace,$(1),detail_place,resize,3_2_resize.odb,3_3_place.odb,$(2)))
-$(eval $(call stage_rule,report,$(1),place_report,dplace,3_3_place.odb,reports/place_timing.rpt,flow/scripts/save_image.tcl $(2),:: $$(call STAGE_ENV,$(1)) MODE=shift $$(RUN_OPENROAD) flow/scripts/place_report.tcl))
+$(eval $(call stage_rule,report,$(1),place_report,dplace,3_3_place.odb,reports/place_timing.rpt,flow/scripts/save_image.tcl $(2),:: $$(call STAGE_ENV,$(1)) MODE=shift $$(call RUN_OPENROAD,$(1)) flow/scripts/place_report.tcl))
 
 $(eval $(call stage_rule,cts,$(1),$(if $(filter wewak_nhr,$(1)),top_clock_tree,clock_tree),dplace,3_3_place.odb,4_1_cts.odb,$(ROUTE_SETUP) $(if $(filter wewak_nhr,$(1)),,flow/scripts/scan_reorder.tcl) $(2)))
 $(eval $(call stage_rule,postcts,$(1),cts_repair,cts,4_1_cts.odb,4_2_repair.odb,$(ROUTE_SETUP) $(2)))
 $(eval $(call stage_rule,groute,$(1),global_route,postcts,4_2_repair.odb,5_1_grt.odb,$(ROUTE_SETUP) $(2)))
 $(eval $(call stage_rule,droute,$(1),detail_route,groute,5_1_grt.odb,5_2_route.odb,$(ROUTE_SETUP) $(2)))
-$(eval $(call stage_rule,rrepair,$(1),route_extract,droute,5_2_route.odb,5_3_route_repair.odb,$(ROUTE_SETUP) flow/scripts/route_repair.tcl flow/scripts/eco_route.tcl $(call REPAIR_ADDITIONS,$(1)) $(2),:: $$(call STAGE_ENV,$(1)) $$(RUN_OPENROAD) flow/scripts/route_repair.tcl :: $$(call STAGE_ENV,$(1)) REPAIR_ROUND=2 $$(RUN_OPENROAD) flow/scripts/route_extract.tcl :: $$(call STAGE_ENV,$(1)) REPAIR_ROUND=2 $$(RUN_OPENROAD) flow/scripts/route_repair.tcl))
+$(eval $(call stage_rule,rrepair,$(1),route_extract,droute,5_2_route.odb,5_3_route_repair.odb,$(ROUTE_SETUP) flow/scripts/route_repair.tcl flow/scripts/eco_route.tcl $(call REPAIR_ADDITIONS,$(1)) $(2),:: $$(call STAGE_ENV,$(1)) $$(call RUN_OPENROAD,$(1)) flow/scripts/route_repair.tcl :: $$(call STAGE_ENV,$(1)) REPAIR_ROUND=2 $$(call RUN_OPENROAD,$(1)) flow/scripts/route_extract.tcl :: $$(call STAGE_ENV,$(1)) REPAIR_ROUND=2 $$(call RUN_OPENROAD,$(1)) flow/scripts/route_repair.tcl))
 $(eval $(call stage_rule,fill,$(1),fill,rrepair,5_3_route_repair.odb,5_4_fill.odb,$(ROUTE_SETUP) $(2)))
 $(eval $(call stage_rule,final,$(1),final,fill,5_4_fill.odb,final.gds,$(ROUTE_SETUP) flow/scripts/save_image.tcl flow/scripts/stream_gds.py $(2) $(3),:: $$(call STAGE_ENV,$(1)) $$(KLAYOUT_STREAM)))
 
-$(eval $(call stage_rule,abstract,$(1),write_views,final,final.odb,$(1)_fast.lib,$(ROUTE_SETUP) $(2),:: $$(call STAGE_ENV,$(1)) VIEW_CORNER=typical $$(RUN_OPENROAD) flow/scripts/write_views.tcl :: $$(call STAGE_ENV,$(1)) VIEW_CORNER=fast $$(RUN_OPENROAD) flow/scripts/write_views.tcl))
+$(eval $(call stage_rule,abstract,$(1),write_views,final,final.odb,$(1)_fast.lib,$(ROUTE_SETUP) $(2),:: $$(call STAGE_ENV,$(1)) VIEW_CORNER=typical $$(call RUN_OPENROAD,$(1)) flow/scripts/write_views.tcl :: $$(call STAGE_ENV,$(1)) VIEW_CORNER=fast $$(call RUN_OPENROAD,$(1)) flow/scripts/write_views.tcl))
 
 .PHONY: place-$(1) route-$(1) clean-$(1)
 place-$(1): report-$(1)
