@@ -17,7 +17,9 @@ The locked limits fix each partition's outline (level 23,300 to
 24,300 um2, adjacency 15,600 to 16,300 um2, top at most 164,000 um2), and
 every block is built on them by the project's own stages
 (`make route-BLOCK`, `THREADS=6` by default, the count of every recorded
-run).
+partition run; `TOP_THREADS` sets the top's stages after synthesis apart,
+so that the top can take the machine once the partitions are built
+without changing their stamps).
 
 - `nhr_level` is signed off on its outline (23,796 um2): SIGNOFF PASS,
   level_signoff_10 on run level_route_6 (figures recorded in
