@@ -17,15 +17,41 @@
 # A round with few changes first routes incrementally, as eco_route.tcl's
 # route_changes does: the wires of the changed cells' nets and of their row
 # neighbours come off, and where a pin has no access point the wires of the
-# nets on the cells within 2 um of it come off too before the next try. The
-# block falls back to the whole route where that stops. On adjacency_route_6
-# the incremental global route of the second round (63 resized cells) ended
-# with overflow (GRT-0116), and the detailed router then refused its guides
-# (DRT-0352), so the global route is allowed to end congested and the
-# detailed router clears what is left. On the second round of the
-# adjacency's run route_adj_s5b the incremental route stopped in its second
-# iteration with DRT-1231 on an unchanged scan-enable pin, when the router
-# ripped up that pin's net, which the retry clears.
+# nets on the cells within 2 um of it come off too before the next try. On
+# adjacency_route_6 the incremental global route of the second round (63
+# resized cells) ended with overflow (GRT-0116), and the detailed router
+# then refused its guides (DRT-0352), so the global route is allowed to end
+# congested and the detailed router clears what is left.
+#
+# On the second round of run route_adj_s5b the incremental route stopped in
+# its second iteration with DRT-1231 on an unchanged scan-enable pin,
+# u_liveness.g_word[6].word[3]/SE, once the router ripped up that pin's net.
+# The same round rerun with the retry (scratch, three threads) stopped
+# there again, took the wires off the 98 nets within 2 um of the pin, and
+# its next route fell from 2,585 violations to 275 by its twelfth
+# iteration and stayed there (runs/route_repair.rst). So the incremental
+# route is capped at 16 iterations and judged by the violations it leaves.
+# A later round (the repair's second, the ECO's second and third) whose
+# changes do not route cleanly leaves the previous round's database
+# standing, with its extracted parasitics, and the stage goes on from it;
+# the misses it meant to repair stay and are reported at sign-off. A first
+# round has no earlier database and routes every signal net again.
+
+# Count the violations in a detailed routing report
+proc route_violations { report } {
+  if { ![file exists $report] } {
+    utl::error FLW 811 "No detailed routing report $report."
+  }
+  set stream [open $report]
+  set count 0
+  while { [gets $stream line] >= 0 } {
+    if { [string match "violation type:*" [string trim $line]] } {
+      incr count
+    }
+  }
+  close $stream
+  return $count
+}
 
 proc route_all_signal_nets { report label } {
   set nets {}
@@ -36,6 +62,10 @@ proc route_all_signal_nets { report label } {
   }
   puts "$label: wires taken off [destroy_wires $nets] signal nets; clock nets keep theirs"
   detailed_route -output_drc $report -drc_report_iter_step 10 -droute_end_iter 64 -verbose 1
+  set left [route_violations $report]
+  if { $left > 0 } {
+    utl::error FLW 812 "$label: the whole route ended with $left violations."
+  }
 }
 
 rename route_changes route_changes_beside
@@ -43,10 +73,21 @@ rename route_changes route_changes_beside
 # Returns the incremental rounds taken, or 7 after the whole route
 proc route_changes { changed report label } {
   if { [llength $changed] <= 100 } {
-    if { ![catch { route_changes_beside $changed $report $label -allow_congestion } rounds] } {
-      return $rounds
+    file delete -force $report
+    if { [catch { route_changes_beside $changed $report $label -allow_congestion -end_iter 16 } rounds] } {
+      puts "$label: the incremental route stopped ($rounds)"
+    } else {
+      set left [route_violations $report]
+      if { $left == 0 } {
+        return $rounds
+      }
+      puts "$label: the incremental route ended with $left violations"
     }
-    puts "$label: the incremental route stopped ($rounds); routing every signal net again"
+    if { $::round > 1 } {
+      puts "$label: not applied; the previous round's database stands"
+      exit 0
+    }
+    puts "$label: routing every signal net again"
   } else {
     global_route -end_incremental -allow_congestion
   }

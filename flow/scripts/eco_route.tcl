@@ -134,8 +134,15 @@ proc report_moved_cells { record label } {
 # route must have been started before the edits. Where a pin still has no
 # access point, the wires of every net on the cells within 2 um of that pin
 # come off too, and detailed routing runs again. Returns the rounds taken.
-# Further arguments go to the incremental global route.
+# "-end_iter N" caps the detailed router's iterations (64 by default);
+# further arguments go to the incremental global route.
 proc route_changes { changed report label args } {
+  set end_iter 64
+  set option [lsearch -exact $args -end_iter]
+  if { $option >= 0 } {
+    set end_iter [lindex $args $option+1]
+    set args [lreplace $args $option $option+1]
+  }
   index_cells
   set nets {}
   foreach inst $changed {
@@ -148,7 +155,7 @@ proc route_changes { changed report label args } {
 
   for { set round 1 } { 1 } { incr round } {
     utl::teeStringBegin
-    set failed [catch { detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 } message]
+    set failed [catch { detailed_route -output_drc $report -droute_end_iter $end_iter -verbose 1 } message]
     set route_log [utl::teeStringEnd]
     if { !$failed } {
       return $round
