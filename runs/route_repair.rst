@@ -189,7 +189,65 @@ most transitions, but its worst setup path now runs through a buffer that
 the round placed without parasitics (``chain0_in[0]`` to
 ``u_table.access[0]``, ``wire9880`` a BUFx2 driving 29.8 fF at 149 ps),
 which the second round resizes (to BUFx5). Each whole route of the
-adjacency takes about two hours on six threads, so its repair stage now
-takes about four. The full stage with the fixed second round was started
-on the same routed database and had not ended when this record was
-written.
+adjacency takes about two hours on six threads.
+
+The full stage with the fixed second round (run route_adj_s5b, six
+threads) repeated round 1 exactly (637 changes, whole route converged,
+setup -71.4 ps, hold +25.4 / +5.5 ps, 72 pins over 180 ps). Its second
+round (63 changes, 92 nets rerouted) stopped on DRT-1231 in its second
+iteration at 274 violations, on the same pin as the trial::
+
+   [ERROR DRT-1231] Pin u_liveness.g_word\[6\].word\[3\]$_DFF_P_/SE does not have access point
+   Route repair round 2: the incremental route stopped (DRT-1231); routing every signal net again
+
+and its whole route stood at 292 violations after 27 iterations when the
+session ended; the stage wrote no result.
+
+Where the access is lost
+------------------------
+
+Two probes on round 1's routed database (scratch copies):
+
+- The database as routed, with nothing changed, went through the router's
+  pin access without an error (14,510 groups), so the pin has access
+  points when no net beside it is ripped up.
+- Round 2 rerun with eco_route.tcl's retry (scratch, three threads)
+  repeated the repair exactly (27 drivers upsized, 63 changes, 27 cells
+  moved, 92 nets) and stopped in the same iteration on the same pin, which
+  lies on no changed cell and has no changed cell within 2 um. So the
+  thread count does not decide it, and what moved beside the pin is not
+  the cause. The logs fit the router losing the pin when its
+  search-and-repair rips up the pin's own net (the scan enable
+  ``net7809``) around the violations that the changes left nearby; this
+  is inferred and was not traced in the router. The retry took the wires off the 98 nets
+  within 2 um of the pin, and the next route went 2,585, ..., 396, 369,
+  338, 335 and then 275 from its twelfth iteration on, with one region
+  left (each iteration stopped at the same point), by layer::
+
+     Viol/Layer          M2     M3     V3     M4     V4     M5     V5     M6
+     CutSpcTbl            0      0      5      0      5      0      2      0
+     EOL                  3      4      0      2      0      2      0      0
+     Metal Spacing        3     67      0      2      0      2      0      0
+     Recheck              9      9      0      1      0      0      0      0
+     Short               18     58      1     13      0      9      0      2
+     eolKeepOut          21     13      0     15      0      9      0      0
+
+The stage as it stands (commit of this record)
+----------------------------------------------
+
+- A round with more than 100 changes routes every signal net again from
+  the guides; a whole route that ends with violations stops the stage
+  (FLW-812) instead of handing on a database with violations.
+- A round with 100 changes or fewer goes through eco_route.tcl's
+  incremental route with the DRT-1231 retry, the global route allowed to
+  end congested, and at most 16 router iterations. It stands only if the
+  router's report lists no violation.
+- Where it does not, a later round (the repair's second, the ECO's second
+  and third, whose input is the previous round's database) is not
+  applied: the previous round's database and its extraction stand, and
+  the misses it meant to repair go to sign-off. A first round routes
+  every signal net again.
+
+This trades the second round's sizing (the -71.4 ps path's buffer among
+it) for a routed database without violations and a stage of one whole
+route instead of two.
