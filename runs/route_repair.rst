@@ -232,6 +232,13 @@ Two probes on round 1's routed database (scratch copies):
      Short               18     58      1     13      0      9      0      2
      eolKeepOut          21     13      0     15      0      9      0      0
 
+   It ended its 64 iterations at 274 violations. Its report places them in
+   the logic column west of the macros (x 20.7 to 45.2 um, y 150.9 to
+   331.1 um), in several 5 um windows rather than one (37 at x 25 y 325,
+   35 at x 35 y 230, 17 at x 30 y 220), and 81 of them name a supply net,
+   so the incremental route runs out of room where the column is full,
+   not at the pin that stopped it.
+
 The stage as it stands (commit of this record)
 ----------------------------------------------
 
