@@ -64,3 +64,5 @@ top_trial_s5,wewak_nhr,repair after routing,func,-4.1,-4.1,-1.9,0,,,,,scratch on
 adjacency_route_6,nhr_adjacency,repair after routing,func,-71.4,-613.0,5.5,,,,,,round 1 routed every signal net again (converged in 114 min; hold +25.4 SS +5.5 FF; 72 pins over 180 ps); round 2 stopped on GRT-0116 then DRT-0352; stage rerun with the congestion allowed not ended in this record
 b0_level_4,nhr_level,signoff whole run,func,6.7,,5.0,0,0,3133.0,,,ECO rounds 2 and 3 on level_route_6 (rebuilt) with nets of the largest drivers split in round 2: 770 changed (3.50%); level_b0_signoff_4 OPEN: electrical only (2 pins over 120 ps; worst 129.7 ps)
 b0_level_5,nhr_level,signoff whole run,func,6.7,,5.0,0,0,3133.3,,,split in rounds 2 and 3 (4b01b7b): 772 changed (3.50%; no new flip-flop); level_b0_signoff_6 SIGNOFF PASS (recorded); 0 pins over 120 ps; IR 0.589%; sign-off's change count 3.66%
+level_route_6,nhr_level,signoff whole run,func,10.4,,8.0,0,0,3075.4,22027,49.3,level_signoff_12 SIGNOFF PASS on the level rebuilt from its repair stage at c21ee77 (eco_route.tcl's route_changes gained options; final.v final.def and the three Liberty views and LEF byte-identical to level_signoff_11's); every figure equal
+b0_level_6,nhr_level,signoff whole run,func,6.7,,5.0,0,0,3133.3,,,make b0-nhr_level THREADS=6 at c21ee77 on the rebuilt A0: B0 final timing equal to b0_level_5 (setup +7.3 SS; hold +5.0 FF; worst transition 119.9 ps); level_b0_signoff_7 SIGNOFF PASS with every figure equal to level_b0_signoff_6 (3.66% changed by sign-off's count)
