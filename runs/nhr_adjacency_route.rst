@@ -539,3 +539,54 @@ registers' mean, does not allow for it. Repair can only shorten the
 buffer chain. A reset register in the adjacency ahead of the gates'
 enable logic, or a budget for this port that counts from the gates'
 clock, removes the cause; neither was tried.
+
+The committed flow's final database (adjacency_route_7)
+-------------------------------------------------------
+
+``make abstract-nhr_adjacency THREADS=6`` at c21ee77 took the routed
+database of adjacency_route_6 (its stages through detailed routing were up
+to date) through the repair stage as it now stands, fill, final and the
+views (logs ``build/nhr_adjacency/logs/rrepair.log`` and the run's make
+log). The repair stage took 9,379 s:
+
+- Round 1 repeated the earlier runs exactly: 637 changes, every signal net
+  routed again, converged (11, 10, 9 ... 0 violations at the end).
+- Round 2 (63 changes) stopped on DRT-1231 on the same scan-enable pin,
+  retried with the wires of 98 nets off, and ended its 16 iterations at
+  275 violations::
+
+     Route repair round 2: the incremental route ended with 275 violations
+     Route repair round 2: not applied; the previous round's database stands
+
+The final database is round 1's: 19,054 cells, 54.5% utilization on
+16,240 um2, setup -71.4 ps at SS (flow), hold +25.4 ps at SS and +5.5 ps
+at FF, registers clocked from 282.4 to 382.0 ps at SS (skew with the SRAM
+clock pins 104.1 ps). Its routed picture is ``nhr_adjacency_routed.png``.
+
+Sign-off, adj_signoff_4 (``signoff run signoff/nhr_adjacency.toml -j 3
+--record``): SIGNOFF FAIL only on its stale record row, which is now
+removed; open on slack, clocks and electrical. Setup -71.1 ps at SS (38
+endpoints, ``chain0_in[0]`` to ``u_table.access[0]``) and +75.2 ps at FF;
+hold +25.4 / +5.5 ps (SS / FF); shift setup +3,042.5 / +3,228.1 ps; DRC
+0; IR 0.221%; clock-pin transition 37.5 ps at TT; port skew 53.4 ps at
+SS (limit 44.4 ps); 68 pins over 180 ps at SS, worst
+``u_table.table_wdata[15]/SE`` at 410.7 ps. Every other group passes:
+equivalence, LVS, DRC, placement, macros, grid, IR, routing, parasitics,
+bench, coverage, gate simulation, mutants, SDC and exceptions.
+
+The worst setup path, from the flow's final timing::
+
+   578.0  929.7 v input external delay
+     2.3  932.0 v chain0_in[0] (in)
+    34.3  966.3 v input1/Y (BUFx2_ASAP7_75t_R)
+    31.5  998.0 v place7557/Y (BUFx24_ASAP7_75t_L)
+    53.9 1052.2 v wire9880/Y (BUFx2_ASAP7_75t_L)     29.8 fF, 149.3 ps
+    65.2 1117.4 v _19277_/A (INVx1_ASAP7_75t_R)
+                 1202.2   data arrival time
+                 1130.7   data required time (capture clock 292.5 ps)
+                  -71.4   slack (VIOLATED)
+
+The input delay counts from the budget's reference register, clocked at
+351.7 ps, and the capture register is clocked at 292.5 ps, so 59 ps of
+the miss is the clock spread and 65 ps is the wire behind a BUFx2 that
+round 1 placed; round 2 resizes that buffer but was not applied.
