@@ -25,23 +25,24 @@ without changing their stamps).
   level_signoff_10 on run level_route_6 (figures recorded in
   `runs/signoff.csv`), and `scripts/check_targets` passes every project
   target on the same database. Its routed picture is
-  `runs/nhr_level_routed.png`. The level was rebuilt from its repair stage
-  at bdc2a02 (the stage gained a block addition, which the level does not
-  have); the final database differs in its bytes, and level_signoff_11 on
-  it gave SIGNOFF PASS with every figure equal to level_signoff_10's.
-- `nhr_adjacency` is not signed off. It is built on its outline
-  (16,240 um2) with its table command kept under the table port
-  (adjacency_route_6): global routing without overflow, detailed routing
-  converged. Its repair after routing now routes every signal net again
-  from the guides, since the incremental route stopped on DRT-1231 at
-  unchanged pins; the first round converged in 114 minutes, and a run of
-  the whole stage with its second round mended had not ended, so the
-  committed flow has not yet given it a final database. Taken through
-  fill and final by hand without the repair, its sign-off run
-  (adj_signoff_3, not recorded) passes IR (0.222%), DRC, the outline goal
-  and the function checks and fails slack, electrical and clocks; its
-  routed clock spread to 406.8 ps of insertion and 110.9 ps of skew
-  (`runs/nhr_adjacency_route.rst`).
+  `runs/nhr_level_routed.png`. Rebuilt from its repair stage at c21ee77
+  (the routing procedures gained options), its final netlist, DEF, LEF and
+  Liberty views came out byte-identical, and level_signoff_12 gave SIGNOFF
+  PASS with every figure equal to level_signoff_10's.
+- `nhr_adjacency` is not signed off. The committed flow now gives it a
+  final database on its outline (16,240 um2, 19,054 cells, 54.5%):
+  adjacency_route_7 at c21ee77. Its repair after routing routed the first
+  round's 637 changes by routing every signal net again; the second
+  round's incremental route left 275 violations in the logic column and
+  was not applied, so the final database is the first round's. Sign-off
+  adj_signoff_4 is open on slack (setup -71.1 ps at SS, a chain input
+  behind a weak buffer that the second round would have resized, and the
+  clock spread against the port budget), clocks (port skew 53.4 ps against
+  44.4 ps) and electrical (68 pins over 180 ps) and passes everything else
+  (IR 0.221%, DRC 0, hold +25.4 / +5.5 ps). check_targets misses insertion
+  (408.8 ps) and skew (113.4 ps) and passes utilization, SLVT, hold-buffer
+  area and the B0 forecast (3.41%) (`runs/nhr_adjacency_route.rst`,
+  `runs/route_repair.rst`).
 - `wewak_nhr` is not signed off and was not rebuilt on the partitions' new
   outlines, since it is placed on their final views and the adjacency has
   none from the committed flow. Its last whole run is top_signoff_1 on the
@@ -91,30 +92,32 @@ macros have typical-only timing, power and no layout, so every timing,
 power and IR figure here is an estimate. The level's A0 figures come from
 the flow as committed at 6f3ba6c (level_route_6; its rerun there gave
 byte-identical databases, and its rebuild from the repair stage at
-bdc2a02 gave the same sign-off figures, level_signoff_11), its B0 figures
-from 4b01b7b (b0_level_5), and
-the adjacency's from 6f3ba6c (adjacency_route_6, finished by hand without
-its repair after routing). The top column is from the previous outlines
+bdc2a02 and at c21ee77 gave the same sign-off figures, level_signoff_11
+and level_signoff_12), its B0 figures from 4b01b7b (b0_level_5; rebuilt at
+c21ee77 as b0_level_6 with the same figures, level_b0_signoff_7), and the
+adjacency's from the committed flow at c21ee77 (adjacency_route_7, on
+adjacency_route_6's routed database; its sign-off run's only failure is
+a record row that the run made stale, since removed). The top column is from the previous outlines
 (top_signoff_1) and is superseded once the top is rebuilt.
 
-| target | limit | `nhr_level` (level_signoff_10) | `nhr_adjacency` (adj_signoff_3, hand-finished, unrepaired) | `wewak_nhr` (top_signoff_1, previous outlines) |
+| target | limit | `nhr_level` (level_signoff_10) | `nhr_adjacency` (adj_signoff_4, adjacency_route_7) | `wewak_nhr` (top_signoff_1, previous outlines) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | FAIL (slack, electrical, clocks, record) | not signed off |
-| setup WNS, function, SS / FF | at least 0 | +10.4 / +105.7 ps | -25.3 / +93.0 ps | +72.1 ps / met |
-| hold WNS, function, SS / FF | at least 0 | +29.5 / +8.0 ps | +14.3 / -14.1 ps | -22.4 / -16.1 ps |
-| setup WNS, shift, SS / FF | at least 0 | +2,962.7 / +3,187.9 ps | +3,038.4 / +3,225.7 ps | met / met |
-| hold WNS, shift, SS / FF | at least 0 | +29.5 / +8.0 ps | +14.3 / -14.1 ps | -22.4 / -16.1 ps |
+| sign-off verdict | SIGNOFF PASS | PASS | open (slack, clocks, electrical) | not signed off |
+| setup WNS, function, SS / FF | at least 0 | +10.4 / +105.7 ps | -71.1 / +75.2 ps | +72.1 ps / met |
+| hold WNS, function, SS / FF | at least 0 | +29.5 / +8.0 ps | +25.4 / +5.5 ps | -22.4 / -16.1 ps |
+| setup WNS, shift, SS / FF | at least 0 | +2,962.7 / +3,187.9 ps | +3,042.5 / +3,228.1 ps | met / met |
+| hold WNS, shift, SS / FF | at least 0 | +29.5 / +8.0 ps | +25.4 / +5.5 ps | -22.4 / -16.1 ps |
 | DRC (deck) / router violations | 0 | 0 / 0 | 0 / 0 | 0 (305 of 1,521 windows) / 0 |
-| static IR drop | 0.75% (partitions), 2.25% (top) | 0.589% | 0.222% | 0.70% |
-| insertion delay, SS | 350 ps (partition), 595 ps (top) | 343.9 ps | 406.8 ps (missed) | 617.5 ps (flat) |
-| skew with SRAM clock pins, SS | 80 ps (partition), 100 ps (hierarchy) | 79.8 ps | 110.9 ps (missed) | 136.5 ps (flat) |
-| clock-pin transition, TT | at most 60 ps | 34.6 ps | 34.4 ps | 39.2 ps |
+| static IR drop | 0.75% (partitions), 2.25% (top) | 0.589% | 0.221% | 0.70% |
+| insertion delay, SS | 350 ps (partition), 595 ps (top) | 343.9 ps | 408.8 ps (missed) | 617.5 ps (flat) |
+| skew with SRAM clock pins, SS | 80 ps (partition), 100 ps (hierarchy) | 79.8 ps | 113.4 ps (missed) | 136.5 ps (flat) |
+| clock-pin transition, TT | at most 60 ps | 34.6 ps | 37.5 ps | 39.2 ps |
 | die area | level 23,300 to 24,300, adjacency 15,600 to 16,300, top at most 164,000 um2 | 23,796 um2 | 16,240 um2 | 150,410 um2 (previous limit) |
-| utilization | 50% / 54% within one point | 49.3% | 54.3% | 72.3% (partitions as macros) |
-| cells | about 110,000 in all | 22,027 | 18,543 | 14,290 |
-| SLVT share | at most 25% | 9.3% | 14.3% | 11.4% |
-| hold-buffer area | under 10% of cell area | 6.64% | 2.79% | 4.90% |
-| B0 forecast | at most 4% of instances | 1.05% | 5.32% (missed) | 5.24% |
+| utilization | 50% / 54% within one point | 49.3% | 54.5% | 72.3% (partitions as macros) |
+| cells | about 110,000 in all | 22,027 | 19,054 | 14,290 |
+| SLVT share | at most 25% | 9.3% | 14.8% | 11.4% |
+| hold-buffer area | under 10% of cell area | 6.64% | 3.32% | 4.90% |
+| B0 forecast | at most 4% of instances | 1.05% | 3.41% | 5.24% |
 | latency per level | at most 10 cycles | 9 | | |
 | throughput / latency | 2 lookups a cycle / 48 cycles | | | 2.0 / 45 (bench) |
 
@@ -136,10 +139,11 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
 
 ## Open items
 
-- `nhr_adjacency`: its repair after routing takes two whole routes of about
-  two hours each, and the run of the mended stage had not ended, so the
-  committed flow has not yet given it a final database. Its routed clock
-  spreads far beyond the clock stage's estimate (registers 281.2 to
+- `nhr_adjacency`: its repair after routing can route only its first
+  round (every signal net again, about two hours); the second round's
+  sizing does not route incrementally in the full logic column and is left
+  out, which leaves setup (-71.1 ps) and 68 transitions open. Its routed
+  clock spreads far beyond the clock stage's estimate (registers 281.2 to
   380.2 ps at SS after routing, against 266.0 to 317.1 ps on the placement
   parasitics that the tree is balanced on), which breaks the insertion
   (350 ps) and skew (80 ps) targets. The global routes already show the
