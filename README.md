@@ -58,9 +58,11 @@ without changing their stamps).
   (figures recorded), with 772 instances changed (3.50% by
   `scripts/check_eco_count`, 3.66% by sign-off's count, no new
   flip-flop), setup +6.7 ps at SS, hold +5.0 ps at FF and no pin over
-  120 ps (`runs/b0_eco.rst`). The adjacency and the top have no A0 final
-  database from the committed flow, so their B0 was not run, and release
-  1.0 is not recorded.
+  120 ps (`runs/b0_eco.rst`). The adjacency's and the top's B0 were not
+  run: the adjacency's A0 final database came late in this build and its
+  A0 is not signed off, and each of its ECO rounds with more than 100
+  changes routes every signal net again (about two hours). Release 1.0 is
+  not recorded.
 
 Recent flow changes, each with its record: the stages after the clock
 tree read their constraints after their parasitics, so that the port
@@ -162,7 +164,8 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
   timing on the previous databases misses setup by 55.5 ps and hold by
   21.0 ps (SS) and 6.1 ps (FF), insertion 617.5 ps and skew 136.5 ps
   (`runs/flat_timing.rst`).
-- B0: the adjacency's and the top's B0 wait for their A0 final databases.
+- B0: the adjacency's and the top's B0 were not run (the adjacency's
+  forecast on adjacency_route_7 is 3.41% of its instances).
   The level's worst B0 transition stands at 119.9 ps, with no margin.
 - Macro enables: sign-off's design check rejects a bench that reaches
   inside the design, so the sign-off mutants that enable an unused SRAM
