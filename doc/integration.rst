@@ -125,9 +125,9 @@ All figures are at SS unless a corner is named.
                      level_signoff_10            the latest    343.9 ps)                 clock-pin transition
                                                  of 3,410                                34.6 ps at TT, latency
                                                  sinks                                   167.3 to 224.6 ps at FF
-   ``nhr_adjacency`` adjacency_route_6 without   406.8 ps,     110.9 ps (295.9 to        clock-pin transition
-                     the repair, sign-off        missed        406.8 ps), missed         34.4 ps at TT
-                     adj_signoff_3
+   ``nhr_adjacency`` adjacency_route_7,          408.8 ps,     113.4 ps (295.4 to        clock-pin transition
+                     sign-off adj_signoff_4      missed        408.8 ps), missed         37.5 ps at TT, latency
+                                                                                         186.2 to 268.1 ps at FF
    ``wewak_nhr``     top_route_1, sign-off       617.5 ps from 136.5 ps (481.0 to        clock-pin transition
                      top_signoff_1, flat timing  the source    617.5 ps) across the      39.2 ps at TT
                                                                hierarchy
@@ -139,11 +139,11 @@ signed off, its clock-pin transition from that sign-off run, and its
 register skew from the final stage's report. The skew with the SRAM clock
 pins is 0.2 ps inside its 80 ps target.
 
-The adjacency's figures come from its routed database on the new outline
-taken through fill and final by hand, because the flow's repair after
-routing does not route on it (run record Adjacency partition routing,
-section adjacency_route_6): its routed tree spread well beyond the clock
-stage's estimate. The top's figures come from the runs on the previous
+The adjacency's figures come from ``scripts/check_targets nhr_adjacency``
+on the committed flow's final database (adjacency_route_7) and its
+clock-pin transition from sign-off adj_signoff_4: its routed tree spread
+well beyond the clock stage's estimate (run record Adjacency partition
+routing). The top's figures come from the runs on the previous
 outlines and are superseded once the top is rebuilt.
 
 The top's tree runs along the north strip and down each channel to the
