@@ -258,12 +258,12 @@ and 3.5 mW for each 256x128 SRAM.
    block             limit    measured                     run
    ================= ======== ============================ ==========================================
    ``nhr_level``     0.75%    0.589% VSS, 0.514% VDD       level_signoff_10
-   ``nhr_adjacency`` 0.75%    0.222%                       adj_signoff_3, without the repair after routing
+   ``nhr_adjacency`` 0.75%    0.221%                       adj_signoff_4 (adjacency_route_7)              
    ``wewak_nhr``     2.25%    0.70%                        top_signoff_1, previous outlines
    ================= ======== ============================ ==========================================
 
 The adjacency's grid has a second set of M5 straps (run record Adjacency
-power grid); with them sign-off measured 0.222% on the new outline.
+power grid); with them sign-off measured 0.221% on the new outline.
 
 SRAM models
 -----------
