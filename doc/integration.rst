@@ -258,7 +258,7 @@ and 3.5 mW for each 256x128 SRAM.
    block             limit    measured                     run
    ================= ======== ============================ ==========================================
    ``nhr_level``     0.75%    0.589% VSS, 0.514% VDD       level_signoff_10
-   ``nhr_adjacency`` 0.75%    0.221%                       adj_signoff_4 (adjacency_route_7)              
+   ``nhr_adjacency`` 0.75%    0.221%                       adj_signoff_4 (adjacency_route_7)
    ``wewak_nhr``     2.25%    0.70%                        top_signoff_1, previous outlines
    ================= ======== ============================ ==========================================
 
