@@ -101,3 +101,52 @@ function mode at SS setup -55.5 ps (13 endpoints), hold -21.0 ps (1
 endpoint); at FF hold -6.1 ps (25 endpoints). In shift mode it could not
 time the clocks (only 2,396 of 17,963 clk sinks had a latency), which the
 script reports as a failure; the cause was not traced.
+
+The top on the partitions' locked outlines (top_route_2)
+--------------------------------------------------------
+
+``make route-wewak_nhr THREADS=6 TOP_THREADS=12`` at c21ee77 placed and
+routed the top on the final views of level_route_6 (rebuilt at c21ee77,
+views byte-identical) and adjacency_route_7. Stage times: floorplan to
+detailed placement 7 minutes, clock tree and its repair 1.7 minutes,
+global routing 6.6 minutes, detailed routing 12.8 minutes, repair after
+routing 12.3 minutes. Die 405.216 x 388.260 um (157,328 um2, at most
+164,000), 15,700 cells, 73.4% of the core in cells, taps and partitions.
+
+- Global routing: no overflow; setup -232.1 ps at SS and hold -23.8 ps at
+  FF before its repair, -9.5 ps and -6.2 ps after it.
+- Detailed routing converged (5, then 0 violations).
+- Repair after routing, round 1: setup +6.3 ps at SS, hold -3.2 ps at FF,
+  11 pins over 150 ps; 192 changes, routed by routing every signal net
+  again (17,152 nets), clock wires kept. Round 2 found nothing to repair:
+  setup +28.1 / +245.8 ps and hold +22.8 / +5.6 ps (SS / FF), no pin over
+  the transition limit.
+- Clock at SS: the top's registers at 508.7 to 584.1 ps (register skew
+  75.4 ps), the partition clock pins at 233.9 (adjacency) to 292.6 ps.
+
+``scripts/flat_timing`` on all final netlists and parasitics: PASS.
+Function mode setup +24.2 ps at SS and +265.8 ps at FF, hold +23.0 ps at
+SS and +5.7 ps at FF; shift mode setup +255.3 / +474.3 ps, hold +23.0 /
++5.7 ps; with the B0 hold uncertainty +18.0 ps at SS and +0.7 ps at FF.
+Clock from the top's source, SRAM pins counted: clk 502.7 to 622.7 ps at
+SS (skew 120.0 ps) over all 18,532 sinks, in both modes; apb_pclk 263.4 to
+286.3 ps.
+
+``scripts/check_targets wewak_nhr``: SLVT 10.7%, hold buffers 8.17% of
+the cell area, apb_pclk insertion 286.3 ps and skew 22.9 ps, B0 forecast
+386 of 15,700 instances (2.46%) pass; clk insertion 622.7 ps (limit 595)
+and skew 120.0 ps (limit 100) miss. The scripts do not name the latest
+sink. The partition clock pins are reached at 233.9 to 292.6 ps and the
+partitions' own trees take 343.9 ps (level) and 408.8 ps (adjacency, 58.8
+ps over its 350 ps target) from their pins, each measured alone, so the
+adjacency's tree is the likely late end and the level's the early one;
+this was not traced in the flat netlist.
+
+Sign-off top_signoff_2 (``signoff run signoff/wewak_nhr.toml -j 12
+--record``): every check passes except levels (the adjacency is not signed
+off) and two pending rows, slack and electrical, under which nothing
+failed any more; the verdict was SIGNOFF FAIL on those two rows, which
+are now removed. Setup +20.8 ps at SS and +252.9 ps at FF, hold +23.0 /
++9.1 ps (SS / FF), shift setup +247.6 / +485.4 ps, DRC 0 (deck), router
+0, static IR 0.891% (limit 2.25%), clock-pin transition 58.0 ps at TT
+(limit 60 ps), power 242.9 mW (estimate), die 157,329 um2.
