@@ -43,14 +43,17 @@ without changing their stamps).
   (408.8 ps) and skew (113.4 ps) and passes utilization, SLVT, hold-buffer
   area and the B0 forecast (3.41%) (`runs/nhr_adjacency_route.rst`,
   `runs/route_repair.rst`).
-- `wewak_nhr` is not signed off and was not rebuilt on the partitions' new
-  outlines, since it is placed on their final views and the adjacency has
-  none from the committed flow. Its last whole run is top_signoff_1 on the
-  previous outlines. A trial on the new outlines, on views of the
-  unrepaired adjacency (scratch, not recorded as a sign-off), routed with
-  setup -4.1 ps and hold -8.0 ps at SS, and its repair's incremental route
-  stopped on DRT-1231, so the top now routes its repairs as the adjacency
-  does (`runs/route_repair.rst`).
+- `wewak_nhr` is not signed off, only because the adjacency is not: built
+  on the partitions' locked outlines by the committed flow (top_route_2 at
+  c21ee77, die 157,329 um2, 15,700 cells), it routed without overflow or
+  violations, its repair after routing routed cleanly, and sign-off
+  top_signoff_2 passes every check but levels (setup +20.8 ps at SS, hold
+  +9.1 ps at FF, IR 0.891%, DRC 0); its verdict was FAIL on two pending
+  rows under which nothing failed, now removed. Flat timing of the whole
+  chip passes in both modes at SS and FF (setup +24.2 ps, hold +23.0 ps at
+  SS and +5.7 ps at FF). check_targets misses the clock from the top's
+  source, insertion 622.7 ps (595 ps) and skew 120.0 ps (100 ps), and
+  passes the rest (`runs/wewak_nhr_route.rst`).
 - B0: the ECO stage (`make b0-BLOCK`) runs three rounds, the later two on
   the previous round's extraction, sizing drivers and splitting the nets
   whose drivers are already the largest of their family. The level's B0
@@ -99,27 +102,28 @@ and level_signoff_12), its B0 figures from 4b01b7b (b0_level_5; rebuilt at
 c21ee77 as b0_level_6 with the same figures, level_b0_signoff_7), and the
 adjacency's from the committed flow at c21ee77 (adjacency_route_7, on
 adjacency_route_6's routed database; its sign-off run's only failure is
-a record row that the run made stale, since removed). The top column is from the previous outlines
-(top_signoff_1) and is superseded once the top is rebuilt.
+a record row that the run made stale, since removed), and the top's from
+the committed flow at c21ee77 on those partitions' views (top_route_2,
+`TOP_THREADS=12`).
 
-| target | limit | `nhr_level` (level_signoff_10) | `nhr_adjacency` (adj_signoff_4, adjacency_route_7) | `wewak_nhr` (top_signoff_1, previous outlines) |
+| target | limit | `nhr_level` (level_signoff_10) | `nhr_adjacency` (adj_signoff_4, adjacency_route_7) | `wewak_nhr` (top_signoff_2, top_route_2; flat figures from `scripts/flat_timing`) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | open (slack, clocks, electrical) | not signed off |
-| setup WNS, function, SS / FF | at least 0 | +10.4 / +105.7 ps | -71.1 / +75.2 ps | +72.1 ps / met |
-| hold WNS, function, SS / FF | at least 0 | +29.5 / +8.0 ps | +25.4 / +5.5 ps | -22.4 / -16.1 ps |
-| setup WNS, shift, SS / FF | at least 0 | +2,962.7 / +3,187.9 ps | +3,042.5 / +3,228.1 ps | met / met |
-| hold WNS, shift, SS / FF | at least 0 | +29.5 / +8.0 ps | +25.4 / +5.5 ps | -22.4 / -16.1 ps |
-| DRC (deck) / router violations | 0 | 0 / 0 | 0 / 0 | 0 (305 of 1,521 windows) / 0 |
-| static IR drop | 0.75% (partitions), 2.25% (top) | 0.589% | 0.221% | 0.70% |
-| insertion delay, SS | 350 ps (partition), 595 ps (top) | 343.9 ps | 408.8 ps (missed) | 617.5 ps (flat) |
-| skew with SRAM clock pins, SS | 80 ps (partition), 100 ps (hierarchy) | 79.8 ps | 113.4 ps (missed) | 136.5 ps (flat) |
-| clock-pin transition, TT | at most 60 ps | 34.6 ps | 37.5 ps | 39.2 ps |
-| die area | level 23,300 to 24,300, adjacency 15,600 to 16,300, top at most 164,000 um2 | 23,796 um2 | 16,240 um2 | 150,410 um2 (previous limit) |
-| utilization | 50% / 54% within one point | 49.3% | 54.5% | 72.3% (partitions as macros) |
-| cells | about 110,000 in all | 22,027 | 19,054 | 14,290 |
-| SLVT share | at most 25% | 9.3% | 14.8% | 11.4% |
-| hold-buffer area | under 10% of cell area | 6.64% | 3.32% | 4.90% |
-| B0 forecast | at most 4% of instances | 1.05% | 3.41% | 5.24% |
+| sign-off verdict | SIGNOFF PASS | PASS | open (slack, clocks, electrical) | open on levels only once two stale pending rows are removed (top_signoff_2 FAIL on those rows) |
+| setup WNS, function, SS / FF | at least 0 | +10.4 / +105.7 ps | -71.1 / +75.2 ps | +20.8 / +252.9 ps (flat +24.2 / +265.8 ps) |
+| hold WNS, function, SS / FF | at least 0 | +29.5 / +8.0 ps | +25.4 / +5.5 ps | +23.0 / +9.1 ps (flat +23.0 / +5.7 ps) |
+| setup WNS, shift, SS / FF | at least 0 | +2,962.7 / +3,187.9 ps | +3,042.5 / +3,228.1 ps | +247.6 / +485.4 ps (flat +255.3 / +474.3 ps) |
+| hold WNS, shift, SS / FF | at least 0 | +29.5 / +8.0 ps | +25.4 / +5.5 ps | +23.0 / +9.1 ps (flat +23.0 / +5.7 ps) |
+| DRC (deck) / router violations | 0 | 0 / 0 | 0 / 0 | 0 / 0 |
+| static IR drop | 0.75% (partitions), 2.25% (top) | 0.589% | 0.221% | 0.891% |
+| insertion delay, SS | 350 ps (partition), 595 ps (top) | 343.9 ps | 408.8 ps (missed) | 622.7 ps (flat, missed) |
+| skew with SRAM clock pins, SS | 80 ps (partition), 100 ps (hierarchy) | 79.8 ps | 113.4 ps (missed) | 120.0 ps (flat, missed) |
+| clock-pin transition, TT | at most 60 ps | 34.6 ps | 37.5 ps | 58.0 ps |
+| die area | level 23,300 to 24,300, adjacency 15,600 to 16,300, top at most 164,000 um2 | 23,796 um2 | 16,240 um2 | 157,329 um2 |
+| utilization | 50% / 54% within one point | 49.3% | 54.5% | 73.4% (partitions as macros) |
+| cells | about 110,000 in all | 22,027 | 19,054 | 15,700 (122,862 with four levels and the adjacency) |
+| SLVT share | at most 25% | 9.3% | 14.8% | 10.7% |
+| hold-buffer area | under 10% of cell area | 6.64% | 3.32% | 8.17% |
+| B0 forecast | at most 4% of instances | 1.05% | 3.41% | 2.46% |
 | latency per level | at most 10 cycles | 9 | | |
 | throughput / latency | 2 lookups a cycle / 48 cycles | | | 2.0 / 45 (bench) |
 
@@ -157,15 +161,15 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
   latest register to 365.0 ps, short of both targets, so the branches
   that gain most on the global routes are the next thing to trace, in a
   new build from the clock stage (`runs/nhr_adjacency_route.rst`).
-- `wewak_nhr` was not rebuilt on the partitions' new outlines, since it is
-  placed on the adjacency's final views. Its clock stage now splits the
-  north strip's registers in three (register skew 33.0 ps instead of
-  93.5 ps on the previous top's placement) but has not been routed. Flat
-  timing on the previous databases misses setup by 55.5 ps and hold by
-  21.0 ps (SS) and 6.1 ps (FF), insertion 617.5 ps and skew 136.5 ps
-  (`runs/flat_timing.rst`).
-- B0: the adjacency's and the top's B0 were not run (the adjacency's
-  forecast on adjacency_route_7 is 3.41% of its instances).
+- `wewak_nhr`: the clock from the top's source misses insertion (622.7 ps
+  against 595 ps) and skew across the hierarchy (120.0 ps against
+  100 ps) in flat timing of top_route_2. The partition clock pins are
+  reached at 233.9 to 292.6 ps and the adjacency's own tree takes
+  408.8 ps, so the adjacency's tree is the likely late end; the top's
+  share was not rebalanced against the partitions' measured insertion.
+  Its clock-pin transition (58.0 ps at TT) is 2 ps inside its limit.
+- B0: the adjacency's and the top's B0 were not run (forecasts 3.41% of the
+  adjacency's instances and 2.46% of the top's).
   The level's worst B0 transition stands at 119.9 ps, with no margin.
 - Macro enables: sign-off's design check rejects a bench that reaches
   inside the design, so the sign-off mutants that enable an unused SRAM
