@@ -128,9 +128,9 @@ All figures are at SS unless a corner is named.
    ``nhr_adjacency`` adjacency_route_7,          408.8 ps,     113.4 ps (295.4 to        clock-pin transition
                      sign-off adj_signoff_4      missed        408.8 ps), missed         37.5 ps at TT, latency
                                                                                          186.2 to 268.1 ps at FF
-   ``wewak_nhr``     top_route_1, sign-off       617.5 ps from 136.5 ps (481.0 to        clock-pin transition
-                     top_signoff_1, flat timing  the source    617.5 ps) across the      39.2 ps at TT
-                                                               hierarchy
+   ``wewak_nhr``     top_route_2, sign-off       622.7 ps from 120.0 ps (502.7 to        clock-pin transition
+                     top_signoff_2, flat timing  the source,   622.7 ps) across the      58.0 ps at TT; partition
+                                                 missed        hierarchy, missed         pins at 233.9 to 292.6 ps
    ================= =========================== ============= ========================= =========================
 
 The level's insertion, skew and fast-corner latency come from
@@ -143,8 +143,9 @@ The adjacency's figures come from ``scripts/check_targets nhr_adjacency``
 on the committed flow's final database (adjacency_route_7) and its
 clock-pin transition from sign-off adj_signoff_4: its routed tree spread
 well beyond the clock stage's estimate (run record Adjacency partition
-routing). The top's figures come from the runs on the previous
-outlines and are superseded once the top is rebuilt.
+routing). The top's figures come from ``scripts/flat_timing`` on the
+final databases of top_route_2 and its partitions, and the partition pin
+arrivals from the top's final stage report.
 
 The top's tree runs along the north strip and down each channel to the
 partition clock pin at the middle of the partition's west edge. Its share
@@ -259,7 +260,7 @@ and 3.5 mW for each 256x128 SRAM.
    ================= ======== ============================ ==========================================
    ``nhr_level``     0.75%    0.589% VSS, 0.514% VDD       level_signoff_10
    ``nhr_adjacency`` 0.75%    0.221%                       adj_signoff_4 (adjacency_route_7)
-   ``wewak_nhr``     2.25%    0.70%                        top_signoff_1, previous outlines
+   ``wewak_nhr``     2.25%    0.891%                       top_signoff_2 (top_route_2)
    ================= ======== ============================ ==========================================
 
 The adjacency's grid has a second set of M5 straps (run record Adjacency

@@ -180,8 +180,8 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
   mutants; it does not run on netlists (`doc/verification.rst`).
 - The hand-off target (`make handoff`) is written and fails, as it must,
   while a revision's views or sign-off reports are missing; it has not
-  collected a complete set, since the adjacency and the top have no final
-  databases from the committed flow. Release 1.0 is not recorded.
+  collected a complete set, since the adjacency and the top have no B0
+  databases. Release 1.0 is not recorded.
 - The SRAMs have typical-only timing and no layout, so all timing, power
   and IR figures are estimates.
 
