@@ -7,8 +7,8 @@ partition ``nhr_level`` and one adjacency partition ``nhr_adjacency`` in a
 west-to-east row. It runs at 1.125 GHz in ASAP7, takes two requests a cycle
 on its west edge and returns their results 45 cycles later on its east
 edge. APB, clocks, resets and scan enter on the north edge. The top's die
-was 387.29 x 388.26 um in top_route_1, and its die area must stay within
-164,000 um2 when it is rebuilt on the partitions' new outlines.
+is 405.216 x 388.260 um (157,329 um2, within the 164,000 um2 limit) in
+top_route_2, on the partitions' locked outlines.
 
 The SRAM macros have typical-only timing and no layout, so every timing,
 power and IR figure below is an estimate. Each figure names the run that
@@ -167,8 +167,8 @@ synchronizer's first stage.
    =================== ======== ============ =====================================
    block               chains   clock        flip-flops per chain
    =================== ======== ============ =====================================
-   ``wewak_nhr``       0, 1     ``clk``      589 each (top_route_1)
-   ``wewak_nhr``       2        ``apb_pclk`` 433 (top_route_1)
+   ``wewak_nhr``       0, 1     ``clk``      589 each (top_route_2)
+   ``wewak_nhr``       2        ``apb_pclk`` 433 (top_route_2)
    ``u_level_service`` 3 to 7   ``clk``      680 or 681 (level_route_6)
    ``u_level_tunnel``  8 to 12  ``clk``      as the service level
    ``u_level_lsp``     13 to 17 ``clk``      as the service level

@@ -9,7 +9,7 @@ macros, one copy per lane, and are written over APB4. The block is built for
 ASAP7 at 1.125 GHz as four level partitions and an adjacency partition under
 a top.
 
-![Top level after routing on the previous outlines: the four levels and the adjacency in chain order](runs/wewak_nhr_routed.png)
+![Top level after routing on the partitions' locked outlines (top_route_2): the four levels and the adjacency in chain order](runs/wewak_nhr_routed.png)
 
 ## Status
 
