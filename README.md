@@ -73,8 +73,11 @@ budgets count from the right register (`runs/port_budget_reference.rst`);
 the repair after routing and the B0 ECO share one set of routing
 procedures, and both go on in later rounds on their own extraction (two
 rounds for the repair, three for the ECO) (`runs/route_repair.rst`);
-the adjacency and the top route each repair round by routing every
-signal net again from the guides (`runs/route_repair.rst`); the later
+the adjacency and the top route a repair round of more than 100 changes
+by routing every signal net again from the guides, and a smaller one
+incrementally, applied only if it leaves no violation
+(`runs/route_repair.rst`); `TOP_THREADS` runs the top's stages at their
+own thread count; the later
 ECO rounds split the nets of the largest drivers (`runs/b0_eco.rst`);
 `make macro-enables` checks the SRAM enable rule on the RTL; the adjacency keeps its table command under
 the table port and the tree builder's ungated branch
