@@ -590,3 +590,7 @@ The input delay counts from the budget's reference register, clocked at
 351.7 ps, and the capture register is clocked at 292.5 ps, so 59 ps of
 the miss is the clock spread and 65 ps is the wire behind a BUFx2 that
 round 1 placed; round 2 resizes that buffer but was not applied.
+
+adj_signoff_5, the same command without ``--record`` after the stale row
+was removed: SIGNOFF OPEN on slack, clocks and electrical with the same
+figures; record and every other group pass.

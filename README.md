@@ -35,7 +35,7 @@ without changing their stamps).
   round's 637 changes by routing every signal net again; the second
   round's incremental route left 275 violations in the logic column and
   was not applied, so the final database is the first round's. Sign-off
-  adj_signoff_4 is open on slack (setup -71.1 ps at SS, a chain input
+  adj_signoff_4 (and adj_signoff_5, SIGNOFF OPEN) is open on slack (setup -71.1 ps at SS, a chain input
   behind a weak buffer that the second round would have resized, and the
   clock spread against the port budget), clocks (port skew 53.4 ps against
   44.4 ps) and electrical (68 pins over 180 ps) and passes everything else
@@ -109,9 +109,9 @@ a record row that the run made stale, since removed), and the top's from
 the committed flow at c21ee77 on those partitions' views (top_route_2,
 `TOP_THREADS=12`).
 
-| target | limit | `nhr_level` (level_signoff_10) | `nhr_adjacency` (adj_signoff_4, adjacency_route_7) | `wewak_nhr` (top_signoff_2, top_route_2; flat figures from `scripts/flat_timing`) |
+| target | limit | `nhr_level` (level_signoff_10) | `nhr_adjacency` (adj_signoff_4 and adj_signoff_5, adjacency_route_7) | `wewak_nhr` (top_signoff_2, top_route_2; flat figures from `scripts/flat_timing`) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | open (slack, clocks, electrical) | open on levels only once two stale pending rows are removed (top_signoff_2 FAIL on those rows) |
+| sign-off verdict | SIGNOFF PASS | PASS | SIGNOFF OPEN (slack, clocks, electrical; adj_signoff_5) | open on levels only once two stale pending rows are removed (top_signoff_2 FAIL on those rows) |
 | setup WNS, function, SS / FF | at least 0 | +10.4 / +105.7 ps | -71.1 / +75.2 ps | +20.8 / +252.9 ps (flat +24.2 / +265.8 ps) |
 | hold WNS, function, SS / FF | at least 0 | +29.5 / +8.0 ps | +25.4 / +5.5 ps | +23.0 / +9.1 ps (flat +23.0 / +5.7 ps) |
 | setup WNS, shift, SS / FF | at least 0 | +2,962.7 / +3,187.9 ps | +3,042.5 / +3,228.1 ps | +247.6 / +485.4 ps (flat +255.3 / +474.3 ps) |
