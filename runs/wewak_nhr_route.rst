@@ -150,3 +150,8 @@ are now removed. Setup +20.8 ps at SS and +252.9 ps at FF, hold +23.0 /
 +9.1 ps (SS / FF), shift setup +247.6 / +485.4 ps, DRC 0 (deck), router
 0, static IR 0.891% (limit 2.25%), clock-pin transition 58.0 ps at TT
 (limit 60 ps), power 242.9 mW (estimate), die 157,329 um2.
+
+top_signoff_3, the same command without ``--record`` after the two rows
+were removed and the adjacency's adj_signoff_5: SIGNOFF OPEN on levels
+only (the adjacency is not signed off); 29 checks pass with the figures of
+top_signoff_2.

@@ -49,7 +49,8 @@ without changing their stamps).
   violations, its repair after routing routed cleanly, and sign-off
   top_signoff_2 passes every check but levels (setup +20.8 ps at SS, hold
   +9.1 ps at FF, IR 0.891%, DRC 0); its verdict was FAIL on two pending
-  rows under which nothing failed, now removed. Flat timing of the whole
+  rows under which nothing failed, and top_signoff_3 without them is
+  SIGNOFF OPEN on levels only. Flat timing of the whole
   chip passes in both modes at SS and FF (setup +24.2 ps, hold +23.0 ps at
   SS and +5.7 ps at FF). check_targets misses the clock from the top's
   source, insertion 622.7 ps (595 ps) and skew 120.0 ps (100 ps), and
@@ -109,9 +110,9 @@ a record row that the run made stale, since removed), and the top's from
 the committed flow at c21ee77 on those partitions' views (top_route_2,
 `TOP_THREADS=12`).
 
-| target | limit | `nhr_level` (level_signoff_10) | `nhr_adjacency` (adj_signoff_4 and adj_signoff_5, adjacency_route_7) | `wewak_nhr` (top_signoff_2, top_route_2; flat figures from `scripts/flat_timing`) |
+| target | limit | `nhr_level` (level_signoff_10) | `nhr_adjacency` (adj_signoff_4 and adj_signoff_5, adjacency_route_7) | `wewak_nhr` (top_signoff_2 and top_signoff_3, top_route_2; flat figures from `scripts/flat_timing`) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | SIGNOFF OPEN (slack, clocks, electrical; adj_signoff_5) | open on levels only once two stale pending rows are removed (top_signoff_2 FAIL on those rows) |
+| sign-off verdict | SIGNOFF PASS | PASS | SIGNOFF OPEN (slack, clocks, electrical; adj_signoff_5) | SIGNOFF OPEN on levels only (top_signoff_3) |
 | setup WNS, function, SS / FF | at least 0 | +10.4 / +105.7 ps | -71.1 / +75.2 ps | +20.8 / +252.9 ps (flat +24.2 / +265.8 ps) |
 | hold WNS, function, SS / FF | at least 0 | +29.5 / +8.0 ps | +25.4 / +5.5 ps | +23.0 / +9.1 ps (flat +23.0 / +5.7 ps) |
 | setup WNS, shift, SS / FF | at least 0 | +2,962.7 / +3,187.9 ps | +3,042.5 / +3,228.1 ps | +247.6 / +485.4 ps (flat +255.3 / +474.3 ps) |
