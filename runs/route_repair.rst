@@ -201,7 +201,7 @@ iteration at 274 violations, on the same pin as the trial::
    Route repair round 2: the incremental route stopped (DRT-1231); routing every signal net again
 
 and its whole route stood at 292 violations after 27 iterations when the
-session ended; the stage wrote no result.
+run was stopped; the stage wrote no result.
 
 Where the access is lost
 ------------------------
