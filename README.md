@@ -35,8 +35,8 @@ without changing their stamps).
   round's 637 changes by routing every signal net again; the second
   round's incremental route left 275 violations in the logic column and
   was not applied, so the final database is the first round's. Sign-off
-  adj_signoff_4 (and adj_signoff_5, SIGNOFF OPEN) is open on slack (setup -71.1 ps at SS, a chain input
-  behind a weak buffer that the second round would have resized, and the
+  adj_signoff_4 (and adj_signoff_5, SIGNOFF OPEN) is open on slack (setup
+  -71.1 ps at SS, a chain input behind a weak buffer that the second round would have resized, and the
   clock spread against the port budget), clocks (port skew 53.4 ps against
   44.4 ps) and electrical (68 pins over 180 ps) and passes everything else
   (IR 0.221%, DRC 0, hold +25.4 / +5.5 ps). check_targets misses insertion
@@ -50,8 +50,7 @@ without changing their stamps).
   top_signoff_2 passes every check but levels (setup +20.8 ps at SS, hold
   +9.1 ps at FF, IR 0.891%, DRC 0); its verdict was FAIL on two pending
   rows under which nothing failed, and top_signoff_3 without them is
-  SIGNOFF OPEN on levels only. Flat timing of the whole
-  chip passes in both modes at SS and FF (setup +24.2 ps, hold +23.0 ps at
+  SIGNOFF OPEN on levels only. Flat timing of the whole chip passes in both modes at SS and FF (setup +24.2 ps, hold +23.0 ps at
   SS and +5.7 ps at FF). check_targets misses the clock from the top's
   source, insertion 622.7 ps (595 ps) and skew 120.0 ps (100 ps), and
   passes the rest (`runs/wewak_nhr_route.rst`).
@@ -76,7 +75,8 @@ procedures, and both go on in later rounds on their own extraction (two
 rounds for the repair, three for the ECO) (`runs/route_repair.rst`);
 the adjacency and the top route a repair round of more than 100 changes
 by routing every signal net again from the guides, and a smaller one
-incrementally, applied only if it leaves no violation
+incrementally; a later round whose incremental route leaves violations is
+not applied, and a first round then routes every signal net again
 (`runs/route_repair.rst`); `TOP_THREADS` runs the top's stages at their
 own thread count; the later
 ECO rounds split the nets of the largest drivers (`runs/b0_eco.rst`);
@@ -154,8 +154,9 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
   sizing does not route incrementally in the full logic column and is left
   out, which leaves setup (-71.1 ps) and 68 transitions open. Its routed
   clock spreads far beyond the clock stage's estimate (registers 281.2 to
-  380.2 ps at SS after routing, against 266.0 to 317.1 ps on the placement
-  parasitics that the tree is balanced on), which breaks the insertion
+  380.2 ps at SS after detailed routing in adjacency_route_6 and 282.4 to
+  382.0 ps in adjacency_route_7's final database, against 266.0 to
+  317.1 ps on the placement parasitics that the tree is balanced on), which breaks the insertion
   (350 ps) and skew (80 ps) targets. The global routes already show the
   spread (286.4 to 374.0 ps), 16 to 62 ps added by branch upstream of the
   leaves; routing the clock on M4 to M6 only took 7 to 13 ps off the
