@@ -108,7 +108,7 @@ $(eval $(call stage_rule,report,$(1),place_report,dplace,3_3_place.odb,reports/p
 $(eval $(call stage_rule,cts,$(1),$(if $(filter wewak_nhr,$(1)),top_clock_tree,clock_tree),dplace,3_3_place.odb,4_1_cts.odb,$(ROUTE_SETUP) $(if $(filter wewak_nhr,$(1)),,flow/scripts/scan_reorder.tcl) $(2)))
 $(eval $(call stage_rule,postcts,$(1),cts_repair,cts,4_1_cts.odb,4_2_repair.odb,$(ROUTE_SETUP) $(2)))
 $(eval $(call stage_rule,groute,$(1),global_route,postcts,4_2_repair.odb,5_1_grt.odb,$(ROUTE_SETUP) $(2)))
-$(eval $(call stage_rule,droute,$(1),detail_route,groute,5_1_grt.odb,5_2_route.odb,$(ROUTE_SETUP) $(2)))
+$(eval $(call stage_rule,droute,$(1),detail_route,groute,5_1_grt.odb,5_2_route.odb,$(ROUTE_SETUP) flow/scripts/eco_route.tcl $(2)))
 $(eval $(call stage_rule,rrepair,$(1),route_extract,droute,5_2_route.odb,5_3_route_repair.odb,$(ROUTE_SETUP) flow/scripts/route_repair.tcl flow/scripts/eco_route.tcl $(call REPAIR_ADDITIONS,$(1)) $(2),:: $$(call STAGE_ENV,$(1),rrepair) $$(call RUN_OPENROAD,$(1),rrepair) flow/scripts/route_repair.tcl :: $$(call STAGE_ENV,$(1),rrepair) REPAIR_ROUND=2 $$(call RUN_OPENROAD,$(1),rrepair) flow/scripts/route_extract.tcl :: $$(call STAGE_ENV,$(1),rrepair) REPAIR_ROUND=2 $$(call RUN_OPENROAD,$(1),rrepair) flow/scripts/route_repair.tcl))
 $(eval $(call stage_rule,fill,$(1),fill,rrepair,5_3_route_repair.odb,5_4_fill.odb,$(ROUTE_SETUP) $(2)))
 $(eval $(call stage_rule,final,$(1),final,fill,5_4_fill.odb,final.gds,$(ROUTE_SETUP) flow/scripts/save_image.tcl flow/scripts/stream_gds.py $(2) $(3),:: $$(call STAGE_ENV,$(1)) $$(KLAYOUT_STREAM)))

@@ -32,8 +32,10 @@
 # iteration and stayed there (runs/route_repair.rst). So the incremental
 # route is capped at 16 iterations and judged by the violations it leaves.
 # A round whose changes do not route cleanly that way routes every signal
-# net again. An earlier version left the previous round's database standing
-# for a later round instead; on adjacency_route_7 that kept the misses that
+# net again, capped at 40 iterations with what is left cleared as in the
+# detailed routing stage (flow/nhr_adjacency/detail_route.tcl says why).
+# An earlier version left the previous round's database standing for a
+# later round instead; on adjacency_route_7 that kept the misses that
 # the second round was to repair (setup -71.1 ps at SS through a first-round
 # buffer that the second round resized, 68 pins over the transition limit),
 # and sign-off reported them (adj_signoff_5).
@@ -46,8 +48,8 @@ proc route_all_signal_nets { report label } {
     }
   }
   puts "$label: wires taken off [destroy_wires $nets] signal nets; clock nets keep theirs"
-  detailed_route -output_drc $report -drc_report_iter_step 10 -droute_end_iter 64 -verbose 1
-  set left [route_violations $report]
+  detailed_route -output_drc $report -drc_report_iter_step 10 -droute_end_iter 40 -verbose 1
+  set left [clear_route_violations $report $label]
   if { $left > 0 } {
     utl::error FLW 812 "$label: the whole route ended with $left violations."
   }

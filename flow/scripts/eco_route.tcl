@@ -32,14 +32,16 @@ proc index_cells {} {
 
 # Return the placed cells within margins of a cell, itself included
 proc cells_beside { inst x_margin_um y_margin_um } {
-  set bin [ord::microns_to_dbu 5.0]
   set box [$inst getBBox]
   set x_margin [ord::microns_to_dbu $x_margin_um]
   set y_margin [ord::microns_to_dbu $y_margin_um]
-  set x0 [expr { [$box xMin] - $x_margin }]
-  set x1 [expr { [$box xMax] + $x_margin }]
-  set y0 [expr { [$box yMin] - $y_margin }]
-  set y1 [expr { [$box yMax] + $y_margin }]
+  return [cells_in_box [expr { [$box xMin] - $x_margin }] [expr { [$box yMin] - $y_margin }] \
+    [expr { [$box xMax] + $x_margin }] [expr { [$box yMax] + $y_margin }]]
+}
+
+# Return the placed cells that overlap a box in database units
+proc cells_in_box { x0 y0 x1 y1 } {
+  set bin [ord::microns_to_dbu 5.0]
   set cells {}
   for { set x [expr { $x0 / $bin }] } { $x <= $x1 / $bin } { incr x } {
     for { set y [expr { $y0 / $bin }] } { $y <= $y1 / $bin } { incr y } {
@@ -169,7 +171,14 @@ proc route_changes { changed report label args } {
   }
   puts "$label: wires taken off [destroy_wires $nets] nets beside the changes"
   global_route -end_incremental {*}$args
+  return [route_with_access_retries $changed $report $label $end_iter]
+}
 
+# Run the detailed router over what is unrouted, and where a pin has no
+# access point (DRT-1231), take the wires off every net on the cells within
+# 2 um of it and run it again, for up to six rounds. Returns the rounds
+# taken; the violations left are reported, not judged.
+proc route_with_access_retries { changed report label end_iter } {
   for { set round 1 } { 1 } { incr round } {
     utl::teeStringBegin
     set failed [catch { detailed_route -output_drc $report -droute_end_iter $end_iter -verbose 1 } message]
@@ -206,6 +215,83 @@ proc route_changes { changed report label args } {
       $label $round [$inst getName] $pin_name [expr { [lsearch -exact $changed $inst] < 0 ? "unchanged" : "changed" }] \
       $near_changes [destroy_wires $nets]]
   }
+}
+
+# Return the violations of a detailed routing report, each as its nets
+# and its box in database units
+proc route_violation_list { report } {
+  if { ![file exists $report] } {
+    utl::error FLW 813 "No detailed routing report $report."
+  }
+  set violations {}
+  set nets {}
+  set open 0
+  set stream [open $report]
+  while { [gets $stream line] >= 0 } {
+    set line [string trim $line]
+    if { [string match "violation type:*" $line] } {
+      if { $open } {
+        close $stream
+        utl::error FLW 814 "A violation in $report has no box."
+      }
+      set open 1
+      set nets {}
+    } elseif { [string match "srcs:*" $line] } {
+      foreach source [lrange $line 1 end] {
+        if { [string match "net:*" $source] } {
+          lappend nets [string range $source 4 end]
+        }
+      }
+    } elseif { [regexp {^bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1] } {
+      if { !$open } {
+        close $stream
+        utl::error FLW 815 "A box in $report follows no violation."
+      }
+      lappend violations [list $nets [lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }]]
+      set open 0
+    } elseif { $line ne "" && ![string match "congestion information:*" $line] && ![string match "comment:*" $line] } {
+      close $stream
+      utl::error FLW 816 "Unparsed line in $report: $line"
+    }
+  }
+  close $stream
+  if { $open } {
+    utl::error FLW 814 "A violation in $report has no box."
+  }
+  return $violations
+}
+
+# Clear the violations that a detailed route capped in its iterations left
+# The wires of each violation's signal nets, and of every signal net on
+# the cells within a margin of its box, come off, and the router routes
+# them again from their guides, capped at 16 iterations. The margin grows
+# from 2 to 4 to 6 um over three rounds. Returns the violations left.
+proc clear_route_violations { report label } {
+  set left [llength [route_violation_list $report]]
+  for { set round 1 } { $round <= 3 && $left > 0 } { incr round } {
+    index_cells
+    set margin [ord::microns_to_dbu [expr { 2.0 * $round }]]
+    set nets {}
+    foreach violation [route_violation_list $report] {
+      lassign $violation names box
+      foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial] } {
+          lappend nets $net
+        }
+      }
+      lassign $box x0 y0 x1 y1
+      foreach cell [cells_in_box [expr { $x0 - $margin }] [expr { $y0 - $margin }] \
+                      [expr { $x1 + $margin }] [expr { $y1 + $margin }]] {
+        lappend nets {*}[instance_nets $cell]
+      }
+    }
+    puts "$label: clearing round $round, $left violations; wires taken off [destroy_wires $nets] nets within [expr { 2 * $round }] um"
+    route_with_access_retries {} $report "$label, clearing round $round" 16
+    set left [llength [route_violation_list $report]]
+  }
+  puts "$label: $left router violations left"
+  return $left
 }
 
 # Return the pins over their transition limit, from the checker's report
