@@ -77,3 +77,77 @@ proc route_changes { changed report label } {
   route_all_signal_nets $report $label
   return 7
 }
+
+# Clock balance by threshold flavour on the extracted routes
+#
+# The global-route stage balances the tree on the global routes' estimates
+# (flow/nhr_adjacency/global_route.tcl), and routing moves the registers'
+# arrivals again: adjacency_route_7's routed registers stood up to 53.4 ps
+# from the mean at sign-off, against the 44.4 ps window. A flavour swap
+# keeps the cell's footprint and every wire, so on the routed block it
+# needs no new route and the extracted parasitics stay those of the routes.
+# Each repair round therefore balances again on them, before it reads the
+# constraints, so that the port budgets' reference register is chosen on
+# the balanced tree as sign-off chooses it. The global-route stage's
+# procedures serve, with repair_design and the parasitic estimate held
+# back: they are there only so that swaps on estimated parasitics leave no
+# marked nets, and here nothing is estimated. The window is 40 ps, for the
+# few ps between the flow's extraction and sign-off's.
+
+# Define the procedures of a script without running its other commands
+proc source_procedures { path } {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set command ""
+  set count 0
+  foreach line [split $text "\n"] {
+    append command $line "\n"
+    if { [info complete $command] } {
+      if { [regexp {^\s*proc\s} $command] } {
+        uplevel #0 $command
+        incr count
+      }
+      set command ""
+    }
+  }
+  if { $count == 0 || [string trim $command] ne "" } {
+    utl::error FLW 817 "No procedures read from $path, or it ends inside a command."
+  }
+  return $count
+}
+
+# Balance the routed tree by flavour; returns the swaps made
+# The clock is defined here without the constraints, which follow; the
+# arrival procedures are those that the constraints read.
+proc balance_routed_clock { window_ps slew_limit_ps max_rounds round_swaps } {
+  source /opt/signoff/sdc.tcl
+  create_clock -name clk -period 888.889 [get_ports clk]
+  set_propagated_clock [get_clocks clk]
+  report_clock_arrivals slow
+  foreach command {repair_design estimate_parasitics} {
+    rename $command held_$command
+    proc $command { args } {}
+  }
+  set failed [catch { balance_clock_flavours $window_ps $slew_limit_ps $max_rounds $round_swaps } result]
+  foreach command {repair_design estimate_parasitics} {
+    rename $command {}
+    rename held_$command $command
+  }
+  if { $failed } {
+    utl::error FLW 818 "Routed clock balance: $result"
+  }
+  report_clock_arrivals slow
+  return $result
+}
+
+if { $block eq "nhr_adjacency" } {
+  source_procedures [file join $project_root flow nhr_adjacency global_route.tcl]
+  rename open_timed_stage open_timed_stage_unbalanced
+  proc open_timed_stage { database mode roles parasitics } {
+    set ::clock_tree_built 1
+    open_stage_parasitics $database $roles $parasitics
+    balance_routed_clock 40.0 70.0 8 12
+    read_stage_constraints $mode
+  }
+}
