@@ -262,15 +262,19 @@ proc route_violation_list { report } {
 }
 
 # Clear the violations that a detailed route capped in its iterations left
-# The wires of each violation's signal nets, and of every signal net on
-# the cells within a margin of its box, come off, and the router routes
-# them again from their guides, capped at 16 iterations. The margin grows
-# from 2 to 4 to 6 um over three rounds. Returns the violations left.
+# The wires of each violation's signal nets come off, and the router
+# routes them again from their guides, capped at 16 iterations; a second
+# and third round take off too the signal nets of the cells within 1 and
+# 2 um of each violation left. Returns the violations left. In the
+# router's incremental mode its first three iterations route only the nets
+# without wires, around every other wire: on adjacency_route_9, taking off
+# the 245 nets within 2 um of two violations gave 5,482 violations after
+# the first iteration and 8 after sixteen.
 proc clear_route_violations { report label } {
   set left [llength [route_violation_list $report]]
   for { set round 1 } { $round <= 3 && $left > 0 } { incr round } {
     index_cells
-    set margin [ord::microns_to_dbu [expr { 2.0 * $round }]]
+    set margin [ord::microns_to_dbu [expr { $round - 1.0 }]]
     set nets {}
     foreach violation [route_violation_list $report] {
       lassign $violation names box
@@ -280,13 +284,15 @@ proc clear_route_violations { report label } {
           lappend nets $net
         }
       }
-      lassign $box x0 y0 x1 y1
-      foreach cell [cells_in_box [expr { $x0 - $margin }] [expr { $y0 - $margin }] \
-                      [expr { $x1 + $margin }] [expr { $y1 + $margin }]] {
-        lappend nets {*}[instance_nets $cell]
+      if { $margin > 0 } {
+        lassign $box x0 y0 x1 y1
+        foreach cell [cells_in_box [expr { $x0 - $margin }] [expr { $y0 - $margin }] \
+                        [expr { $x1 + $margin }] [expr { $y1 + $margin }]] {
+          lappend nets {*}[instance_nets $cell]
+        }
       }
     }
-    puts "$label: clearing round $round, $left violations; wires taken off [destroy_wires $nets] nets within [expr { 2 * $round }] um"
+    puts "$label: clearing round $round, $left violations; wires taken off [destroy_wires $nets] nets within [expr { $round - 1 }] um"
     route_with_access_retries {} $report "$label, clearing round $round" 16
     set left [llength [route_violation_list $report]]
   }
