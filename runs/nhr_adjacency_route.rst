@@ -799,3 +799,31 @@ drop from 0.92% to the 0.221% of adj_signoff_4, so it cannot simply go.
 Not tried: via stacks of the second set only on alternate rails, or a
 placement padding for the liveness flops, each to be judged by the
 router's violations in the column and by sign-off's IR.
+
+Capped detailed routing and clearing what is left
+-------------------------------------------------
+
+The detailed routing stage now lets a block cap the router's iterations
+and clear what is left (``flow/scripts/detail_route.tcl``,
+``flow/nhr_adjacency/detail_route.tcl``, ``clear_route_violations`` in
+``flow/scripts/eco_route.tcl``); the adjacency stops at 40 iterations,
+before the stubborn-tile passes that took 40 and 18 minutes each in
+adjacency_route_8. The repair stage's whole reroute uses the same cap and
+clearing.
+
+adjacency_route_9 (``make abstract-nhr_adjacency THREADS=6
+ROUTE_THREADS=8`` at af4bf7f; global routes rebuilt after f59df3b's change
+to the global-route addition, every figure equal to adjacency_route_8's:
+the same 79 swaps, registers 308.6 to 386.2 ps, setup -23.2 ps at SS and
+hold +2.1 ps at FF after the stage's repair). The detailed router gave
+the same counts as adjacency_route_8's at 12 threads (18,385 after the
+first iteration, 8,307, 7,605, 2,809, ...), and stood at 2 violations after
+its 40th iteration, about 60 minutes in. The first version of the clearing
+took the wires off the 245 signal nets within 2 um of the two violations;
+in its incremental mode the router's first three iterations route only
+the nets without wires, around every other wire, and the count went
+5,482, 1,573 (third iteration), 987, 630, 403, ... 21, 17, 17, and 8 after
+sixteen iterations (about 20 minutes). Its second round took off the 784
+nets within 4 um, and the run was stopped. The clearing now takes off
+only each violation's own nets in its first round, and the nets within 1
+and 2 um in the next two (1bfce15).

@@ -73,3 +73,6 @@ top_route_2,wewak_nhr,signoff whole run,func,20.8,,9.1,0,0,2248.1,15700,73.4,top
 level_route_6,nhr_level,signoff whole run,func,10.4,,8.0,0,0,3075.4,22027,49.3,level_signoff_13 SIGNOFF PASS on the level rebuilt from synthesis in an empty build folder at 69b9f70 (make abstract-nhr_level THREADS=6); every figure equal to level_signoff_12's
 b0_level_7,nhr_level,signoff whole run,func,6.7,,5.0,0,0,3133.3,22719,,make b0-nhr_level THREADS=6 at 69b9f70 on the level rebuilt from synthesis (level_signoff_13): three rounds; B0 final timing equal to b0_level_6 (setup +7.3 SS; hold +5.0 FF; worst transition 119.9 ps); level_b0_signoff_8 SIGNOFF PASS (30 checks) with every figure equal to level_b0_signoff_7 (3.66% changed by sign-off's count)
 adjacency_route_8,nhr_adjacency,global route,func,-23.2,-23.2,2.1,0,,,,,make abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=12 at 3dfdfca from synthesis: the clock flavour balance (7 rounds; 79 swaps) took the registers from -45.5 / +59.9 ps about their mean to -39.4 / +38.2 ps (308.6 to 386.2 ps; skew with the SRAM pins 77.6 ps); after the stage's repair; hold is the fast corner's (-1.6 ps at SS)
+level_route_7,nhr_level,signoff whole run,func,10.4,,8.0,0,0,3075.4,22027,49.3,make abstract-nhr_level THREADS=6 at af4bf7f: detailed route onward rerun after the routing scripts changed (no cap or clearing for the level); every stage's figures equal to level_route_6's; level_signoff_14 (signoff run signoff/nhr_level.toml -j 4) SIGNOFF PASS with every figure equal to level_signoff_13's
+adjacency_route_9,nhr_adjacency,detailed route,func,,,,0,8,,,,make abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=8 at af4bf7f: global routes equal to adjacency_route_8's; detailed route capped at 40 iterations left 2 violations; the first clearing version (wires off 245 nets within 2 um) left 8 after 16 iterations and its second round (784 nets) was stopped; no database saved
+b0_level_8,nhr_level,signoff whole run,func,6.7,,5.0,0,0,3133.3,22719,,make b0-nhr_level THREADS=6 at 5070b5e on level_route_7: three rounds; B0 final timing equal to b0_level_7 (setup +7.3 SS; hold +5.0 FF; worst transition 119.9 ps); level_b0_signoff_9 (signoff run signoff/nhr_level_b0.toml -j 4) SIGNOFF PASS (30 checks) with every figure equal to level_b0_signoff_8 (3.66% changed by sign-off's count)
