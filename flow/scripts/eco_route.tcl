@@ -217,8 +217,8 @@ proc route_with_access_retries { changed report label end_iter } {
   }
 }
 
-# Return the violations of a detailed routing report, each as its nets
-# and its box in database units
+# Return the violations of a detailed routing report, each as its nets,
+# its box in database units and its layer
 proc route_violation_list { report } {
   if { ![file exists $report] } {
     utl::error FLW 813 "No detailed routing report $report."
@@ -242,12 +242,12 @@ proc route_violation_list { report } {
           lappend nets [string range $source 4 end]
         }
       }
-    } elseif { [regexp {^bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1] } {
+    } elseif { [regexp {^bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)$} $line -> x0 y0 x1 y1 layer] } {
       if { !$open } {
         close $stream
         utl::error FLW 815 "A box in $report follows no violation."
       }
-      lappend violations [list $nets [lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }]]
+      lappend violations [list $nets [lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }] $layer]
       set open 0
     } elseif { $line ne "" && ![string match "congestion information:*" $line] && ![string match "comment:*" $line] } {
       close $stream
@@ -263,41 +263,123 @@ proc route_violation_list { report } {
 
 # Clear the violations that a detailed route capped in its iterations left
 # The wires of each violation's signal nets come off, and the router
-# routes them again from their guides, capped at 16 iterations; a second
-# and third round take off too the signal nets of the cells within 1 and
-# 2 um of each violation left. Returns the violations left. In the
-# router's incremental mode its first three iterations route only the nets
-# without wires, around every other wire: on adjacency_route_9, taking off
-# the 245 nets within 2 um of two violations gave 5,482 violations after
-# the first iteration and 8 after sixteen.
+# routes them again from their guides, capped at 16 iterations. A
+# violation that still stands against a supply shape is then routed again
+# with that shape kept out (clear_supply_violations). Returns the
+# violations left. Taking off more than the violating nets made matters
+# worse: in the router's incremental mode its first three iterations route
+# only the nets without wires, around every other wire, and on
+# adjacency_route_9 taking off the 245 nets within 2 um of two violations
+# gave 5,482 violations after the first iteration and 8 after sixteen, and
+# on adjacency_route_10 the 88 nets within 1 um gave 2,074 and still 132
+# after ten.
 proc clear_route_violations { report label } {
   set left [llength [route_violation_list $report]]
-  for { set round 1 } { $round <= 3 && $left > 0 } { incr round } {
-    index_cells
-    set margin [ord::microns_to_dbu [expr { $round - 1.0 }]]
+  if { $left > 0 } {
     set nets {}
     foreach violation [route_violation_list $report] {
-      lassign $violation names box
-      foreach name $names {
-        set net [[ord::get_db_block] findNet $name]
-        if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial] } {
-          lappend nets $net
-        }
-      }
-      if { $margin > 0 } {
-        lassign $box x0 y0 x1 y1
-        foreach cell [cells_in_box [expr { $x0 - $margin }] [expr { $y0 - $margin }] \
-                        [expr { $x1 + $margin }] [expr { $y1 + $margin }]] {
-          lappend nets {*}[instance_nets $cell]
-        }
-      }
+      lappend nets {*}[signal_nets_named [lindex $violation 0]]
     }
-    puts "$label: clearing round $round, $left violations; wires taken off [destroy_wires $nets] nets within [expr { $round - 1 }] um"
-    route_with_access_retries {} $report "$label, clearing round $round" 16
+    puts "$label: clearing, $left violations; wires taken off [destroy_wires $nets] nets"
+    route_with_access_retries {} $report "$label, clearing" 16
     set left [llength [route_violation_list $report]]
+  }
+  if { $left > 0 } {
+    set left [clear_supply_violations $report $label]
   }
   puts "$label: $left router violations left"
   return $left
+}
+
+# Return the signal nets of a list of net names
+proc signal_nets_named { names } {
+  set nets {}
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial] } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Reroute what still stands against a supply shape, with those shapes
+# kept out
+# On adjacency_route_9 and adjacency_route_10 two M3 spacing violations
+# between a signal wire and the M3 pad of a grid via stack stood at the
+# same places through every reroute of their nets: one at the end of a
+# liveness flop's SE pin that lies over the pad, one a wire on the track
+# next to a pad, which the pad overlaps by 4 nm. For each violation against
+# VDD or VSS, the signal net's cells overlapping the violation widened by
+# 0.5 um are moved 0.6 um clear of it along their row, away from it, and
+# legalized with every other cell locked (legalize_changes), and a routing
+# obstruction covers the violation widened by 0.1 um on its layer while
+# the violating nets, the moved cells' nets and their row neighbours'
+# are routed again (route_changes); the obstructions are then removed.
+# Returns the violations left.
+proc clear_supply_violations { report label } {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  index_cells
+  set reach [ord::microns_to_dbu 0.5]
+  set clear [ord::microns_to_dbu 0.6]
+  set keep_out [ord::microns_to_dbu 0.1]
+  set moved {}
+  set obstructions {}
+  set nets {}
+  foreach violation [route_violation_list $report] {
+    lassign $violation names box layer_name
+    if { [lsearch -exact $names VDD] < 0 && [lsearch -exact $names VSS] < 0 } {
+      continue
+    }
+    lassign $box x0 y0 x1 y1
+    set layer [$tech findLayer $layer_name]
+    if { $layer eq "NULL" } {
+      utl::error FLW 819 "$label: no layer $layer_name in the technology."
+    }
+    lappend obstructions [odb::dbObstruction_create $block $layer [expr { $x0 - $keep_out }] \
+      [expr { $y0 - $keep_out }] [expr { $x1 + $keep_out }] [expr { $y1 + $keep_out }]]
+    set near [cells_in_box [expr { $x0 - $reach }] [expr { $y0 - $reach }] \
+                [expr { $x1 + $reach }] [expr { $y1 + $reach }]]
+    foreach net [signal_nets_named $names] {
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { [lsearch -exact $near $inst] < 0 || [lsearch -exact $moved $inst] >= 0
+             || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" } {
+          continue
+        }
+        set cell [$inst getBBox]
+        lassign [$inst getLocation] x y
+        if { [$cell xMin] + [$cell xMax] >= $x0 + $x1 } {
+          set step [expr { $x1 + $clear - [$cell xMin] }]
+        } else {
+          set step [expr { $x0 - $clear - [$cell xMax] }]
+        }
+        puts [format "%s: moving %s (%s pin of %s) by %.3f um" $label [$inst getName] \
+          [[$iterm getMTerm] getName] [$net getName] [expr { $step / double([$block getDbUnitsPerMicron]) }]]
+        $inst setLocation [expr { $x + $step }] $y
+        lappend moved $inst
+      }
+    }
+  }
+  if { [llength $obstructions] == 0 } {
+    return [llength [route_violation_list $report]]
+  }
+  puts "$label: [llength $obstructions] violations against supply shapes kept out; wires taken off [destroy_wires $nets] nets"
+  if { [llength $moved] > 0 } {
+    set record [record_cells]
+    global_route -start_incremental
+    legalize_changes $moved
+    report_moved_cells $record $label
+    route_changes $moved $report "$label, supply keep-out" -allow_congestion -end_iter 16
+  } else {
+    route_with_access_retries {} $report "$label, supply keep-out" 16
+  }
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  return [llength [route_violation_list $report]]
 }
 
 # Return the pins over their transition limit, from the checker's report
