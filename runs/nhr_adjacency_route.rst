@@ -824,6 +824,36 @@ in its incremental mode the router's first three iterations route only
 the nets without wires, around every other wire, and the count went
 5,482, 1,573 (third iteration), 987, 630, 403, ... 21, 17, 17, and 8 after
 sixteen iterations (about 20 minutes). Its second round took off the 784
-nets within 4 um, and the run was stopped. The clearing now takes off
+nets within 4 um, and the run was stopped. The clearing then took off
 only each violation's own nets in its first round, and the nets within 1
 and 2 um in the next two (1bfce15).
+
+adjacency_route_10 (the same command with ``ROUTE_THREADS=10`` at
+1bfce15) reached the same 2 violations after 40 iterations (58 minutes).
+Rerouting their own two nets went 38, 5, 6, 4, 4, 2, ... and ended its 16
+iterations at the same 2, at the same places (the report after the round
+equals ``route_drc.rpt-40.rpt``). Taking off the 88 nets within 1 um gave
+2,074 after the first iteration, 697, 542, ... and still 132 after about
+ten, and the run was stopped. Read on the placed database, the two are:
+
+- ``net7765``: an M3 wire end 14 nm above the M3 pad of the via stack at
+  x 32.655 to 32.745 um on the rail at y 194.4 um, where the SE pin of
+  ``u_liveness.g_word[37].word[10]`` (SDFHx1, R0 at x 32.454 um on the row
+  above that rail) begins, at x 32.665 um;
+- ``net5455``: a wire on an M3 track 15 nm from the edge (x 35.445 um) of
+  the pad on the rail at y 205.2 um, with no pin of the net within 0.5 um.
+
+The stubborn tiles and every reroute leave these as they are, so the
+clearing now (51aec87) reroutes only the violating nets, and then, for
+each violation against VDD or VSS, moves the violating net's cells within
+0.5 um of it 0.6 um clear along their row (legalized with every other
+cell locked), puts a routing obstruction over the violation widened by
+0.1 um on its layer, routes the violating nets and the moved cells' and
+their row neighbours' nets again, and removes the obstructions. In a
+scratch session on the global routes, with the routing left out, it moved
+the two liveness flops next to the first violation by 0.58 and 0.85 um
+and created and removed the two obstructions. Why the router keeps
+these two was not traced. The pads come from the grid's via generation,
+shared with the level; pdngen's ``add_pdn_connect -ongrid`` (stack shapes
+on the routing tracks) or fewer cuts per stack would change them, and
+were not tried, since they change the level's grid and routes as well.

@@ -308,8 +308,8 @@ proc signal_nets_named { names } {
 # On adjacency_route_9 and adjacency_route_10 two M3 spacing violations
 # between a signal wire and the M3 pad of a grid via stack stood at the
 # same places through every reroute of their nets: one at the end of a
-# liveness flop's SE pin that lies over the pad, one a wire on the track
-# next to a pad, which the pad overlaps by 4 nm. For each violation against
+# liveness flop's SE pin that begins over the pad, one a wire on the track
+# 15 nm from a pad. For each violation against
 # VDD or VSS, the signal net's cells overlapping the violation widened by
 # 0.5 um are moved 0.6 um clear of it along their row, away from it, and
 # legalized with every other cell locked (legalize_changes), and a routing
