@@ -29,7 +29,9 @@ without changing their stamps).
   folder at 69b9f70 (`make abstract-nhr_level THREADS=6`), it gave
   level_signoff_13, SIGNOFF PASS with every figure equal to
   level_signoff_10's, and check_targets passed again with the same
-  figures (`runs/nhr_level_route.rst`).
+  figures (`runs/nhr_level_route.rst`). Rebuilt again from detailed
+  routing after the routing procedures changed (level_route_7 at
+  af4bf7f), it gave level_signoff_14, SIGNOFF PASS with the same figures.
 - `nhr_adjacency` is not signed off. The clock stage's tree spreads its
   registers beyond sign-off's port window on the global routes, and global
   routing now balances the tree by threshold flavour (clock buffers and
@@ -38,9 +40,19 @@ without changing their stamps).
   synthesis) the registers came from -45.5 / +59.9 ps about their mean to
   -39.4 / +38.2 ps (308.6 to 386.2 ps, skew with the SRAM pins 77.6 ps),
   at the cost of 15 ps more mean insertion, and setup stood at -23.2 ps
-  after the stage's repair (`runs/nhr_adjacency_route.rst`). That build's
-  detailed route was still running when this was written; it has no
-  final database or sign-off yet. Its last sign-off is on an older
+  after the stage's repair (`runs/nhr_adjacency_route.rst`). Detailed
+  routing of those global routes reaches 2 violations in 40 iterations,
+  M3 spacing to grid via-stack pads in the liveness column, which the
+  router's stubborn-tile passes (adjacency_route_8, three hours) and every
+  reroute of the nets around them (adjacency_route_9 and
+  adjacency_route_10) leave in place. The stage now stops at 40
+  iterations, reroutes the violating nets, and then moves the cells whose
+  pins lie over such a pad and keeps the pads out of the reroute
+  (51aec87); the repair stage's whole reroute does the same, and its
+  rounds balance the routed tree by flavour again on the extracted
+  parasitics before reading their constraints. adjacency_route_11, the
+  build of this flow, was in detailed routing when this was written and
+  has no final database or sign-off. Its last sign-off is on an older
   build: the flow at c21ee77 gave it a final database on its outline
   (16,240 um2, 19,054 cells, 54.5%), adjacency_route_7. Its repair after routing routed the first
   round's 637 changes by routing every signal net again; the second
@@ -76,7 +88,8 @@ without changing their stamps).
   flip-flop), setup +6.7 ps at SS, hold +5.0 ps at FF and no pin over
   120 ps; on the level rebuilt from synthesis, b0_level_7 gave
   level_b0_signoff_8, SIGNOFF PASS with the same figures
-  (`runs/b0_eco.rst`). The adjacency's and the top's B0 were not
+  (`runs/b0_eco.rst`); b0_level_8 on level_route_7 gave
+  level_b0_signoff_9, SIGNOFF PASS with the same figures. The adjacency's and the top's B0 were not
   run: the adjacency's A0 final database came late in this build and its
   A0 is not signed off, and each of its ECO rounds with more than 100
   changes routes every signal net again (about two hours). Release 1.0 is
@@ -175,13 +188,16 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
   sizing is no longer dropped, and global routing balances the tree by
   threshold flavour (on adjacency_route_8's global routes -39.4 / +38.2 ps
   about the mean, 5 ps inside the window, with mean insertion raised by
-  15 ps). adjacency_route_8 has not reached sign-off: its detailed route
-  came down to 2 violations in 42 iterations (57 minutes on 12 threads),
-  then spent 40 minutes in one stubborn-tile iteration for 1 violation,
-  M3 spacing to the grid's via-stack pads beside the liveness flops, and
-  still stood at that violation in its 50th iteration three hours after it
-  began; the repair stage after it may
-  route every signal net again twice. The insertion target
+  15 ps). No build since has reached sign-off: detailed routing of those
+  global routes comes down to 2 violations in 40 iterations, M3 spacing
+  to the grid's via-stack pads beside the liveness flops, which stubborn-
+  tile passes (adjacency_route_8, three hours) and reroutes of the nets
+  around them (adjacency_route_9 and 10) leave in place. The flow now
+  moves the cells whose pins lie over such a pad and keeps the pads out
+  of a last reroute; adjacency_route_11 runs it, and its repair stage may
+  route every signal net again twice. Why the router keeps those two
+  violations was not traced; the grid's via generation (`-ongrid` stack
+  shapes, fewer cuts) was not tried, since it is shared with the level. The insertion target
   (350 ps) stays missed by design of that balance (`runs/nhr_adjacency_route.rst`).
 - `wewak_nhr`: the clock from the top's source misses insertion (622.7 ps
   against 595 ps) and skew across the hierarchy (120.0 ps against
