@@ -857,3 +857,37 @@ these two was not traced. The pads come from the grid's via generation,
 shared with the level; pdngen's ``add_pdn_connect -ongrid`` (stack shapes
 on the routing tracks) or fewer cuts per stack would change them, and
 were not tried, since they change the level's grid and routes as well.
+
+adjacency_route_11 (``make abstract-nhr_adjacency THREADS=6
+ROUTE_THREADS=12`` at 23a8ee0, the stages before detailed routing up to
+date from adjacency_route_9). Detailed routing, 5,100 s in all:
+
+- 40 iterations: the same counts as before, 2 violations (about 62
+  minutes on 12 threads);
+- rerouting the two violating nets: 2 left, at the same places;
+- the supply keep-out: ``u_liveness.g_word[9].word[10]`` and
+  ``u_liveness.g_word[37].word[10]`` moved by 0.582 and 0.852 um (and
+  placed one row up by legalization), obstructions over both violations,
+  the wires of 10 nets beside the moved cells taken off; the router went
+  465, 159, 114, 67, 28, 25, 25, 2, ... and ended its 16 iterations at 2,
+  and its report names the same two boxes as before. The saved database
+  (``5_2_route.odb``) has no shape of ``net7765`` in the first box: its
+  nearest M3 wire runs at x 32.580 to 32.598 um, and the moved flop's SE
+  pin now lies at y 194.740 um. So the router's report within the
+  session no longer matches the database it wrote; why was not traced. A
+  fresh session on the saved database (``detailed_route
+  -droute_end_iter 1``, three threads, scratch) reported 0 violations at
+  90% of its first iteration and then stopped with DRT-1231 on an
+  unchanged pin (``u_liveness.g_word[5].word[20]/D``), so the database's
+  own violation count was not settled.
+
+The repair stage followed. On the extracted routes, before any repair,
+the registers stood at mean 311.1 ps, 46.8 ps early to 36.2 ps late (the
+routed tree 37 ps earlier than the global routes' estimate, with a
+similar spread); the flavour balance made one swap
+(``clock_slew_buf_4`` SLVT to LVT, 40 registers), which left them at
+-40.2 / +36.2 ps about the mean (270.9 to 347.3 ps, skew 76.4 ps). Setup
+-52.3 ps at SS, hold -13.1 ps at SS and -8.0 ps at FF, 107 pins over the
+transition limit. Round 1 changed 489 cells and took the wires off every
+signal net (17,766) to route them again; the stage was still running
+when this record was written, and its result is not part of any record.
