@@ -51,8 +51,13 @@ without changing their stamps).
   (51aec87); the repair stage's whole reroute does the same, and its
   rounds balance the routed tree by flavour again on the extracted
   parasitics before reading their constraints. adjacency_route_11, the
-  build of this flow, was in detailed routing when this was written and
-  has no final database or sign-off. Its last sign-off is on an older
+  build of this flow (at 23a8ee0), ended detailed routing with the same 2
+  violations by the router's own report, though its saved database has no
+  shape of the reported net there; on its extracted routes the registers
+  stood at -46.8 / +36.2 ps about their mean of 311.1 ps, and -40.2 /
+  +36.2 ps after one routed flavour swap, with setup -52.3 ps at SS
+  before repair. Its repair stage was still routing when this was written;
+  it has no final database or sign-off. Its last sign-off is on an older
   build: the flow at c21ee77 gave it a final database on its outline
   (16,240 um2, 19,054 cells, 54.5%), adjacency_route_7. Its repair after routing routed the first
   round's 637 changes by routing every signal net again; the second
@@ -194,8 +199,9 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
   tile passes (adjacency_route_8, three hours) and reroutes of the nets
   around them (adjacency_route_9 and 10) leave in place. The flow now
   moves the cells whose pins lie over such a pad and keeps the pads out
-  of a last reroute; adjacency_route_11 runs it, and its repair stage may
-  route every signal net again twice. Why the router keeps those two
+  of a last reroute; on adjacency_route_11 the router still reported the
+  two (see above), and its repair stage may route every signal net again
+  twice. Why the router keeps those two
   violations was not traced; the grid's via generation (`-ongrid` stack
   shapes, fewer cuts) was not tried, since it is shared with the level. The insertion target
   (350 ps) stays missed by design of that balance (`runs/nhr_adjacency_route.rst`).
