@@ -274,10 +274,11 @@ proc route_violation_list { report } {
 # on adjacency_route_10 the 88 nets within 1 um gave 2,074 and still 132
 # after ten.
 proc clear_route_violations { report label } {
-  set left [llength [route_violation_list $report]]
+  set violations [route_violation_list $report]
+  set left [llength $violations]
   if { $left > 0 } {
     set nets {}
-    foreach violation [route_violation_list $report] {
+    foreach violation $violations {
       lappend nets {*}[signal_nets_named [lindex $violation 0]]
     }
     puts "$label: clearing, $left violations; wires taken off [destroy_wires $nets] nets"
@@ -309,10 +310,10 @@ proc signal_nets_named { names } {
 # between a signal wire and the M3 pad of a grid via stack stood at the
 # same places through every reroute of their nets: one at the end of a
 # liveness flop's SE pin that begins over the pad, one a wire on the track
-# 15 nm from a pad. For each violation against
-# VDD or VSS, the signal net's cells overlapping the violation widened by
-# 0.5 um are moved 0.6 um clear of it along their row, away from it, and
-# legalized with every other cell locked (legalize_changes), and a routing
+# 15 nm from a pad. For each violation against VDD or VSS, the signal
+# net's cells overlapping the violation widened by 0.5 um are moved 0.6 um
+# clear of it along their row, away from it, and legalized with every
+# other cell locked (legalize_changes), and a routing
 # obstruction covers the violation widened by 0.1 um on its layer while
 # the violating nets, the moved cells' nets and their row neighbours'
 # are routed again (route_changes); the obstructions are then removed.
@@ -324,7 +325,7 @@ proc clear_supply_violations { report label } {
   set reach [ord::microns_to_dbu 0.5]
   set clear [ord::microns_to_dbu 0.6]
   set keep_out [ord::microns_to_dbu 0.1]
-  set moved {}
+  set steps [dict create]
   set obstructions {}
   set nets {}
   foreach violation [route_violation_list $report] {
@@ -345,12 +346,11 @@ proc clear_supply_violations { report label } {
       lappend nets $net
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if { [lsearch -exact $near $inst] < 0 || [lsearch -exact $moved $inst] >= 0
+        if { [lsearch -exact $near $inst] < 0 || [dict exists $steps $inst]
              || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" } {
           continue
         }
         set cell [$inst getBBox]
-        lassign [$inst getLocation] x y
         if { [$cell xMin] + [$cell xMax] >= $x0 + $x1 } {
           set step [expr { $x1 + $clear - [$cell xMin] }]
         } else {
@@ -358,8 +358,7 @@ proc clear_supply_violations { report label } {
         }
         puts [format "%s: moving %s (%s pin of %s) by %.3f um" $label [$inst getName] \
           [[$iterm getMTerm] getName] [$net getName] [expr { $step / double([$block getDbUnitsPerMicron]) }]]
-        $inst setLocation [expr { $x + $step }] $y
-        lappend moved $inst
+        dict set steps $inst $step
       }
     }
   }
@@ -367,9 +366,16 @@ proc clear_supply_violations { report label } {
     return [llength [route_violation_list $report]]
   }
   puts "$label: [llength $obstructions] violations against supply shapes kept out; wires taken off [destroy_wires $nets] nets"
+  set moved [dict keys $steps]
   if { [llength $moved] > 0 } {
+    # The incremental global route starts before the moves, so that the
+    # moved cells' nets get new guides (route_changes says so too)
     set record [record_cells]
     global_route -start_incremental
+    dict for {inst step} $steps {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr { $x + $step }] $y
+    }
     legalize_changes $moved
     report_moved_cells $record $label
     route_changes $moved $report "$label, supply keep-out" -allow_congestion -end_iter 16
