@@ -891,3 +891,23 @@ similar spread); the flavour balance made one swap
 transition limit. Round 1 changed 489 cells and took the wires off every
 signal net (17,766) to route them again; the stage was still running
 when this record was written, and its result is not part of any record.
+
+adjacency_route_11_routing: sign-off's routing check on the saved route
+------------------------------------------------------------------------
+
+``signoff run`` with ``--only routing`` (signoff 1.6d, three cores) on
+adjacency_route_11's ``5_2_route.odb`` (a scratch configuration equal to
+``signoff/nhr_adjacency.toml`` with that database as ``files.odb``):
+routing PASS, 5 of 5 items, 0 rule violations (the router's checker run
+afresh on both of sign-off's tilings), 0 of 19,381 signal nets open, 0
+shorts, no net above M6; 329,390.8 um of signal wire, 293,151 vias. The
+router's own report at the end of that detailed route still named the
+two M3 spacing violations against VSS pads. So the two violations were
+the in-session router's, not the saved database's. A bare
+``drt::check_drc`` over the whole die on the default tiling (scratch,
+four threads) reported 349 markers, mostly at its tile edges, which
+sign-off's check leaves out; that count is not a measure of the route.
+
+The repair stage's whole route therefore no longer stops on the router's
+count (FLW-812 up to 08afab9): it reports it (FLW-820), and sign-off's
+routing check judges the final layout.

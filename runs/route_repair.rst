@@ -243,8 +243,12 @@ The stage as it stands (commit of this record)
 ----------------------------------------------
 
 - A round with more than 100 changes routes every signal net again from
-  the guides; a whole route that ends with violations stops the stage
-  (FLW-812) instead of handing on a database with violations.
+  the guides, capped at 40 iterations with what is left cleared. A
+  whole route that ended with violations stopped the stage (FLW-812) up
+  to 08afab9; since adjacency_route_11's saved database passed sign-off's
+  routing check while the router's report still named two violations
+  (runs/nhr_adjacency_route.rst), the count is reported (FLW-820) and
+  sign-off's routing check judges the final layout.
 - A round with 100 changes or fewer goes through eco_route.tcl's
   incremental route with the DRT-1231 retry, the global route allowed to
   end congested, and at most 16 router iterations. It stands only if the

@@ -78,3 +78,4 @@ adjacency_route_9,nhr_adjacency,detailed route,func,,,,0,8,,,,make abstract-nhr_
 b0_level_8,nhr_level,signoff whole run,func,6.7,,5.0,0,0,3133.3,22719,,make b0-nhr_level THREADS=6 at 5070b5e on level_route_7: three rounds; B0 final timing equal to b0_level_7 (setup +7.3 SS; hold +5.0 FF; worst transition 119.9 ps); level_b0_signoff_9 (signoff run signoff/nhr_level_b0.toml -j 4) SIGNOFF PASS (30 checks) with every figure equal to level_b0_signoff_8 (3.66% changed by sign-off's count)
 adjacency_route_10,nhr_adjacency,detailed route,func,,,,0,2,,,,make abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=10 at 1bfce15: 40 iterations left the same 2 violations (M3 spacing to grid via-stack pads); rerouting the 2 violating nets left both; the second clearing round (88 nets within 1 um) stood at 132 after about ten iterations and was stopped; no database saved
 adjacency_route_11,nhr_adjacency,route repair round 1,func,-52.3,-5457.6,-13.1,0,2,,,,make abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=12 at 23a8ee0: detailed route 5100 s (40 iterations 2 violations; own-net reroute 2; supply keep-out with 2 flops moved 2 by the router's own report though the saved database has no net7765 shape in the first box); routed and extracted before repair (WNS and hold at SS): registers mean 311.1 ps -46.8/+36.2 ps; routed flavour balance 1 swap -> -40.2/+36.2 ps; 107 pins over the transition limit; repair round 1 (489 changes) rerouting every signal net when recorded
+adjacency_route_11_routing,nhr_adjacency,detailed route (sign-off routing check only),,,,,,0,,,,"signoff run --only routing (1.6d) on adjacency_route_11's 5_2_route.odb in a scratch configuration: routing PASS, 0 violations, 0 opens, 0 shorts, 329390.8 um of signal wire; the router's in-session report had named 2"

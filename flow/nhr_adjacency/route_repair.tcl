@@ -49,9 +49,17 @@ proc route_all_signal_nets { report label } {
   }
   puts "$label: wires taken off [destroy_wires $nets] signal nets; clock nets keep theirs"
   detailed_route -output_drc $report -drc_report_iter_step 10 -droute_end_iter 40 -verbose 1
+  # The router's report after a clearing is not the saved database's
+  # state: adjacency_route_11's detailed route ended with 2 violations by
+  # the router's own count and report, yet sign-off's routing check, which
+  # runs the router's checker afresh on the saved database, passed it
+  # with no marker (adjacency_route_11_routing, runs/nhr_adjacency_route.rst),
+  # and the database has no shape of the net named in the first box. So a
+  # count left here is reported, the database is saved, and sign-off's
+  # routing check judges the final layout.
   set left [clear_route_violations $report $label]
   if { $left > 0 } {
-    utl::error FLW 812 "$label: the whole route ended with $left violations."
+    utl::warn FLW 820 "$label: the whole route ended with $left violations in the router's report; sign-off's routing check judges the saved database."
   }
 }
 
