@@ -911,3 +911,25 @@ sign-off's check leaves out; that count is not a measure of the route.
 The repair stage's whole route therefore no longer stops on the router's
 count (FLW-812 up to 08afab9): it reports it (FLW-820), and sign-off's
 routing check judges the final layout.
+
+adjacency_route_12: detailed routing and repair at 5490b70
+----------------------------------------------------------
+
+``make droute-nhr_adjacency THREADS=6 ROUTE_THREADS=8`` with the stages
+before detailed routing up to date from adjacency_route_8's global
+routes; the detailed routing scripts are those of 08afab9 (5490b70
+changed only the repair stage). Detailed routing took 6,169 s on eight
+threads: 40 iterations with the counts of adjacency_route_11 (18,385 after
+the first, 2 from the 35th on); the own-net reroute 38, 5, ... 2; the
+supply keep-out moved the same two flops by the same 0.582 and 0.852 um
+and ended its 16 iterations at 2 (475, 140, 136, 62, 20, 11, 11, 2, ...),
+the same two boxes in the router's report. Sign-off's routing check on
+the saved ``5_2_route.odb`` (adjacency_route_12_routing, ``signoff run
+--only routing``, scratch configuration as for adjacency_route_11):
+PASS, 0 violations, 0 opens, 0 shorts, 329,346.6 um of signal wire.
+
+The stamps carry the thread count: ``make abstract-nhr_adjacency`` with
+``ROUTE_THREADS=11`` started detailed routing again, and was stopped
+within six minutes; the stamp of the eight-thread run was written back
+from its unchanged inputs (the stage runner with a no-op command) and
+the build went on with ``ROUTE_THREADS=8``.

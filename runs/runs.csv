@@ -79,3 +79,4 @@ b0_level_8,nhr_level,signoff whole run,func,6.7,,5.0,0,0,3133.3,22719,,make b0-n
 adjacency_route_10,nhr_adjacency,detailed route,func,,,,0,2,,,,make abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=10 at 1bfce15: 40 iterations left the same 2 violations (M3 spacing to grid via-stack pads); rerouting the 2 violating nets left both; the second clearing round (88 nets within 1 um) stood at 132 after about ten iterations and was stopped; no database saved
 adjacency_route_11,nhr_adjacency,route repair round 1,func,-52.3,-5457.6,-13.1,0,2,,,,make abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=12 at 23a8ee0: detailed route 5100 s (40 iterations 2 violations; own-net reroute 2; supply keep-out with 2 flops moved 2 by the router's own report though the saved database has no net7765 shape in the first box); routed and extracted before repair (WNS and hold at SS): registers mean 311.1 ps -46.8/+36.2 ps; routed flavour balance 1 swap -> -40.2/+36.2 ps; 107 pins over the transition limit; repair round 1 (489 changes) rerouting every signal net when recorded
 adjacency_route_11_routing,nhr_adjacency,detailed route (sign-off routing check only),,,,,,0,,,,"signoff run --only routing (1.6d) on adjacency_route_11's 5_2_route.odb in a scratch configuration: routing PASS, 0 violations, 0 opens, 0 shorts, 329390.8 um of signal wire; the router's in-session report had named 2"
+adjacency_route_12_routing,nhr_adjacency,detailed route (sign-off routing check only),,,,,,0,,,,"signoff run --only routing (1.6d) on adjacency_route_12's 5_2_route.odb (detailed route at 08afab9's scripts, 6169 s on 8 threads, the router's report 2 violations as in adjacency_route_11): routing PASS, 0 violations, 0 opens, 0 shorts"
