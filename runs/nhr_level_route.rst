@@ -327,3 +327,26 @@ level_signoff_10's and level_signoff_12's (setup +10.4 ps SS, +105.7 ps
 FF; hold +29.5 ps SS, +8.0 ps FF; IR 0.589%; 22,027 cells; cell area
 3,075.4 um2; 49.3%; clock-pin transition 34.6 ps at TT; port skew
 26.4 ps). The build is therefore taken as level_route_6 again.
+
+Detailed routing onward at 08afab9 (level_route_8, level_signoff_15)
+--------------------------------------------------------------------
+
+08afab9 changed ``flow/scripts/eco_route.tcl``, an input of detailed
+routing, so ``make abstract-nhr_level THREADS=6`` ran the level again from
+detailed routing (40 minutes to the views). Every count and slack that the
+stages print equalled level_route_7's: 0 router violations after each
+route, the repair's first round from -2.5 ps, its second round 3 cells
+and 0 violations. Sign-off level_signoff_15 (``signoff run
+signoff/nhr_level.toml -j 4``): SIGNOFF PASS, 29 checks, every figure
+equal to level_signoff_14's (setup +10.4 ps SS and +105.7 ps FF, hold
++29.5 ps SS and +8.0 ps FF, shift setup +2,962.7 / +3,187.9 ps, DRC 0,
+router 0, IR 0.589%, 22,027 cells, 3,075.4 um2, 49.3%, port skew 26.4 ps,
+clock-pin transition 34.6 ps at TT).
+
+The B0 build that followed (``make b0-nhr_level THREADS=4``) first brought
+A0 up to date, and since the stamps carry the thread count it built the
+whole level again from synthesis at four threads. Every figure that the
+stages printed from detailed routing on equalled the six-thread run's,
+and the DEF written from the four-thread ``final.odb`` is byte-identical to
+the DEF that level_signoff_15 exported from the six-thread one (``cmp``).
+So the level's flow gives the same database at four and six threads.

@@ -80,3 +80,4 @@ adjacency_route_10,nhr_adjacency,detailed route,func,,,,0,2,,,,make abstract-nhr
 adjacency_route_11,nhr_adjacency,route repair round 1,func,-52.3,-5457.6,-13.1,0,2,,,,make abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=12 at 23a8ee0: detailed route 5100 s (40 iterations 2 violations; own-net reroute 2; supply keep-out with 2 flops moved 2 by the router's own report though the saved database has no net7765 shape in the first box); routed and extracted before repair (WNS and hold at SS): registers mean 311.1 ps -46.8/+36.2 ps; routed flavour balance 1 swap -> -40.2/+36.2 ps; 107 pins over the transition limit; repair round 1 (489 changes) rerouting every signal net when recorded
 adjacency_route_11_routing,nhr_adjacency,detailed route (sign-off routing check only),,,,,,0,,,,"signoff run --only routing (1.6d) on adjacency_route_11's 5_2_route.odb in a scratch configuration: routing PASS, 0 violations, 0 opens, 0 shorts, 329390.8 um of signal wire; the router's in-session report had named 2"
 adjacency_route_12_routing,nhr_adjacency,detailed route (sign-off routing check only),,,,,,0,,,,"signoff run --only routing (1.6d) on adjacency_route_12's 5_2_route.odb (detailed route at 08afab9's scripts, 6169 s on 8 threads, the router's report 2 violations as in adjacency_route_11): routing PASS, 0 violations, 0 opens, 0 shorts"
+level_route_8,nhr_level,signoff whole run,func,10.4,,8.0,0,0,3075.4,22027,49.3,make abstract-nhr_level THREADS=6 at 08afab9: detailed route onward rerun after eco_route.tcl changed; every printed figure equal to level_route_7's; level_signoff_15 (signoff run signoff/nhr_level.toml -j 4) SIGNOFF PASS with every figure equal to level_signoff_14's; the four-thread rebuild from synthesis that make b0-nhr_level THREADS=4 started gave a byte-identical DEF
