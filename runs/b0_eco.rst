@@ -673,3 +673,19 @@ b0_level_6's (setup +7.3 ps SS, hold +5.0 ps FF, no pin over 120 ps, worst
 3``): SIGNOFF PASS, 30 checks passed, setup +6.7 ps SS, hold +5.0 ps FF,
 IR 0.589%, DRC 0, router violations 0, 3.66% of instances changed by
 sign-off's count.
+
+On level_route_8 (b0_level_9)
+-----------------------------
+
+``make b0-nhr_level THREADS=4`` at 4e7bbae's flow (the B0 scripts
+unchanged since b0_level_8) on the level that it first rebuilt at four
+threads (byte-identical to level_route_8, ``runs/nhr_level_route.rst``),
+with sign-off's parasitics from level_signoff_15: the three rounds as in
+b0_level_8 (round 1 stopped on DRT-1231 at
+``u_table.access_wdata[25]``, retried, 135 violations left; rounds 2
+and 3 each 0), worst transition 119.9 ps, no pin over 120 ps, 0
+unchanged cells moved in legalization. level_b0_signoff_10 (``signoff run
+signoff/nhr_level_b0.toml -j 4``): SIGNOFF PASS, 30 checks, equal to
+level_b0_signoff_9: setup +6.7 ps SS and +107.1 ps FF, hold +24.4 ps SS and
++5.0 ps FF, shift setup +2,980.5 / +3,190.5 ps, IR 0.589%, 22,719 cells,
+3,133.3 um2, 3.66% of instances changed by sign-off's count.

@@ -81,3 +81,4 @@ adjacency_route_11,nhr_adjacency,route repair round 1,func,-52.3,-5457.6,-13.1,0
 adjacency_route_11_routing,nhr_adjacency,detailed route (sign-off routing check only),,,,,,0,,,,"signoff run --only routing (1.6d) on adjacency_route_11's 5_2_route.odb in a scratch configuration: routing PASS, 0 violations, 0 opens, 0 shorts, 329390.8 um of signal wire; the router's in-session report had named 2"
 adjacency_route_12_routing,nhr_adjacency,detailed route (sign-off routing check only),,,,,,0,,,,"signoff run --only routing (1.6d) on adjacency_route_12's 5_2_route.odb (detailed route at 08afab9's scripts, 6169 s on 8 threads, the router's report 2 violations as in adjacency_route_11): routing PASS, 0 violations, 0 opens, 0 shorts"
 level_route_8,nhr_level,signoff whole run,func,10.4,,8.0,0,0,3075.4,22027,49.3,make abstract-nhr_level THREADS=6 at 08afab9: detailed route onward rerun after eco_route.tcl changed; every printed figure equal to level_route_7's; level_signoff_15 (signoff run signoff/nhr_level.toml -j 4) SIGNOFF PASS with every figure equal to level_signoff_14's; the four-thread rebuild from synthesis that make b0-nhr_level THREADS=4 started gave a byte-identical DEF
+b0_level_9,nhr_level,signoff whole run,func,6.7,,5.0,0,0,3133.3,22719,,"make b0-nhr_level THREADS=4 on level_route_8 (rebuilt at four threads, byte-identical DEF): three rounds as b0_level_8; worst transition 119.9 ps; level_b0_signoff_10 (signoff run signoff/nhr_level_b0.toml -j 4) SIGNOFF PASS (30 checks) with every figure equal to level_b0_signoff_9 (3.66% changed by sign-off's count)"
