@@ -933,3 +933,48 @@ The stamps carry the thread count: ``make abstract-nhr_adjacency`` with
 within six minutes; the stamp of the eight-thread run was written back
 from its unchanged inputs (the stage runner with a no-op command) and
 the build went on with ``ROUTE_THREADS=8``.
+
+adjacency_route_12's repair stage (``make abstract-nhr_adjacency THREADS=6
+ROUTE_THREADS=8`` at 5490b70) balanced the extracted tree by two flavour
+swaps (``clock_slew_buf_4`` and ``clkbuf_0_clk_regs`` SLVT to LVT; -46.9 /
++36.6 ps about the mean to -38.0 / +35.6 ps, mean 312.1 ps). Routed and
+extracted before repair: setup -49.7 ps at SS (TNS -5,140.6 ps, the
+table command's input paths from ``tbl_req``), hold -13.6 ps at SS and
+-9.2 ps at FF, 108 pins over the transition limit. Round 1: repair_design
+inserted 219 buffers on 185 nets and resized 7, repair_timing resized 124
+and cloned 6, and the flow's own estimate then read setup +8.2 ps and
+hold +9.7 ps; 494 new or resized cells, so every signal net (17,790) was
+routed again: 40 iterations (21,892 after the first, 2 from the 37th on),
+the clearing (a VDD pad spacing and an M2 short between two signal nets
+in the report; own-net reroute 2 left; supply keep-out without a move, 2
+left), 131 minutes on eight threads in all, and FLW-820 reported the 2.
+Sign-off's routing check on that round's saved database
+(adjacency_route_12_round1_routing, scratch configuration, ``--only
+routing``): PASS, 0 violations, 0 opens, 0 shorts. So the short, too, was
+the router's report only.
+
+Extracted after round 1 the block read setup -113.5 ps at SS (TNS
+-1,104.6 ps, 159 endpoints), hold +12.7 ps SS and +2.8 ps FF, 42 pins
+over the transition limit; the tree stood at -39.0 / +40.4 ps about its
+mean (no swap). The worst path (read in a scratch session on that
+database and extraction): ``chain0_in[0]`` through ``input1`` and
+``place7557`` to ``wire10054``, a BUFx2 that round 1's repair_design put on
+a long wire, driving 32.7 fF at a 218 ps slew, into ``_19282_`` (169.8 ps)
+and ``u_table.table_pending[0]``; the next endpoints are the table write
+data, address and liveness select registers behind ``tbl_req``. Round 1
+times the nets of its new buffers without wire (EST-0027: the routed
+block has extracted parasitics and the new nets none), so it chose
+BUFx2 for long wires; this is the same cause as adj_signoff_5's -71.1 ps
+through wire9880. Round 2 upsized 17 drivers for transition and sized 128
+cells for setup (-95.3 ps after the upsizing, -13.2 ps on its own
+estimate, 35 endpoints, worst ``u_liveness.u_gate_select.u_icg/ENA``);
+112 changes, so it routes every signal net again (18,396). That route was
+still running when this record was written (about two hours on eight
+threads); it has no final database or sign-off yet.
+
+What follows from it: the first repair round must not size new buffers
+on wireless nets. Either its new nets get estimated parasitics before
+repair_timing runs (the global-routing estimate that the stage before
+detailed routing repairs on, read -23.2 ps there against -49.7 ps
+routed), or round 1 repairs only what sizing and flavour swaps can, as
+round 2 does. Neither was run.
