@@ -978,3 +978,22 @@ repair_timing runs (the global-routing estimate that the stage before
 detailed routing repairs on, read -23.2 ps there against -49.7 ps
 routed), or round 1 repairs only what sizing and flavour swaps can, as
 round 2 does. Neither was run.
+
+A sizing-only first round, tried in scratch (adjacency_route_12_sizing,
+four threads, on adjacency_route_12's routed database and extraction with
+the repair stage's procedures, nothing routed or saved): the transition
+upsizing (``upsize_slew_drivers``) changed 28 drivers and left 67 of the
+108 pins over the limit, many of them driven by cells that have no larger
+size (BUFx24 on the clock gates' and table registers' scan-enable nets,
+OAI21x1 and OAI22x1 on long wires); setup went from -49.7 ps to -50.5 ps
+with it, to -32.6 ps after sizing and flavour swaps only, and to -11.8 ps
+(TNS -156.1 ps) after hold repair, with hold +12.9 ps at SS and +9.5 ps
+at FF, 367 cells changed and 63 pins still over the limit. So sizing
+alone neither meets setup nor clears the transitions, and its change
+count would still route every signal net again. The transitions are long
+wires that the global-routing estimate left under the limit, and the
+setup misses are the port paths behind ``tbl_req`` and ``chain0_in[0]``:
+both call for margin before detailed routing (a transition margin at
+the global-routing repair, and the table command's input buffering
+placed at its loads) rather than for buffers sized without wire after
+it. Not yet tried.

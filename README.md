@@ -21,84 +21,61 @@ partition run; `TOP_THREADS` sets the top's stages after synthesis apart,
 so that the top can take the machine once the partitions are built
 without changing their stamps).
 
-- `nhr_level` is signed off on its outline (23,796 um2): SIGNOFF PASS,
-  level_signoff_10 on run level_route_6 (figures recorded in
-  `runs/signoff.csv`), and `scripts/check_targets` passes every project
-  target on the same database. Its routed picture is
-  `runs/nhr_level_routed.png`. Rebuilt from synthesis in an empty build
-  folder at 69b9f70 (`make abstract-nhr_level THREADS=6`), it gave
-  level_signoff_13, SIGNOFF PASS with every figure equal to
-  level_signoff_10's, and check_targets passed again with the same
-  figures (`runs/nhr_level_route.rst`). Rebuilt again from detailed
-  routing after the routing procedures changed (level_route_7 at
-  af4bf7f), it gave level_signoff_14, SIGNOFF PASS with the same figures.
-- `nhr_adjacency` is not signed off. The clock stage's tree spreads its
-  registers beyond sign-off's port window on the global routes, and global
-  routing now balances the tree by threshold flavour (clock buffers and
-  gates swapped to LVT or RVT, no cell or wire moved): on the global
-  routes of adjacency_route_8 (the committed flow at 3dfdfca, built from
-  synthesis) the registers came from -45.5 / +59.9 ps about their mean to
-  -39.4 / +38.2 ps (308.6 to 386.2 ps, skew with the SRAM pins 77.6 ps),
-  at the cost of 15 ps more mean insertion, and setup stood at -23.2 ps
-  after the stage's repair (`runs/nhr_adjacency_route.rst`). Detailed
-  routing of those global routes reaches 2 violations in 40 iterations,
-  M3 spacing to grid via-stack pads in the liveness column, which the
-  router's stubborn-tile passes (adjacency_route_8, three hours) and every
-  reroute of the nets around them (adjacency_route_9 and
-  adjacency_route_10) leave in place. The stage now stops at 40
-  iterations, reroutes the violating nets, and then moves the cells whose
-  pins lie over such a pad and keeps the pads out of the reroute
-  (51aec87); the repair stage's whole reroute does the same, and its
-  rounds balance the routed tree by flavour again on the extracted
-  parasitics before reading their constraints. adjacency_route_11, the
-  build of this flow (at 23a8ee0), ended detailed routing with the same 2
-  violations by the router's own report, though its saved database has no
-  shape of the reported net there; on its extracted routes the registers
-  stood at -46.8 / +36.2 ps about their mean of 311.1 ps, and -40.2 /
-  +36.2 ps after one routed flavour swap, with setup -52.3 ps at SS
-  before repair. Its repair stage was still routing when this was written;
-  it has no final database or sign-off. Its last sign-off is on an older
-  build: the flow at c21ee77 gave it a final database on its outline
-  (16,240 um2, 19,054 cells, 54.5%), adjacency_route_7. Its repair after routing routed the first
-  round's 637 changes by routing every signal net again; the second
-  round's incremental route left 275 violations in the logic column and
-  was not applied, so the final database is the first round's. Sign-off
-  adj_signoff_4 (and adj_signoff_5, SIGNOFF OPEN) is open on slack (setup
-  -71.1 ps at SS, a chain input behind a weak buffer that the second round would have resized, and the
-  clock spread against the port budget), clocks (port skew 53.4 ps against
-  44.4 ps) and electrical (68 pins over 180 ps) and passes everything else
-  (IR 0.221%, DRC 0, hold +25.4 / +5.5 ps). check_targets misses insertion
-  (408.8 ps) and skew (113.4 ps) and passes utilization, SLVT, hold-buffer
-  area and the B0 forecast (3.41%) (`runs/nhr_adjacency_route.rst`,
-  `runs/route_repair.rst`).
+- `nhr_level` is signed off on its outline (23,796 um2): SIGNOFF PASS.
+  Its latest build, level_route_8 (detailed routing onward at 08afab9,
+  `make abstract-nhr_level THREADS=6`), gave level_signoff_15 with every
+  figure equal to level_signoff_10's, 13's and 14's; a four-thread rebuild
+  from synthesis gave a byte-identical DEF (`runs/nhr_level_route.rst`).
+  `scripts/check_targets` passed every project target on level_route_6
+  (not run again on the later builds, whose sign-off figures are equal).
+  Its routed picture is `runs/nhr_level_routed.png`.
+- `nhr_adjacency` is not signed off; its last sign-off is still
+  adj_signoff_5 (adjacency_route_7, the flow at c21ee77: SIGNOFF OPEN on
+  slack -71.1 ps, clocks, port skew 53.4 ps against 44.4 ps, and
+  electrical, 68 pins over 180 ps; everything else passes; 16,240 um2,
+  19,054 cells, 54.5%). Since then global routing balances the tree by
+  threshold flavour, and the repair stage balances it again on the
+  extracted routes (adjacency_route_12: -38.0 / +35.6 ps about the mean
+  before repair, -39.0 / +40.4 ps after its first round, over all
+  registers at SS by the flow's extraction; sign-off's window for the
+  registers on port paths is 44.4 ps). Detailed routing ends with 2
+  violations in the router's own report, but sign-off's routing check
+  finds none in the saved database (adjacency_route_11 and 12), nor in the
+  first repair round's (adjacency_route_12), so the repair stage reports
+  the router's count (FLW-820) and leaves the judgement to sign-off. The
+  open cause is timing after the first repair round: its new buffers are
+  sized on nets without wire, and once routed adjacency_route_12 read
+  -113.5 ps at SS through a BUFx2 that round put on the long wire from
+  `chain0_in[0]` to the table logic; round 2 sized that back to -13.2 ps
+  by its own estimate and routes every signal net again, which was still
+  running at this writing (`runs/nhr_adjacency_route.rst`). check_targets
+  misses insertion (408.8 ps against 350 ps) and skew (113.4 ps against
+  80 ps) on adjacency_route_7.
 - `wewak_nhr` is not signed off, only because the adjacency is not. It was
-  not built again with the level in the empty build folder, since it needs
-  the adjacency's views; its last build, on the partitions' locked
-  outlines by the flow at c21ee77 (top_route_2, die 157,329 um2, 15,700
-  cells, on adjacency_route_7's views), it routed without overflow or
-  violations, its repair after routing routed cleanly, and sign-off
-  top_signoff_2 passes every check but levels (setup +20.8 ps at SS, hold
-  +9.1 ps at FF, IR 0.891%, DRC 0); its verdict was FAIL on two pending
-  rows under which nothing failed, and top_signoff_3 without them is
-  SIGNOFF OPEN on levels only. Flat timing of the whole chip passes in both modes at SS and FF (setup +24.2 ps, hold +23.0 ps at
-  SS and +5.7 ps at FF). check_targets misses the clock from the top's
-  source, insertion 622.7 ps (595 ps) and skew 120.0 ps (100 ps), and
-  passes the rest (`runs/wewak_nhr_route.rst`).
+  not built again, since it needs the adjacency's views. Its last build,
+  top_route_2 on the locked outlines (flow at c21ee77, die 157,329 um2,
+  15,700 cells, on adjacency_route_7's views), routed without overflow or
+  violations, and top_signoff_3 is SIGNOFF OPEN on levels only (setup
+  +20.8 ps at SS, hold +9.1 ps at FF, IR 0.891%, DRC 0). Flat timing of
+  the whole chip passes in both modes at SS and FF (setup +24.2 ps, hold
+  +23.0 ps at SS and +5.7 ps at FF). check_targets misses the clock from
+  the top's source, insertion 622.7 ps (595 ps) and skew 120.0 ps
+  (100 ps), and passes the rest (`runs/wewak_nhr_route.rst`).
 - B0: the ECO stage (`make b0-BLOCK`) runs three rounds, the later two on
   the previous round's extraction, sizing drivers and splitting the nets
   whose drivers are already the largest of their family. The level's B0
-  is signed off: SIGNOFF PASS, level_b0_signoff_6 on run b0_level_5
-  (figures recorded), with 772 instances changed (3.50% by
-  `scripts/check_eco_count`, 3.66% by sign-off's count, no new
-  flip-flop), setup +6.7 ps at SS, hold +5.0 ps at FF and no pin over
-  120 ps; on the level rebuilt from synthesis, b0_level_7 gave
-  level_b0_signoff_8, SIGNOFF PASS with the same figures
-  (`runs/b0_eco.rst`); b0_level_8 on level_route_7 gave
-  level_b0_signoff_9, SIGNOFF PASS with the same figures. The adjacency's and the top's B0 were not
-  run: the adjacency's A0 final database came late in this build and its
-  A0 is not signed off, and each of its ECO rounds with more than 100
-  changes routes every signal net again (about two hours). Release 1.0 is
-  not recorded.
+  is signed off: level_b0_signoff_10 on b0_level_9 (on level_route_8),
+  SIGNOFF PASS with the figures of level_b0_signoff_6 to 9: 772 instances
+  changed (3.50% by `scripts/check_eco_count`, 3.66% by sign-off's count,
+  no new flip-flop), setup +6.7 ps at SS, hold +5.0 ps at FF and no pin
+  over 120 ps (`runs/b0_eco.rst`). The adjacency's and the top's B0 were
+  not run, since their A0 is not signed off. Release 1.0 is not recorded.
+
+The stamps of the build stages carry the thread count, so a build at
+another count runs the stages again: the recorded partition runs use
+`THREADS=6` (level and adjacency), `ROUTE_THREADS=8` for the adjacency's
+detailed route and repair, and the top `TOP_THREADS=12`. The level's
+flow gave a byte-identical DEF at four and six threads.
 
 Recent flow changes, each with its record: the stages after the clock
 tree read their constraints after their parasitics, so that the port
@@ -146,7 +123,7 @@ a record row that the run made stale, since removed), and the top's from
 the committed flow at c21ee77 on those partitions' views (top_route_2,
 `TOP_THREADS=12`).
 
-| target | limit | `nhr_level` (level_signoff_10) | `nhr_adjacency` (adj_signoff_4 and adj_signoff_5, adjacency_route_7) | `wewak_nhr` (top_signoff_2 and top_signoff_3, top_route_2; flat figures from `scripts/flat_timing`) |
+| target | limit | `nhr_level` (level_signoff_10, equal in level_signoff_15) | `nhr_adjacency` (adj_signoff_4 and adj_signoff_5, adjacency_route_7) | `wewak_nhr` (top_signoff_2 and top_signoff_3, top_route_2; flat figures from `scripts/flat_timing`) |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS | SIGNOFF OPEN (slack, clocks, electrical; adj_signoff_5) | SIGNOFF OPEN on levels only (top_signoff_3) |
 | setup WNS, function, SS / FF | at least 0 | +10.4 / +105.7 ps | -71.1 / +75.2 ps | +20.8 / +252.9 ps (flat +24.2 / +265.8 ps) |
@@ -175,7 +152,7 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
 
 | B0 figure | limit | `nhr_level` | `nhr_adjacency` | `wewak_nhr` |
 |---|---|---|---|---|
-| run | | b0_level_5, level_b0_signoff_6 | not run | not run |
+| run | | b0_level_5, level_b0_signoff_6 (equal in level_b0_signoff_10 on b0_level_9) | not run | not run |
 | sign-off verdict | SIGNOFF PASS | PASS | | |
 | setup WNS, SS / FF | at least 0 (25 ps uncertainty) | +6.7 / +107.1 ps | | |
 | hold WNS, SS / FF | at least 0 (10 ps uncertainty) | +24.4 / +5.0 ps | | |
@@ -187,24 +164,28 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
 
 - `nhr_adjacency`: not signed off. Its last sign-off (adj_signoff_5 on
   adjacency_route_7) is open on slack (-71.1 ps), clocks (port skew
-  53.4 ps against 44.4 ps) and electrical (68 pins over 180 ps). Since
-  then the repair after routing routes every signal net again wherever a
-  round's incremental route leaves violations, so the second round's
-  sizing is no longer dropped, and global routing balances the tree by
-  threshold flavour (on adjacency_route_8's global routes -39.4 / +38.2 ps
-  about the mean, 5 ps inside the window, with mean insertion raised by
-  15 ps). No build since has reached sign-off: detailed routing of those
-  global routes comes down to 2 violations in 40 iterations, M3 spacing
-  to the grid's via-stack pads beside the liveness flops, which stubborn-
-  tile passes (adjacency_route_8, three hours) and reroutes of the nets
-  around them (adjacency_route_9 and 10) leave in place. The flow now
-  moves the cells whose pins lie over such a pad and keeps the pads out
-  of a last reroute; on adjacency_route_11 the router still reported the
-  two (see above), and its repair stage may route every signal net again
-  twice. Why the router keeps those two
-  violations was not traced; the grid's via generation (`-ongrid` stack
-  shapes, fewer cuts) was not tried, since it is shared with the level. The insertion target
-  (350 ps) stays missed by design of that balance (`runs/nhr_adjacency_route.rst`).
+  53.4 ps against 44.4 ps) and electrical (68 pins over 180 ps). The
+  routed tree's spread is now balanced by flavour before each repair
+  round, and the router's two reported violations are not in the saved
+  databases by sign-off's routing check. What stands between the build
+  and sign-off is the first repair round after routing: it inserts
+  buffers (219 on adjacency_route_12) whose nets it times without wire,
+  every signal net is then routed again (131 minutes on eight threads),
+  and the routed result reads far worse (-113.5 ps at SS, through a
+  BUFx2 on the long wire from `chain0_in[0]` to the table logic; the
+  table command's `tbl_req` paths follow). Sizing alone, tried in
+  scratch on the same routed database, reached -11.8 ps and left 63 pins
+  over the transition limit on drivers that have no larger size
+  (adjacency_route_12_sizing). Next: more margin before detailed
+  routing (transition margin at the global-routing repair, the chain and
+  table command inputs' buffering placed at the logic they feed), and
+  estimated parasitics for the first round's new nets before it sizes
+  them. adjacency_route_12's second round
+  (sizing to -13.2 ps by its own estimate, every signal net routed again)
+  was still running at this writing. The insertion target (350 ps) stays
+  missed by the design of the flavour balance, and the skew target with
+  the SRAM pins (80 ps) was missed on adjacency_route_7
+  (`runs/nhr_adjacency_route.rst`).
 - `wewak_nhr`: the clock from the top's source misses insertion (622.7 ps
   against 595 ps) and skew across the hierarchy (120.0 ps against
   100 ps) in flat timing of top_route_2. The partition clock pins are
