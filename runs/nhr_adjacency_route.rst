@@ -997,3 +997,31 @@ both call for margin before detailed routing (a transition margin at
 the global-routing repair, and the table command's input buffering
 placed at its loads) rather than for buffers sized without wire after
 it. Not yet tried.
+
+Margin before detailed routing, tried at global routing (scratch)
+-----------------------------------------------------------------
+
+adjacency_route_12_gr_margin: the global-routing stage run in scratch
+(four threads) on adjacency_route_8's ``4_2_repair.odb`` with its repair
+changed to a transition margin of 35% (17% in the flow) and a setup
+margin of 30 ps (0 ps), repairing setup whenever slack is under 30 ps.
+Global routing and the flavour balance gave the same figures as the
+flow's stage (-24.5 ps before, 79 swaps, -90.5 ps after the balance).
+repair_design then inserted 806 buffers on 483 nets (about 4% more
+cells), repair_timing stopped short of its margin (RSZ-0062), and after
+the incremental route the stage read setup +3.7 ps at SS (the flow's
+stage: -23.2 ps), hold +14.8 ps SS and +1.6 ps FF, and 14 pins over the
+transition limit. The worst setup path is ``tbl_addr[4]`` to
+``u_liveness.select[11]``. Not routed, so its routed timing is unknown.
+
+The 14 pins include 9 that no margin reaches: the scan enables of seven
+liveness word clock gates, the table's liveness gate and a lane's table
+gate (270 to 287 ps), all on ``net7687``, which ``wire7687`` (BUFx16f,
+13 loads spread along the liveness column) drives. A second scratch
+session on that database (adjacency_route_12_se) freed ``scan_en`` from
+its case analysis and ran repair_design again: 5 pins fewer, the same 9
+left, and setup fell to -21.4 ps after the incremental route. The net is
+neither dont-touch nor a clock net in the database; its loads are clock
+gate enables, which the resizer evidently leaves alone. So that net needs
+its own split by location (as the clock stage already buffers the scan
+enable after the tree), not a larger repair margin; not yet written.

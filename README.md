@@ -176,11 +176,14 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
   table command's `tbl_req` paths follow). Sizing alone, tried in
   scratch on the same routed database, reached -11.8 ps and left 63 pins
   over the transition limit on drivers that have no larger size
-  (adjacency_route_12_sizing). Next: more margin before detailed
-  routing (transition margin at the global-routing repair, the chain and
-  table command inputs' buffering placed at the logic they feed), and
-  estimated parasitics for the first round's new nets before it sizes
-  them. adjacency_route_12's second round
+  (adjacency_route_12_sizing). At global routing, a 35% transition and
+  30 ps setup margin (scratch, not routed) read +3.7 ps at SS against the
+  flow's -23.2 ps for 806 more buffers, and left 9 clock-gate scan-enable
+  pins on one net (270 to 287 ps) that repair_design does not repair even
+  with `scan_en` free (adjacency_route_12_gr_margin and _se). Next: split
+  that net by location, more margin before detailed routing, and
+  estimated parasitics for the first repair round's new nets before it
+  sizes them. adjacency_route_12's second round
   (sizing to -13.2 ps by its own estimate, every signal net routed again)
   was still running at this writing. The insertion target (350 ps) stays
   missed by the design of the flavour balance, and the skew target with
