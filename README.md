@@ -115,8 +115,11 @@ power and IR figure here is an estimate. The level's A0 figures come from
 the flow as committed at 6f3ba6c (level_route_6; its rerun there gave
 byte-identical databases, and its rebuild from the repair stage at
 bdc2a02 and at c21ee77 gave the same sign-off figures, level_signoff_11
-and level_signoff_12), its B0 figures from 4b01b7b (b0_level_5; rebuilt at
-c21ee77 as b0_level_6 with the same figures, level_b0_signoff_7), and the
+and level_signoff_12, as did level_route_7 and level_route_8 from
+detailed routing at af4bf7f and 08afab9, level_signoff_14 and 15), its B0
+figures from 4b01b7b (b0_level_5; rebuilt at c21ee77 as b0_level_6 and
+on level_route_8 as b0_level_9 with the same figures, level_b0_signoff_7
+and 10), and the
 adjacency's from the committed flow at c21ee77 (adjacency_route_7, on
 adjacency_route_6's routed database; its sign-off run's only failure is
 a record row that the run made stale, since removed), and the top's from
