@@ -677,7 +677,7 @@ sign-off's count.
 On level_route_8 (b0_level_9)
 -----------------------------
 
-``make b0-nhr_level THREADS=4`` at 4e7bbae's flow (the B0 scripts
+``make b0-nhr_level THREADS=4`` at 5490b70 (the B0 scripts
 unchanged since b0_level_8) on the level that it first rebuilt at four
 threads (byte-identical to level_route_8, ``runs/nhr_level_route.rst``),
 with sign-off's parasitics from level_signoff_15: the three rounds as in

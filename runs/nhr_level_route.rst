@@ -335,8 +335,9 @@ Detailed routing onward at 08afab9 (level_route_8, level_signoff_15)
 routing, so ``make abstract-nhr_level THREADS=6`` ran the level again from
 detailed routing (40 minutes to the views). Every count and slack that the
 stages print equalled level_route_7's: 0 router violations after each
-route, the repair's first round from -2.5 ps, its second round 3 cells
-and 0 violations. Sign-off level_signoff_15 (``signoff run
+route, the repair's first round from +2.7 ps at SS and -0.6 ps hold at
+FF with 320 cells changed, its second round from -2.5 ps with 3 cells,
+both routes 0 violations. Sign-off level_signoff_15 (``signoff run
 signoff/nhr_level.toml -j 4``): SIGNOFF PASS, 29 checks, every figure
 equal to level_signoff_14's (setup +10.4 ps SS and +105.7 ps FF, hold
 +29.5 ps SS and +8.0 ps FF, shift setup +2,962.7 / +3,187.9 ps, DRC 0,

@@ -86,3 +86,4 @@ adjacency_route_12,nhr_adjacency,route repair round 2,func,-113.5,-1104.6,2.8,0,
 adjacency_route_12_round1_routing,nhr_adjacency,route repair round 1 (sign-off routing check only),,,,,,0,,,,"signoff run --only routing (1.6d) on the database saved by adjacency_route_12's repair round 1 (scratch configuration): routing PASS, 0 violations, 0 opens, 0 shorts; the router's report had named a VDD pad spacing and an M2 short"
 adjacency_route_12_sizing,nhr_adjacency,"route repair trial (scratch, not routed)",func,-11.8,-156.1,9.5,,,,,,"sizing-only first round on adjacency_route_12's routed database and extraction (4 threads): upsizing 28 drivers left 67 of 108 slew pins (largest sizes reached); setup -49.7 -> -32.6 after sizing, -11.8 after hold repair; hold +12.9 SS/+9.5 FF; 367 cells changed; 63 slew pins left"
 adjacency_route_12_gr_margin,nhr_adjacency,"global route trial (scratch, not routed)",func,3.7,0.0,1.6,,,,,,"global-routing stage on adjacency_route_8's 4_2_repair.odb with transition margin 35% and setup margin 30 ps: 806 buffers on 483 nets; setup +3.7 SS (flow: -23.2), hold +14.8 SS/+1.6 FF; 14 pins over the transition limit, 9 of them clock-gate scan enables on net7687 that repair_design leaves (also with scan_en free: adjacency_route_12_se)"
+adjacency_route_12_se,nhr_adjacency,"global route trial (scratch, not routed)",func,-21.4,-439.1,3.3,,,,,,"on adjacency_route_12_gr_margin's database: scan_en freed from case analysis, repair_design (35% transition margin), incremental global route: 14 -> 9 pins over the transition limit (the clock-gate scan enables on net7687 unchanged, 270 to 287 ps); setup -21.4 SS, hold +14.8 SS/+3.3 FF"
