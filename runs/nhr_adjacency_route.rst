@@ -968,9 +968,10 @@ BUFx2 for long wires; this is the same cause as adj_signoff_5's -71.1 ps
 through wire9880. Round 2 upsized 17 drivers for transition and sized 128
 cells for setup (-95.3 ps after the upsizing, -13.2 ps on its own
 estimate, 35 endpoints, worst ``u_liveness.u_gate_select.u_icg/ENA``);
-112 changes, so it routes every signal net again (18,396). That route was
-still running when this record was written (about two hours on eight
-threads); it has no final database or sign-off yet.
+112 changes, so it routes every signal net again (18,396). That route
+was stopped before its end, in its 18th iteration (116 violations after
+the 17th), so that the session could land between runs; it has no final
+database or sign-off.
 
 What follows from it: the first repair round must not size new buffers
 on wireless nets. Either its new nets get estimated parasitics before

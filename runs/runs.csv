@@ -82,7 +82,7 @@ adjacency_route_11_routing,nhr_adjacency,detailed route (sign-off routing check 
 adjacency_route_12_routing,nhr_adjacency,detailed route (sign-off routing check only),,,,,,0,,,,"signoff run --only routing (1.6d) on adjacency_route_12's 5_2_route.odb (detailed route at 08afab9's scripts, 6169 s on 8 threads, the router's report 2 violations as in adjacency_route_11): routing PASS, 0 violations, 0 opens, 0 shorts"
 level_route_8,nhr_level,signoff whole run,func,10.4,,8.0,0,0,3075.4,22027,49.3,make abstract-nhr_level THREADS=6 at 08afab9: detailed route onward rerun after eco_route.tcl changed; every printed figure equal to level_route_7's; level_signoff_15 (signoff run signoff/nhr_level.toml -j 4) SIGNOFF PASS with every figure equal to level_signoff_14's; the four-thread rebuild from synthesis that make b0-nhr_level THREADS=4 started gave a byte-identical DEF
 b0_level_9,nhr_level,signoff whole run,func,6.7,,5.0,0,0,3133.3,22719,,"make b0-nhr_level THREADS=4 on level_route_8 (rebuilt at four threads, byte-identical DEF): three rounds as b0_level_8; worst transition 119.9 ps; level_b0_signoff_10 (signoff run signoff/nhr_level_b0.toml -j 4) SIGNOFF PASS (30 checks) with every figure equal to level_b0_signoff_9 (3.66% changed by sign-off's count)"
-adjacency_route_12,nhr_adjacency,route repair round 2,func,-113.5,-1104.6,2.8,0,0,,,,"make abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=8 at 5490b70 on adjacency_route_12's detailed route: routed balance 2 swaps (-38.0/+35.6 ps); before repair setup -49.7 SS, hold -13.6 SS/-9.2 FF, 108 slew pins; round 1 494 changes (219 buffers timed without wire), every signal net rerouted in 131 min on 8 threads, router report 2 (sign-off routing check on the saved round: 0); extracted after round 1 (WNS/TNS/hold FF here): -113.5 ps through a round-1 BUFx2 on a long wire from chain0_in[0]; round 2 sizing to -13.2 ps estimated, 112 changes, rerouting every signal net when recorded"
+adjacency_route_12,nhr_adjacency,route repair round 2,func,-113.5,-1104.6,2.8,0,0,,,,"make abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=8 at 5490b70 on adjacency_route_12's detailed route: routed balance 2 swaps (-38.0/+35.6 ps); before repair setup -49.7 SS, hold -13.6 SS/-9.2 FF, 108 slew pins; round 1 494 changes (219 buffers timed without wire), every signal net rerouted in 131 min on 8 threads, router report 2 (sign-off routing check on the saved round: 0); extracted after round 1 (WNS/TNS/hold FF here): -113.5 ps through a round-1 BUFx2 on a long wire from chain0_in[0]; round 2 sizing to -13.2 ps estimated, 112 changes, its whole reroute stopped in iteration 18 before landing; no final database"
 adjacency_route_12_round1_routing,nhr_adjacency,route repair round 1 (sign-off routing check only),,,,,,0,,,,"signoff run --only routing (1.6d) on the database saved by adjacency_route_12's repair round 1 (scratch configuration): routing PASS, 0 violations, 0 opens, 0 shorts; the router's report had named a VDD pad spacing and an M2 short"
 adjacency_route_12_sizing,nhr_adjacency,"route repair trial (scratch, not routed)",func,-11.8,-156.1,9.5,,,,,,"sizing-only first round on adjacency_route_12's routed database and extraction (4 threads): upsizing 28 drivers left 67 of 108 slew pins (largest sizes reached); setup -49.7 -> -32.6 after sizing, -11.8 after hold repair; hold +12.9 SS/+9.5 FF; 367 cells changed; 63 slew pins left"
 adjacency_route_12_gr_margin,nhr_adjacency,"global route trial (scratch, not routed)",func,3.7,0.0,1.6,,,,,,"global-routing stage on adjacency_route_8's 4_2_repair.odb with transition margin 35% and setup margin 30 ps: 806 buffers on 483 nets; setup +3.7 SS (flow: -23.2), hold +14.8 SS/+1.6 FF; 14 pins over the transition limit, 9 of them clock-gate scan enables on net7687 that repair_design leaves (also with scan_en free: adjacency_route_12_se)"

@@ -47,8 +47,8 @@ without changing their stamps).
   sized on nets without wire, and once routed adjacency_route_12 read
   -113.5 ps at SS through a BUFx2 that round put on the long wire from
   `chain0_in[0]` to the table logic; round 2 sized that back to -13.2 ps
-  by its own estimate and routes every signal net again, which was still
-  running at this writing (`runs/nhr_adjacency_route.rst`). check_targets
+  by its own estimate and started to route every signal net again, which
+  was stopped before its end (`runs/nhr_adjacency_route.rst`). check_targets
   misses insertion (408.8 ps against 350 ps) and skew (113.4 ps against
   80 ps) on adjacency_route_7.
 - `wewak_nhr` is not signed off, only because the adjacency is not. It was
@@ -188,7 +188,7 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
   estimated parasitics for the first repair round's new nets before it
   sizes them. adjacency_route_12's second round
   (sizing to -13.2 ps by its own estimate, every signal net routed again)
-  was still running at this writing. The insertion target (350 ps) stays
+  was stopped in its route, unfinished. The insertion target (350 ps) stays
   missed by the design of the flavour balance, and the skew target with
   the SRAM pins (80 ps) was missed on adjacency_route_7
   (`runs/nhr_adjacency_route.rst`).
