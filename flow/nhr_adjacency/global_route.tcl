@@ -316,3 +316,188 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_clock_arrivals slow
 report_corner_slacks "After the clock flavour balance"
+
+# Repair with margin before detailed routing, and split long nets by place
+#
+# adjacency_route_12 routed with the stage's repair margins (17% of the
+# transition limit, no setup margin) from -23.2 ps at SS on the global
+# routes; extracted after detailed routing it stood at -49.7 ps with 108
+# pins over the transition limit, and the first repair round after routing
+# then buffered long wires whose new nets are timed without wire (EST-0027)
+# and lost 113.5 ps of setup (runs/nhr_adjacency_route.rst). The same stage
+# with 35% and 30 ps here (trial adjacency_route_12_gr_margin, scratch)
+# ended at +3.7 ps at SS, hold +14.8 ps SS / +1.6 ps FF, for 806 buffers,
+# and left 14 pins over the limit; 9 of them were clock-gate scan-enable
+# pins on one net (net7687) whose BUFx16f driver sits at y 279 um and whose
+# loads reach down to the liveness gates at y 149 to 183 um, 130 um of
+# wire, at 270 to 287 ps. repair_design left that net as it was, with
+# scan_en free too (trial adjacency_route_12_se), so such nets are split
+# here by place: each group of late loads gets a buffer at its centre, and
+# repeaters at most 45 um apart lead to it from the driver (in a first try
+# of this stage, a single buffer 109 um from that driver saw 361 ps at its
+# input on the global routes). The stage's own repair then follows with
+# its margins.
+
+# Late input pins per net: a dict of net to input pins over the transition
+# limit at any corner, from the checker's report
+proc late_load_pins {} {
+  set path [file join $::build_dir reports late_load_pins.rpt]
+  report_check_types -max_slew -violators -digits 1 > $path
+  set late [dict create]
+  set stream [open $path]
+  while { [gets $stream line] >= 0 } {
+    if { ![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set pin [cell_timing_pin_quiet $name]
+    if { $pin eq "" || [get_property $pin direction] ne "input" } {
+      continue
+    }
+    set iterm [db_iterm_of $name]
+    set net [$iterm getNet]
+    if { ![dict exists $late $net] || [lsearch -exact [dict get $late $net] $iterm] < 0 } {
+      dict lappend late $net $iterm
+    }
+  }
+  close $stream
+  return $late
+}
+
+proc cell_timing_pin_quiet { name } {
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] == 0 } {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  return [expr { [llength $pin] ? $pin : "" }]
+}
+
+proc db_iterm_of { name } {
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr { $slash - 1 }]]
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if { $inst eq "NULL" } {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if { $inst eq "NULL" } {
+    utl::error FLW 730 "Long-net split: no instance for $name"
+  }
+  return [$inst findITerm [string range $name [expr { $slash + 1 }] end]]
+}
+
+# Centre of an instance in um
+proc inst_centre_um { inst } {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+    [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+}
+
+# Split the nets whose input pins stay over the limit: returns the buffers
+# Late loads are grouped along y (a group spans at most group_um and has
+# at most 16 pins), each group is driven by a buffer at its centre, and a
+# buffer whose input lies further than step_um from the driver gets a
+# repeater step_um nearer the driver, until the last one is within reach.
+proc split_long_nets { group_um step_um master } {
+  set late [late_load_pins]
+  set buffers 0
+  dict for {net iterms} $late {
+    set driver [net_driver $net]
+    if { $driver eq "" } {
+      puts "Long-net split: [$net getName] has no driving cell; left to repair_design"
+      continue
+    }
+    lassign [inst_centre_um $driver] driver_x driver_y
+    set rows {}
+    foreach iterm $iterms {
+      lassign [inst_centre_um [$iterm getInst]] x y
+      lappend rows [list $y $x $iterm]
+    }
+    set rows [lsort -real -index 0 $rows]
+    set groups {}
+    set group {}
+    foreach row $rows {
+      if { [llength $group] > 0 && ([lindex $row 0] - [lindex $group 0 0] > $group_um || [llength $group] >= 16) } {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $row
+    }
+    lappend groups $group
+    foreach group $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      set pins {}
+      foreach row $group {
+        set sum_y [expr { $sum_y + [lindex $row 0] }]
+        set sum_x [expr { $sum_x + [lindex $row 1] }]
+        set iterm [lindex $row 2]
+        lappend pins [cell_timing_pin_quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      set x [expr { $sum_x / [llength $group] }]
+      set y [expr { $sum_y / [llength $group] }]
+      incr buffers
+      set name long_split_$buffers
+      insert_buffer -buffer_cell $master -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      # insert_buffer appends a number to the name, so the new buffer is
+      # found as the driver of the loads' new net
+      set head [net_driver [[lindex $group 0 2] getNet]]
+      if { $head eq "" || $head eq $driver } {
+        utl::error FLW 731 "Long-net split: no new buffer on [$net getName]"
+      }
+      puts [format "Long-net split: %s from %s (%.1f, %.1f), %d late loads, %s at (%.1f, %.1f)" \
+        [$net getName] [$driver getName] $driver_x $driver_y [llength $group] [$head getName] $x $y]
+      # Repeaters toward the driver
+      while { 1 } {
+        set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+        if { $distance <= $step_um } {
+          break
+        }
+        set fraction [expr { $step_um / $distance }]
+        set x [expr { $x + ($driver_x - $x) * $fraction }]
+        set y [expr { $y + ($driver_y - $y) * $fraction }]
+        incr buffers
+        set name long_split_$buffers
+        set input_iterm [$head findITerm A]
+        set input [cell_timing_pin_quiet "[$head getName]/A"]
+        insert_buffer -buffer_cell $master -net [get_nets -of_objects $input] -load_pins [list $input] \
+          -location [list $x $y] -buffer_name $name -net_name ${name}_net
+        set repeater [net_driver [$input_iterm getNet]]
+        if { $repeater eq "" || $repeater eq $driver } {
+          utl::error FLW 732 "Long-net split: no repeater ahead of [$head getName]"
+        }
+        puts [format "Long-net split: repeater %s at (%.1f, %.1f) ahead of %s" [$repeater getName] $x $y [$head getName]]
+        set head $repeater
+      }
+    }
+  }
+  return $buffers
+}
+
+# Transitions with margin, then the split of what repair_design leaves,
+# then setup with margin on the split nets' routes
+global_route -start_incremental
+repair_design -slew_margin 35 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_margin.rpt
+estimate_parasitics -global_routing
+report_corner_slacks "After transition repair with margin"
+puts "After transition repair with margin: [sta::max_slew_violation_count] pins over the transition limit"
+
+global_route -start_incremental
+set split_buffers [split_long_nets 30.0 45.0 BUFx4f_ASAP7_75t_L]
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_split.rpt
+estimate_parasitics -global_routing
+report_corner_slacks "After $split_buffers long-net split buffers"
+puts "After the long-net split: [sta::max_slew_violation_count] pins over the transition limit"
+report_check_types -max_slew -violators -digits 1
+
+global_route -start_incremental
+if { [sta::worst_slack -max] < 30 } {
+  repair_timing -setup -setup_margin 30 -repair_tns 100
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_setup.rpt
+estimate_parasitics -global_routing
+report_corner_slacks "After setup repair with margin"
+puts "After setup repair with margin: [sta::max_slew_violation_count] pins over the transition limit"

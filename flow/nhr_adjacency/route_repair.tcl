@@ -149,6 +149,20 @@ proc balance_routed_clock { window_ps slew_limit_ps max_rounds round_swaps } {
   return $result
 }
 
+# Estimated parasitics for the nets that a repair round makes
+#
+# With only the extracted parasitics read, the resizer has no estimate for
+# the nets it makes or changes (EST-0027), so they are timed without wire.
+# On adjacency_route_12 the first round's buffers looked 16 ps better than
+# they were (trial adjacency_route_12_est: repair_design read -30.5 ps at
+# SS afterwards with the extraction alone, -46.4 ps for the same 218
+# buffers with placement estimates under the extraction), and the round
+# ended at -113.5 ps once extracted. So, after the balance (whose swaps
+# must happen with the estimator not watching, as the global-route stage
+# says), every net is estimated from its placement and the extraction is
+# read again over it: each routed net keeps its extracted parasitics (the
+# slacks as read were equal both ways, -52.3 ps SS setup, -8.0 ps FF hold),
+# and each net that the round makes or changes gets an estimate.
 if { $block eq "nhr_adjacency" } {
   source_procedures [file join $project_root flow nhr_adjacency global_route.tcl]
   rename open_timed_stage open_timed_stage_unbalanced
@@ -156,6 +170,8 @@ if { $block eq "nhr_adjacency" } {
     set ::clock_tree_built 1
     open_stage_parasitics $database $roles $parasitics
     balance_routed_clock 40.0 70.0 8 12
+    read_stage_parasitics $roles placement
+    read_stage_parasitics $roles $parasitics
     read_stage_constraints $mode
   }
 }

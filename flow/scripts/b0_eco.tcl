@@ -274,7 +274,7 @@ puts "Short branch: $branch_cells delay cells placed"
 report_corner_slacks "After short-branch delays"
 
 # Repair setup where it fell under 5 ps
-if { [sta::worst_slack -max -corner slow] < 5e-12 } {
+if { [sta::worst_slack -max -corner slow] < 5 } {
   if { $round == 1 } {
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
   } else {
