@@ -44,6 +44,8 @@ ROUTE_SETUP := flow/scripts/route_setup.tcl
 TOP_SCRIPTS := flow/scripts/top_outline.tcl flow/scripts/top_pins.tcl flow/scripts/top_power_grid.tcl \
   flow/scripts/global_place.tcl
 # The block's own routing of repairs; the top's addition sources the adjacency's
+# The adjacency's addition also reads the procedures of its global-route
+# addition; a change there reruns global routing and so every later stage.
 REPAIR_ADDITIONS = $(wildcard flow/$(1)/route_repair.tcl) $(if $(filter wewak_nhr,$(1)),flow/nhr_adjacency/route_repair.tcl)
 KLAYOUT ?= klayout
 KLAYOUT_STREAM = $(KLAYOUT) -zz -r flow/scripts/stream_gds.py

@@ -164,7 +164,9 @@ proc balance_routed_clock { window_ps slew_limit_ps max_rounds round_swaps } {
 # slacks as read were equal both ways, -52.3 ps SS setup, -8.0 ps FF hold),
 # and each net that the round makes or changes gets an estimate.
 if { $block eq "nhr_adjacency" } {
-  source_procedures [file join $project_root flow nhr_adjacency global_route.tcl]
+  # Found beside this file: the B0 ECO sources it with the B0 tree as
+  # project root, where there is no flow folder
+  source_procedures [file join [file dirname [file normalize [info script]]] global_route.tcl]
   rename open_timed_stage open_timed_stage_unbalanced
   proc open_timed_stage { database mode roles parasitics } {
     set ::clock_tree_built 1
@@ -173,5 +175,28 @@ if { $block eq "nhr_adjacency" } {
     read_stage_parasitics $roles placement
     read_stage_parasitics $roles $parasitics
     read_stage_constraints $mode
+  }
+}
+
+# Split long nets after the first round's repair_design
+#
+# The long nets that the global-route stage splits by place come back
+# after detailed routing: on adjacency_route_12's routed block the first
+# round's repair_design (with estimates under the extraction, trial
+# adjacency_route_12_est) left 43 pins over the transition limit, 40 of
+# them clock-gate and table-register scan enables on nets that run along
+# the liveness column (up to 359 ps), and the global-route stage's
+# split_long_nets then brought them to none by the estimate, with 19
+# buffers and no loss of slack. So here the repair stage's repair_design
+# is followed by the same split. The B0 ECO sources this file too and
+# keeps its own splitting (split_slew_nets in flow/scripts/b0_eco.tcl), so
+# the wrapper is left out there.
+if { $block eq "nhr_adjacency" && ![info exists ::env(ECO_START)] } {
+  rename repair_design repair_design_unsplit
+  proc repair_design { args } {
+    repair_design_unsplit {*}$args
+    set buffers [split_long_nets 30.0 45.0 BUFx4f_ASAP7_75t_L]
+    puts "Route repair: $buffers long-net split buffers after repair_design"
+    puts "Route repair: [sta::max_slew_violation_count] pins over the transition limit after the split"
   }
 }
