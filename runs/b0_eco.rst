@@ -689,3 +689,19 @@ signoff/nhr_level_b0.toml -j 4``): SIGNOFF PASS, 30 checks, equal to
 level_b0_signoff_9: setup +6.7 ps SS and +107.1 ps FF, hold +24.4 ps SS and
 +5.0 ps FF, shift setup +2,980.5 / +3,190.5 ps, IR 0.589%, 22,719 cells,
 3,133.3 um2, 3.66% of instances changed by sign-off's count.
+
+The setup trigger in ps (b0_level_10)
+-------------------------------------
+
+``flow/scripts/b0_eco.tcl`` compared ``sta::worst_slack``, which returns
+ps, with ``5e-12``, so the setup repair of each round ran when slack was
+under 0 ps instead of under 5 ps. 1315934 compares it with 5. In
+b0_level_9 every round's slack before that repair was under 0 ps (-0.8,
+-55.2 and -1.8 ps at SS), so the change should not alter the level's
+result. ``make b0-nhr_level THREADS=4`` at 1315934 (b0_level_10, run beside
+adjacency_route_13's detailed routing, 3,619 s for the ECO) ran the same
+three rounds with the same figures in its log (after setup repair +8.8,
++7.3 and +7.3 ps at SS), and its ``final.def`` is byte-identical to the
+DEF that sign-off exported from b0_level_9's database in
+level_b0_signoff_10 (``cmp``). So level_b0_signoff_10 stands for
+b0_level_10; sign-off was not run again.

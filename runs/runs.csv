@@ -87,3 +87,5 @@ adjacency_route_12_round1_routing,nhr_adjacency,route repair round 1 (sign-off r
 adjacency_route_12_sizing,nhr_adjacency,"route repair trial (scratch, not routed)",func,-11.8,-156.1,9.5,,,,,,"sizing-only first round on adjacency_route_12's routed database and extraction (4 threads): upsizing 28 drivers left 67 of 108 slew pins (largest sizes reached); setup -49.7 -> -32.6 after sizing, -11.8 after hold repair; hold +12.9 SS/+9.5 FF; 367 cells changed; 63 slew pins left"
 adjacency_route_12_gr_margin,nhr_adjacency,"global route trial (scratch, not routed)",func,3.7,0.0,1.6,,,,,,"global-routing stage on adjacency_route_8's 4_2_repair.odb with transition margin 35% and setup margin 30 ps: 806 buffers on 483 nets; setup +3.7 SS (flow: -23.2), hold +14.8 SS/+1.6 FF; 14 pins over the transition limit, 9 of them clock-gate scan enables on net7687 that repair_design leaves (also with scan_en free: adjacency_route_12_se)"
 adjacency_route_12_se,nhr_adjacency,"global route trial (scratch, not routed)",func,-21.4,-439.1,3.3,,,,,,"on adjacency_route_12_gr_margin's database: scan_en freed from case analysis, repair_design (35% transition margin), incremental global route: 14 -> 9 pins over the transition limit (the clock-gate scan enables on net7687 unchanged, 270 to 287 ps); setup -21.4 SS, hold +14.8 SS/+3.3 FF"
+b0_level_10,nhr_level,B0 final database (sign-off not rerun),func,6.7,,5.0,,0,3133.3,22719,,"make b0-nhr_level THREADS=4 at 1315934 (setup trigger compared in ps): same three rounds and figures as b0_level_9; final.def byte-identical to the DEF exported by level_b0_signoff_10, which therefore stands for it"
+adjacency_route_12_est,nhr_adjacency,"route repair trial (scratch, not routed)",func,8.1,0.0,10.0,,,,,,"adjacency_route_12's routed database opened with placement estimates and then the extraction: slacks as read equal to the extraction alone (-52.3 SS setup, -8.0 FF hold); repair_design's 218 buffers read -46.4 ps SS with estimates against -30.5 ps without (EST-0027); the repair stage up to its route: 457 changes, setup +8.1 SS / +94.3 FF, hold +13.9 / +10.0 by the estimate, 43 pins over the transition limit (40 scan enables along the liveness column), 0 after split_long_nets (19 buffers)"

@@ -149,20 +149,23 @@ proc balance_routed_clock { window_ps slew_limit_ps max_rounds round_swaps } {
   return $result
 }
 
-# Estimated parasitics for the nets that a repair round makes
+# Estimated parasitics for the nets that a repair round makes: tried, not
+# used
 #
 # With only the extracted parasitics read, the resizer has no estimate for
 # the nets it makes or changes (EST-0027), so they are timed without wire.
 # On adjacency_route_12 the first round's buffers looked 16 ps better than
 # they were (trial adjacency_route_12_est: repair_design read -30.5 ps at
 # SS afterwards with the extraction alone, -46.4 ps for the same 218
-# buffers with placement estimates under the extraction), and the round
-# ended at -113.5 ps once extracted. So, after the balance (whose swaps
-# must happen with the estimator not watching, as the global-route stage
-# says), every net is estimated from its placement and the extraction is
-# read again over it: each routed net keeps its extracted parasitics (the
-# slacks as read were equal both ways, -52.3 ps SS setup, -8.0 ps FF hold),
-# and each net that the round makes or changes gets an estimate.
+# buffers with placement estimates under the extraction, the slacks as
+# read being equal both ways). Opening the block that way (placement
+# estimates for every net after the balance, the extraction read over
+# them) ran on adjacency_route_12, but on adjacency_route_13's routed block
+# repair_timing stopped at its first move with GRT-0703 (no segment in the
+# routing connects to a pin position), in the build and again in scratch,
+# and without the estimates it did not. So the block is opened with the
+# extraction alone, as before, and the first round's new nets are
+# still timed without wire; the split below keeps their number small.
 if { $block eq "nhr_adjacency" } {
   # Found beside this file: the B0 ECO sources it with the B0 tree as
   # project root, where there is no flow folder
@@ -172,8 +175,6 @@ if { $block eq "nhr_adjacency" } {
     set ::clock_tree_built 1
     open_stage_parasitics $database $roles $parasitics
     balance_routed_clock 40.0 70.0 8 12
-    read_stage_parasitics $roles placement
-    read_stage_parasitics $roles $parasitics
     read_stage_constraints $mode
   }
 }
