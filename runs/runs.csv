@@ -89,3 +89,6 @@ adjacency_route_12_gr_margin,nhr_adjacency,"global route trial (scratch, not rou
 adjacency_route_12_se,nhr_adjacency,"global route trial (scratch, not routed)",func,-21.4,-439.1,3.3,,,,,,"on adjacency_route_12_gr_margin's database: scan_en freed from case analysis, repair_design (35% transition margin), incremental global route: 14 -> 9 pins over the transition limit (the clock-gate scan enables on net7687 unchanged, 270 to 287 ps); setup -21.4 SS, hold +14.8 SS/+3.3 FF"
 b0_level_10,nhr_level,B0 final database (sign-off not rerun),func,6.7,,5.0,,0,3133.3,22719,,"make b0-nhr_level THREADS=4 at 1315934 (setup trigger compared in ps): same three rounds and figures as b0_level_9; final.def byte-identical to the DEF exported by level_b0_signoff_10, which therefore stands for it"
 adjacency_route_12_est,nhr_adjacency,"route repair trial (scratch, not routed)",func,8.1,0.0,10.0,,,,,,"adjacency_route_12's routed database opened with placement estimates and then the extraction: slacks as read equal to the extraction alone (-52.3 SS setup, -8.0 FF hold); repair_design's 218 buffers read -46.4 ps SS with estimates against -30.5 ps without (EST-0027); the repair stage up to its route: 457 changes, setup +8.1 SS / +94.3 FF, hold +13.9 / +10.0 by the estimate, 43 pins over the transition limit (40 scan enables along the liveness column), 0 after split_long_nets (19 buffers)"
+adjacency_route_13,nhr_adjacency,route repair round 2 (stopped before its whole reroute),func,-16.1,-329.2,6.2,0,,,,,"make abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=10 at 1315934 (detailed routing 6,828 s), repair stage at ef924c0 with ROUTE_THREADS=14 (droute stamp rewritten from unchanged inputs): global routing with margin and long-net split +0.1 SS / hold -1.6 SS, +2.1 FF; routed -30.0 SS, hold -12.7/-11.9, 27 slew pins; round 1 202 changes, whole reroute, extracted -16.1 SS / +86.3 FF, hold +15.7/+6.2, 6 slew pins; round 2 (11 changes) incremental route stopped on DRT-1231 twice and stood at 614 violations; stopped before its whole reroute; first try at 58c14b5 failed with GRT-0703 (placement estimates under the extraction)"
+adjacency_route_13_routing,nhr_adjacency,detailed route (sign-off routing check only),,,,,,1,,,,"signoff run --only routing on adjacency_route_13's 5_2_route.odb (scratch configuration): 1 violation, M3 spacing VSS and _01752_ at (32.752, 200.340) um; router's report 5"
+adjacency_route_13_r1_signoff,nhr_adjacency,"route repair round 1 (sign-off routing, slack, clocks, electrical only)",func,-17.8,-439.9,5.6,,2,,,,"signoff run --only routing,slack,clocks,electrical -j 4 on round 1's 5_3_route_repair.odb (scratch configuration): clocks PASS (port skew inside 44.4 ps); setup -17.8 SS (tbl_addr[4] to u_liveness.select[47], 67 endpoints); hold +5.6; 6 pins over 180 ps (place6612/A 231.1 ps); routing 2 (M3 spacing VSS/net5585 at 32.752 204.660, M3 short VDD/_01710_ at 32.849 200.070)"

@@ -33,24 +33,36 @@ without changing their stamps).
   adj_signoff_5 (adjacency_route_7, the flow at c21ee77: SIGNOFF OPEN on
   slack -71.1 ps, clocks, port skew 53.4 ps against 44.4 ps, and
   electrical, 68 pins over 180 ps; everything else passes; 16,240 um2,
-  19,054 cells, 54.5%). Since then global routing balances the tree by
-  threshold flavour, and the repair stage balances it again on the
-  extracted routes (adjacency_route_12: -38.0 / +35.6 ps about the mean
-  before repair, -39.0 / +40.4 ps after its first round, over all
-  registers at SS by the flow's extraction; sign-off's window for the
-  registers on port paths is 44.4 ps). Detailed routing ends with 2
-  violations in the router's own report, but sign-off's routing check
-  finds none in the saved database (adjacency_route_11 and 12), nor in the
-  first repair round's (adjacency_route_12), so the repair stage reports
-  the router's count (FLW-820) and leaves the judgement to sign-off. The
-  open cause is timing after the first repair round: its new buffers are
-  sized on nets without wire, and once routed adjacency_route_12 read
-  -113.5 ps at SS through a BUFx2 that round put on the long wire from
-  `chain0_in[0]` to the table logic; round 2 sized that back to -13.2 ps
-  by its own estimate and started to route every signal net again, which
-  was stopped before its end (`runs/nhr_adjacency_route.rst`). check_targets
-  misses insertion (408.8 ps against 350 ps) and skew (113.4 ps against
-  80 ps) on adjacency_route_7.
+  19,054 cells, 54.5%). Global routing balances the tree by threshold
+  flavour, and the repair stage balances it again on the extracted routes.
+  Since 1315934 the global-route stage also repairs with margin (35% of
+  the transition limit, 30 ps of setup) and splits by place the long nets
+  that repair_design leaves over the limit (the clock gates' scan enables
+  along the liveness column), and since 58c14b5 the first repair round
+  after routing splits them again. adjacency_route_13 (ROUTE_THREADS=10
+  for detailed routing, 14 for the repair) thereby reached detailed
+  routing at +0.1 ps SS setup and -1.6 / +2.1 ps hold by the flow's
+  estimate, without overflow, and stood after detailed routing at -30.0 ps
+  setup, -12.7 / -11.9 ps hold and 27 pins over the transition limit,
+  against -49.7 ps, -13.6 / -9.2 ps and 108 pins for adjacency_route_12.
+  Its first repair round changed 202 cells (494 before) and routed every
+  signal net again; extracted after it, setup -16.1 ps at SS, hold
+  +15.7 / +6.2 ps, 6 pins over the limit (adjacency_route_12 after its
+  round 1: -113.5 ps, 42 pins). Sign-off's routing, slack, clocks and
+  electrical checks on that database (adjacency_route_13_r1_signoff,
+  scratch configuration, not a sign-off run): clocks pass (the port skew
+  that failed adj_signoff_5 is inside its window); setup -17.8 ps at SS
+  (`tbl_addr[4]` to the liveness select registers, a hold buffer on the
+  input and a capture register clocked 63 ps ahead of the budget's
+  reference); hold +5.6 ps; 6 pins over 180 ps (worst 231.1 ps); 2
+  routing violations against supply shapes at x 32.8 um, y 200 to 205 um.
+  Round 2's incremental route stopped on DRT-1231 and was stopped before
+  it routed every signal net again, so there is no final database.
+  Placement estimates under the extraction, tried so that the first
+  round's new nets would not be timed without wire, stopped repair_timing
+  with GRT-0703 on this block and are not used (`runs/nhr_adjacency_route.rst`).
+  check_targets misses insertion (408.8 ps against 350 ps) and skew
+  (113.4 ps against 80 ps) on adjacency_route_7.
 - `wewak_nhr` is not signed off, only because the adjacency is not. It was
   not built again, since it needs the adjacency's views. Its last build,
   top_route_2 on the locked outlines (flow at c21ee77, die 157,329 um2,
@@ -167,38 +179,33 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
 
 - `nhr_adjacency`: not signed off. Its last sign-off (adj_signoff_5 on
   adjacency_route_7) is open on slack (-71.1 ps), clocks (port skew
-  53.4 ps against 44.4 ps) and electrical (68 pins over 180 ps). The
-  routed tree's spread is now balanced by flavour before each repair
-  round, and the router's two reported violations are not in the saved
-  databases by sign-off's routing check. What stands between the build
-  and sign-off is the first repair round after routing: it inserts
-  buffers (219 on adjacency_route_12) whose nets it times without wire,
-  every signal net is then routed again (131 minutes on eight threads),
-  and the routed result reads far worse (-113.5 ps at SS, through a
-  BUFx2 on the long wire from `chain0_in[0]` to the table logic; the
-  table command's `tbl_req` paths follow). Sizing alone, tried in
-  scratch on the same routed database, reached -11.8 ps and left 63 pins
-  over the transition limit on drivers that have no larger size
-  (adjacency_route_12_sizing). At global routing, a 35% transition and
-  30 ps setup margin (scratch, not routed) read +3.7 ps at SS against the
-  flow's -23.2 ps for 806 more buffers, and left 9 clock-gate scan-enable
-  pins on one net (270 to 287 ps) that repair_design does not repair even
-  with `scan_en` free (adjacency_route_12_gr_margin and _se). Next: split
-  that net by location, more margin before detailed routing, and
-  estimated parasitics for the first repair round's new nets before it
-  sizes them. adjacency_route_12's second round
-  (sizing to -13.2 ps by its own estimate, every signal net routed again)
-  was stopped in its route, unfinished. The insertion target (350 ps) stays
-  missed by the design of the flavour balance, and the skew target with
-  the SRAM pins (80 ps) was missed on adjacency_route_7
+  53.4 ps against 44.4 ps) and electrical (68 pins over 180 ps).
+  adjacency_route_13 carries this session's changes: margin and a split
+  of long nets by place at global routing, the split again after the
+  first repair round's repair_design. On round 1's database sign-off's
+  clocks check passes; setup misses by 17.8 ps at SS on the table
+  command's input paths, 6 pins exceed 180 ps, and 2 routing violations
+  stand against supply shapes in the liveness column
+  (adjacency_route_13_r1_signoff). The first round's
+  new nets are still timed without wire (placement estimates under the
+  extraction stopped repair_timing with GRT-0703, probably on the two
+  flops that the detailed route's supply keep-out moved by over a micron
+  after global routing; not traced). Every whole reroute of the
+  adjacency takes about 75 to 130 minutes. The insertion target (350 ps)
+  stays missed by the design of the flavour balance, and the skew target
+  with the SRAM pins (80 ps) was missed on adjacency_route_7
   (`runs/nhr_adjacency_route.rst`).
 - `wewak_nhr`: the clock from the top's source misses insertion (622.7 ps
   against 595 ps) and skew across the hierarchy (120.0 ps against
   100 ps) in flat timing of top_route_2. The partition clock pins are
   reached at 233.9 to 292.6 ps and the adjacency's own tree takes
-  408.8 ps, so the adjacency's tree is the likely late end; the top's
-  share was not rebalanced against the partitions' measured insertion.
-  Its clock-pin transition (58.0 ps at TT) is 2 ps inside its limit.
+  408.8 ps, so the adjacency's tree is the likely late end. Every feed
+  had the longest feed's number of stages, and the other feeds are
+  balanced to the adjacency's registers; since d7ab6f0 each feed takes
+  the stages its own length needs, so that the adjacency's pin, and with
+  it every register, is reached earlier. Not yet built: the top needs the
+  adjacency's final views. Its clock-pin transition (58.0 ps at TT) is
+  2 ps inside its limit.
 - B0: the adjacency's and the top's B0 were not run (forecasts 3.41% of the
   adjacency's instances and 2.46% of the top's).
   The level's worst B0 transition stands at 119.9 ps, with no margin.
