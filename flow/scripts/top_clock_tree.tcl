@@ -325,22 +325,12 @@ proc build_feed { name x y stages } {
 
 # Lay out the feeds
 # A partition's feed ends in the channel west of it, level with its clock
-# pin, and a group's feed at the centre of its sinks. Each feed has as few
-# buffers as keep its wire between buffers within 80 um. The feeds are
+# pin, and a group's feed at the centre of its sinks. Every feed has the
+# same number of buffers, so that the feeds differ by wire delay only, and
+# the longest has no wire between buffers longer than 80 um. The feeds are
 # SLVT and far apart: in LVT with 50 um spacing the partition pins were
 # reached 340 ps after the port at the slow corner, and in SLVT with 60 um
 # spacing 280 ps, which left registers beyond the insertion budget.
-#
-# Every feed once had the longest feed's number of buffers, so that the
-# feeds differed by wire delay only. The balance below then delays every
-# feed to the latest partition's registers, which is the adjacency's (its
-# own tree is the deepest): on top_route_2 its pin was reached at 233.9 ps
-# through the stages of the longest feed, and its latest register at
-# 622.7 ps from the source, against the 595 ps budget (insertion from the
-# source, flat timing). The top's share of that budget is 595 ps less the
-# adjacency's own insertion, so the adjacency's feed now takes only the
-# stages its own length needs, and the other feeds are delayed to it by
-# the balance, with BUFx12 stages of the same flavour.
 set channel [expr { [dict get $top_plan channel] * 1000 }]
 set feed_ends {}
 foreach inst $partition_insts {
@@ -359,21 +349,23 @@ dict for {group iterms} $groups {
   }
   dict set feed_ends $group [list [expr { $sum_x / [llength $iterms] }] [expr { $sum_y / [llength $iterms] }]]
 }
-proc feed_stages { end } {
-  return [expr { max(2, int(ceil([feed_length {*}$end] / 80000.0)) + 1) }]
+set longest 0
+dict for {name end} $feed_ends {
+  set longest [expr { max($longest, [feed_length {*}$end]) }]
 }
+set feed_stages [expr { int(ceil($longest / 80000.0)) + 1 }]
 
 # Build the feeds
 set feed_heads {}
 set tap_groups {}
 foreach inst $partition_insts {
   set name [$inst getName]
-  lassign [build_feed $name {*}[dict get $feed_ends $name] [feed_stages [dict get $feed_ends $name]]] head net
+  lassign [build_feed $name {*}[dict get $feed_ends $name] $feed_stages] head net
   [$inst findITerm clk] connect $net
   dict set feed_heads $name $head
 }
 dict for {group iterms} $groups {
-  lassign [build_feed $group {*}[dict get $feed_ends $group] [feed_stages [dict get $feed_ends $group]]] head net
+  lassign [build_feed $group {*}[dict get $feed_ends $group] $feed_stages] head net
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $net
