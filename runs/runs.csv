@@ -92,3 +92,4 @@ adjacency_route_12_est,nhr_adjacency,"route repair trial (scratch, not routed)",
 adjacency_route_13,nhr_adjacency,route repair round 2 (stopped before its whole reroute),func,-16.1,-329.2,6.2,0,,,,,"make abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=10 at 1315934 (detailed routing 6,828 s), repair stage at ef924c0 with ROUTE_THREADS=14 (droute stamp rewritten from unchanged inputs): global routing with margin and long-net split +0.1 SS / hold -1.6 SS, +2.1 FF; routed -30.0 SS, hold -12.7/-11.9, 27 slew pins; round 1 202 changes, whole reroute, extracted -16.1 SS / +86.3 FF, hold +15.7/+6.2, 6 slew pins; round 2 (11 changes) incremental route stopped on DRT-1231 twice and stood at 614 violations; stopped before its whole reroute; first try at 58c14b5 failed with GRT-0703 (placement estimates under the extraction)"
 adjacency_route_13_routing,nhr_adjacency,detailed route (sign-off routing check only),,,,,,1,,,,"signoff run --only routing on adjacency_route_13's 5_2_route.odb (scratch configuration): 1 violation, M3 spacing VSS and _01752_ at (32.752, 200.340) um; router's report 5"
 adjacency_route_13_r1_signoff,nhr_adjacency,"route repair round 1 (sign-off routing, slack, clocks, electrical only)",func,-17.8,-439.9,5.6,,2,,,,"signoff run --only routing,slack,clocks,electrical -j 4 on round 1's 5_3_route_repair.odb (scratch configuration): clocks PASS (port skew inside 44.4 ps); setup -17.8 SS (tbl_addr[4] to u_liveness.select[47], 67 endpoints); hold +5.6; 6 pins over 180 ps (place6612/A 231.1 ps); routing 2 (M3 spacing VSS/net5585 at 32.752 204.660, M3 short VDD/_01710_ at 32.849 200.070)"
+top_cts_13,wewak_nhr,"clock tree (scratch, on adjacency_route_13 round-1 views)",,,,,,,,,,"d7ab6f0's per-feed stage count, floorplan to clock tree in scratch at 12 threads: adjacency feed 334.9 um took 6 stages (as the longest, east 386.8 um), its pin at 250.9 ps SS (top_route_2: 233.9); registers 560.1 to 582.8 ps, insertion max 583.0, late 639.2, skew by means 28.2; change reverted in 00be35e"

@@ -155,3 +155,31 @@ top_signoff_3, the same command without ``--record`` after the two rows
 were removed and the adjacency's adj_signoff_5: SIGNOFF OPEN on levels
 only (the adjacency is not signed off); 29 checks pass with the figures of
 top_signoff_2.
+
+Feeds by their own length (top_cts_13, scratch)
+-----------------------------------------------
+
+d7ab6f0 gave each clock feed only the stages that its own length needs
+(at most 80 um between stages), instead of the longest feed's count, so
+that the adjacency, to whose registers every other feed is balanced,
+would be reached earlier. It was tried in scratch: the adjacency's views
+written from adjacency_route_13's round-1 database (fill, final and the
+three views in a scratch build folder, no GDS), and the top's stages
+from floorplan through the clock tree run by their commands on a copy of
+the top's synthesis, twelve threads. The feeds: adjacency 334.9 um and
+6 stages, level_lag 257.5 um 5, level_lsp 202.4 um 4, level_service
+357.1 um 6, level_tunnel 279.8 um 5, the top's groups 8.7 to 386.8 um
+with 2 to 6 stages (east, the longest, 6). So the adjacency's feed takes
+six stages by its own length as well, and its pin was reached at
+250.9 ps at SS (233.9 ps on top_route_2); the other feeds got 3 to 17
+delay stages each to meet it. The stage's report: partition and group
+registers 560.1 to 582.8 ps (the adjacency's at 566.9 ps, 316.0 ps of it
+inside by its view), insertion max 583.0 ps, late 639.2 ps (the pins'
+late arrival plus the views' max_clock_tree_path), skew across the
+hierarchy 28.2 ps by the means. The change gained nothing and was
+reverted (00be35e). A shorter path to the adjacency needs the clock port
+and root nearer it (the port lies on the north edge at x 185.8 um and the
+root below it at y 377.2 um, while the adjacency's feed ends about
+143 um east of it and 192 um below, level with the adjacency's clock pin
+at y 184.8 um) or fewer, stronger stages; neither was tried. Nothing of
+this run is kept.

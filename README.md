@@ -199,13 +199,16 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
   against 595 ps) and skew across the hierarchy (120.0 ps against
   100 ps) in flat timing of top_route_2. The partition clock pins are
   reached at 233.9 to 292.6 ps and the adjacency's own tree takes
-  408.8 ps, so the adjacency's tree is the likely late end. Every feed
-  had the longest feed's number of stages, and the other feeds are
-  balanced to the adjacency's registers; since d7ab6f0 each feed takes
-  the stages its own length needs, so that the adjacency's pin, and with
-  it every register, is reached earlier. Not yet built: the top needs the
-  adjacency's final views. Its clock-pin transition (58.0 ps at TT) is
-  2 ps inside its limit.
+  408.8 ps, so the adjacency's tree is the likely late end. Giving each
+  feed only the stages its own length needs was tried (d7ab6f0, reverted
+  in 00be35e): in a scratch build of the top through its clock tree on
+  adjacency_route_13's round-1 views (top_cts_13), the adjacency's feed
+  (334.9 um) needs six stages by its own length, as many as the longest
+  feed, so its pin came no earlier (250.9 ps at SS) and its late
+  insertion estimate stood at 639.2 ps. What would shorten it is a clock
+  port and root nearer the adjacency, or longer, stronger stages; not
+  tried. Its clock-pin transition (58.0 ps at TT) is 2 ps inside its
+  limit.
 - B0: the adjacency's and the top's B0 were not run (forecasts 3.41% of the
   adjacency's instances and 2.46% of the top's).
   The level's worst B0 transition stands at 119.9 ps, with no margin.
