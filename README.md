@@ -80,13 +80,18 @@ without changing their stamps).
   SIGNOFF PASS with the figures of level_b0_signoff_6 to 9: 772 instances
   changed (3.50% by `scripts/check_eco_count`, 3.66% by sign-off's count,
   no new flip-flop), setup +6.7 ps at SS, hold +5.0 ps at FF and no pin
-  over 120 ps (`runs/b0_eco.rst`). The adjacency's and the top's B0 were
+  over 120 ps (`runs/b0_eco.rst`). b0_level_10, run again after the ECO's
+  setup trigger was corrected to compare in ps (1315934), gave a DEF
+  byte-identical to the one sign-off exported in level_b0_signoff_10, so
+  that sign-off stands for it. The adjacency's and the top's B0 were
   not run, since their A0 is not signed off. Release 1.0 is not recorded.
 
 The stamps of the build stages carry the thread count, so a build at
 another count runs the stages again: the recorded partition runs use
 `THREADS=6` (level and adjacency), `ROUTE_THREADS=8` for the adjacency's
-detailed route and repair, and the top `TOP_THREADS=12`. The level's
+detailed route and repair up to adjacency_route_12 (adjacency_route_13:
+10 for its detailed route, 14 for its repair), and the top
+`TOP_THREADS=12`. The level's
 flow gave a byte-identical DEF at four and six threads.
 
 Recent flow changes, each with its record: the stages after the clock
@@ -180,9 +185,9 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
 - `nhr_adjacency`: not signed off. Its last sign-off (adj_signoff_5 on
   adjacency_route_7) is open on slack (-71.1 ps), clocks (port skew
   53.4 ps against 44.4 ps) and electrical (68 pins over 180 ps).
-  adjacency_route_13 carries this session's changes: margin and a split
-  of long nets by place at global routing, the split again after the
-  first repair round's repair_design. On round 1's database sign-off's
+  adjacency_route_13 carries the changes of 1315934 and 58c14b5: margin
+  and a split of long nets by place at global routing, the split again
+  after the first repair round's repair_design. On round 1's database sign-off's
   clocks check passes; setup misses by 17.8 ps at SS on the table
   command's input paths, 6 pins exceed 180 ps, and 2 routing violations
   stand against supply shapes in the liveness column
