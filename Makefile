@@ -9,7 +9,7 @@ TOP_THREADS ?= $(THREADS)
 # that a rebuild from routing can take more of the machine without changing
 # the stamps of the stages before it
 ROUTE_THREADS ?= $(THREADS)
-BLOCK_THREADS = $(if $(filter wewak_nhr,$(1)),$(TOP_THREADS),$(if $(filter droute rrepair,$(2)),$(ROUTE_THREADS),$(THREADS)))
+BLOCK_THREADS = $(if $(filter wewak_nhr,$(1)),$(TOP_THREADS),$(if $(filter droute rrepair rrepair2,$(2)),$(ROUTE_THREADS),$(THREADS)))
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -50,7 +50,15 @@ REPAIR_ADDITIONS = $(wildcard flow/$(1)/route_repair.tcl) $(if $(filter wewak_nh
 KLAYOUT ?= klayout
 KLAYOUT_STREAM = $(KLAYOUT) -zz -r flow/scripts/stream_gds.py
 STAGE_ENV = env QT_QPA_PLATFORM=offscreen BLOCK=$(1) BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) PROJECT_ROOT=$(CURDIR) \
-  FLOW_HOME=$(FLOW_HOME) THREADS=$(call BLOCK_THREADS,$(1),$(2))
+  FLOW_HOME=$(FLOW_HOME) THREADS=$(call BLOCK_THREADS,$(1),$(2)) $(if $(filter $(1),$(SPLIT_REPAIR)),REPAIR_STAGES=2)
+
+# Blocks whose second repair round after routing is a stage of its own
+# (rrepair2, flow/scripts/route_repair2.tcl says why); the level keeps both
+# rounds in its repair stage. Their first stage ends with the extraction
+# that the second reads.
+SPLIT_REPAIR := nhr_adjacency wewak_nhr
+REPAIR_ROUND_1 = :: $$(call STAGE_ENV,$(1),rrepair) $$(call RUN_OPENROAD,$(1),rrepair) flow/scripts/route_repair.tcl :: $$(call STAGE_ENV,$(1),rrepair) REPAIR_ROUND=2 $$(call RUN_OPENROAD,$(1),rrepair) flow/scripts/route_extract.tcl
+REPAIR_ROUND_2 = :: $$(call STAGE_ENV,$(1),rrepair) REPAIR_ROUND=2 $$(call RUN_OPENROAD,$(1),rrepair) flow/scripts/route_repair.tcl
 
 .PHONY: help synth-all place-all route-all clean-all
 help:
@@ -111,8 +119,9 @@ $(eval $(call stage_rule,cts,$(1),$(if $(filter wewak_nhr,$(1)),top_clock_tree,c
 $(eval $(call stage_rule,postcts,$(1),cts_repair,cts,4_1_cts.odb,4_2_repair.odb,$(ROUTE_SETUP) $(2)))
 $(eval $(call stage_rule,groute,$(1),global_route,postcts,4_2_repair.odb,5_1_grt.odb,$(ROUTE_SETUP) $(2)))
 $(eval $(call stage_rule,droute,$(1),detail_route,groute,5_1_grt.odb,5_2_route.odb,$(ROUTE_SETUP) flow/scripts/eco_route.tcl $(2)))
-$(eval $(call stage_rule,rrepair,$(1),route_extract,droute,5_2_route.odb,5_3_route_repair.odb,$(ROUTE_SETUP) flow/scripts/route_repair.tcl flow/scripts/eco_route.tcl $(call REPAIR_ADDITIONS,$(1)) $(2),:: $$(call STAGE_ENV,$(1),rrepair) $$(call RUN_OPENROAD,$(1),rrepair) flow/scripts/route_repair.tcl :: $$(call STAGE_ENV,$(1),rrepair) REPAIR_ROUND=2 $$(call RUN_OPENROAD,$(1),rrepair) flow/scripts/route_extract.tcl :: $$(call STAGE_ENV,$(1),rrepair) REPAIR_ROUND=2 $$(call RUN_OPENROAD,$(1),rrepair) flow/scripts/route_repair.tcl))
-$(eval $(call stage_rule,fill,$(1),fill,rrepair,5_3_route_repair.odb,5_4_fill.odb,$(ROUTE_SETUP) $(2)))
+$(eval $(call stage_rule,rrepair,$(1),route_extract,droute,5_2_route.odb,5_3_route_repair.odb,$(ROUTE_SETUP) flow/scripts/route_repair.tcl flow/scripts/eco_route.tcl $(call REPAIR_ADDITIONS,$(1)) $(2),$(REPAIR_ROUND_1)$(if $(filter $(1),$(SPLIT_REPAIR)),,$(REPAIR_ROUND_2))))
+$(if $(filter $(1),$(SPLIT_REPAIR)),$(eval $(call stage_rule,rrepair2,$(1),route_repair2,rrepair,5_3_route_repair.odb,5_3_route_repair2.odb,$(ROUTE_SETUP) flow/scripts/eco_route.tcl $(BUILD)/$(1)/5_3_route_repair.spef $(call REPAIR_ADDITIONS,$(1)) $(2))))
+$(eval $(call stage_rule,fill,$(1),fill,$(if $(filter $(1),$(SPLIT_REPAIR)),rrepair2,rrepair),$(if $(filter $(1),$(SPLIT_REPAIR)),5_3_route_repair2.odb,5_3_route_repair.odb),5_4_fill.odb,$(ROUTE_SETUP) $(2)))
 $(eval $(call stage_rule,final,$(1),final,fill,5_4_fill.odb,final.gds,$(ROUTE_SETUP) flow/scripts/save_image.tcl flow/scripts/stream_gds.py $(2) $(3),:: $$(call STAGE_ENV,$(1)) $$(KLAYOUT_STREAM)))
 
 $(eval $(call stage_rule,abstract,$(1),write_views,final,final.odb,$(1)_fast.lib,$(ROUTE_SETUP) $(2),:: $$(call STAGE_ENV,$(1)) VIEW_CORNER=typical $$(call RUN_OPENROAD,$(1)) flow/scripts/write_views.tcl :: $$(call STAGE_ENV,$(1)) VIEW_CORNER=fast $$(call RUN_OPENROAD,$(1)) flow/scripts/write_views.tcl))

@@ -2,7 +2,13 @@
 
 source [file join [file dirname [info script]] flow_setup.tcl]
 read_views slow
-read_db $build_dir/5_3_route_repair.odb
+# Blocks whose second repair round is a stage of its own leave its result
+# beside the first round's (Makefile, SPLIT_REPAIR)
+if { [info exists ::env(REPAIR_STAGES)] && $::env(REPAIR_STAGES) == 2 } {
+  read_db $build_dir/5_3_route_repair2.odb
+} else {
+  read_db $build_dir/5_3_route_repair.odb
+}
 
 # Fill every gap in the rows
 # Only the plain fillers are used, in each threshold flavour, because decap
