@@ -17,16 +17,10 @@ module nhr_adjacency_liveness
 );
 
   // Decode the word at the command start, which keeps the decoder out of
-  // the read and write paths of the next cycle
-  logic select_clk;
-
-  nhr_clock_gate u_gate_select (
-    .clk         (clk),
-    .enable      (tbl_req),
-    .test_enable (test_mode),
-    .gated_clk   (select_clk)
-  );
-
+  // the read and write paths of the next cycle. The select registers load
+  // on the request through a multiplexer, as the table's command registers
+  // do: the request comes straight from a port, and behind a clock gate it
+  // reached the gate's enable too late for the gate's setup.
   // Store each word behind its own clock gate, opened by the reset as well,
   // because the reset is synchronous and must see an edge
   logic [LIVENESS_WORDS-1:0] select;
@@ -35,8 +29,10 @@ module nhr_adjacency_liveness
     logic word_clk;
     logic [31:0] word;
 
-    always_ff @(posedge select_clk) begin
-      select[w] <= tbl_addr == 9'(w);
+    always_ff @(posedge clk) begin
+      if (tbl_req) begin
+        select[w] <= tbl_addr == 9'(w);
+      end
     end
 
     nhr_clock_gate u_gate (
