@@ -232,3 +232,39 @@ added flip-flops (about 101 um2 of ``SDFHx1`` cells) and their multiplexers
 raise the utilization by at least another 0.7 points. The ``nhr_level``
 configuration, whose RTL is unchanged, and the lock, gate-level,
 equivalence and later checks were not run.
+
+Adjacency liveness select registers (commit 8103d95)
+----------------------------------------------------
+
+The report: sign-off's slack check on round 1's database of
+adjacency_route_13 (adjacency_route_13_r1_signoff, scratch configuration,
+``--only routing,slack,clocks,electrical``) timed the clock-gating check of
+``u_liveness.u_gate_select.u_icg`` at -2.2 ps at SS (from ``tbl_req``), and
+the table address paths into the select registers behind that gate at
+-17.8 ps (``tbl_addr[4]`` to ``u_liveness.select[47]``, 67 endpoints). By
+the flow's timing on the same database the gate was clocked at 258.7 ps
+against the port budgets' reference register at 381.2 ps, and the select
+registers at 319.5 ps against 382.9 ps. Sizing in the second repair round
+left the gate's check at -1.4 ps by the flow's timing; its data path is
+three SLVT buffers of the 16x and 12x drives from the port. The RTL
+freeze had taken out the gates whose enables come straight from ports
+(chain-in and table command registers); this one, whose enable is the
+``tbl_req`` port, was left.
+
+The change: the 48 select registers of ``nhr_adjacency_liveness`` load on
+``tbl_req`` through a multiplexer on the ungated clock, as the table's
+command registers do, and ``u_gate_select`` is gone. They load in the same
+cycle as before, so the specification (whose list of gated registers does
+not name them), the model and the bench are unchanged.
+
+``signoff run signoff/nhr_adjacency.toml --only
+lock,design,bench,coverage,mutants -j 2`` on the change: lock, design,
+bench (13 of 13 items; 2 lookups a cycle, latency 45 cycles), coverage
+(147 of 147 lines, 28 of 28 branches) and mutants (27 of 30 all, 19 of 20
+control, each with one proved equivalent) pass; the four survivors are
+the four listed before at the same lines (macro enables for dropped or
+absent lookups, ``command_write`` stuck at 0 in ``liveness_read``).
+
+Not done in this record: synthesis, placement and routing of the changed
+RTL (the adjacency is built again from synthesis), and sign-off's
+equivalence and later checks on it.
