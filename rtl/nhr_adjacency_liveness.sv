@@ -25,13 +25,19 @@ module nhr_adjacency_liveness
   // because the reset is synchronous and must see an edge
   logic [LIVENESS_WORDS-1:0] select;
 
+  // Keep the decode apart from the load multiplexer, so that synthesis does
+  // not fold the request into the decoder's gates
+  (* keep *) logic [LIVENESS_WORDS-1:0] decode;
+
   for (genvar w = 0; w < LIVENESS_WORDS; w++) begin : g_word
     logic word_clk;
     logic [31:0] word;
 
+    assign decode[w] = tbl_addr == 9'(w);
+
     always_ff @(posedge clk) begin
       if (tbl_req) begin
-        select[w] <= tbl_addr == 9'(w);
+        select[w] <= decode[w];
       end
     end
 

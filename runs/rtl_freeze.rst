@@ -257,6 +257,15 @@ command registers do, and ``u_gate_select`` is gone. They load in the same
 cycle as before, so the specification (whose list of gated registers does
 not name them), the model and the bench are unchanged.
 
+As first written, synthesis folded the request into the decoder's gates:
+``tbl_req`` reached ``select[13]`` through an inverter, two OR3 and an
+OAI22 after its fanout buffers, and after the clock tree that path stood
+at -57.6 ps at SS on placement parasitics (-46.3 ps after the tree's
+repair, 53 endpoints, all select registers). The decode is now a kept
+net (``(* keep *) decode``), so that the request enters at the last gate:
+in the netlist ``select[13]``'s D comes from an AO21 whose inputs are the
+buffered ``tbl_req`` and ``decode[13]`` (an AND4).
+
 ``signoff run signoff/nhr_adjacency.toml --only
 lock,design,bench,coverage,mutants -j 2`` on the change: lock, design,
 bench (13 of 13 items; 2 lookups a cycle, latency 45 cycles), coverage
