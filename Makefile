@@ -46,7 +46,7 @@ TOP_SCRIPTS := flow/scripts/top_outline.tcl flow/scripts/top_pins.tcl flow/scrip
 # The block's own routing of repairs; the top's addition sources the adjacency's
 # The adjacency's addition also reads the procedures of its global-route
 # addition; a change there reruns global routing and so every later stage.
-REPAIR_ADDITIONS = $(wildcard flow/$(1)/route_repair.tcl) $(if $(filter wewak_nhr,$(1)),flow/nhr_adjacency/route_repair.tcl)
+REPAIR_ADDITIONS = $(wildcard flow/$(1)/route_repair.tcl) $(if $(filter wewak_nhr,$(1)),flow/nhr_adjacency/route_repair.tcl) $(if $(filter nhr_adjacency wewak_nhr,$(1)),flow/nhr_adjacency/detail_route.tcl)
 KLAYOUT ?= klayout
 KLAYOUT_STREAM = $(KLAYOUT) -zz -r flow/scripts/stream_gds.py
 STAGE_ENV = env QT_QPA_PLATFORM=offscreen BLOCK=$(1) BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) PROJECT_ROOT=$(CURDIR) \

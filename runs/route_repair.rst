@@ -261,3 +261,42 @@ The stage as it stands (commit of this record)
   transition limit), and sign-off reported them (adj_signoff_5). The
   stage may therefore take two whole routes of about two hours each on
   six threads.
+
+The second round as a stage of its own (rrepair2, 62cb7ae)
+---------------------------------------------------------
+
+For the adjacency and the top the second round is now the stage
+``rrepair2`` (``flow/scripts/route_repair2.tcl``); the first stage ends with
+the extraction of the first round's result, which the second reads. The
+level keeps both rounds in ``rrepair`` and its stamps stand: its fill,
+rerun because ``fill.tcl`` now chooses its input by ``REPAIR_STAGES``, gave
+a final database byte-identical (``cmp``) to the one that
+level_signoff_15 signed off.
+
+The round repairs what needs no new legalization first. Setup is
+repaired by threshold flavour (``repair_timing -sequence vt_swap`` without
+pin swaps or the last-gasp sizing): the L, R and SL LEF macros of a cell
+differ only in their implant layers, so the cell keeps its outline and
+pins. Only where setup stays under 5 ps does sizing follow, and drivers
+of pins over the transition limit are upsized. The incremental global
+route still takes the wires off every changed cell's nets: in a probe on
+adjacency_route_13's round-1 database, 7 flavour swaps left 15 nets
+without wires after ``global_route -end_incremental``. So the changed
+cells' own nets are routed again, in one incremental try, and every
+signal net if that try stops or leaves violations.
+
+Figures on adjacency_route_13's round-1 database (build, ``make
+rrepair2-nhr_adjacency THREADS=6 ROUTE_THREADS=14``): setup at SS -16.1 ps
+before, -3.9 ps after 7 flavour swaps, -1.4 ps after sizing (16 cells
+changed in all, 10 of them to another footprint), 0 pins over the
+transition limit; hold unchanged (+15.7 ps SS, +6.2 ps FF). The
+incremental try stopped at once on DRT-1231 at
+``u_lane0.table_rdata[107]`` SE and ``u_liveness.g_word[5].word[20]`` D, as
+the second round had before it took the smaller route. The runs of the
+stage and the routes that followed are in ``runs/nhr_adjacency_route.rst``:
+there the whole route that follows such a try stalled when keep-outs of
+the supply pad gaps were held over it (1,229 violations at its 16th
+iteration with keep-outs 0.1 um wider than the violations, 239 at its
+29th with keep-outs of their width), so the round sets none; the
+adjacency's clearing routes the nets still violating against a pad with
+the gap kept out, after the whole route.

@@ -31,10 +31,11 @@
 #   the pin taken off) stood at 1,133 violations after three tries and 25
 #   minutes. So a try that stops or leaves violations goes straight to
 #   the whole route.
-# - The supply violations that the previous route left are taken up here:
-#   each violating signal net loses its wires and is routed again with its
-#   layer kept out of the gap between the two supply pads around the
-#   violation (supply_keep_outs below).
+# - Supply violations that the previous route left are not kept out
+#   here: held over a whole route, keep-outs of the pad gaps around them
+#   stalled it at 239 violations (adjacency_route_13, runs/nhr_adjacency_route.rst).
+#   The whole route's own clearing takes them up (clear_supply_gaps in
+#   flow/nhr_adjacency/detail_route.tcl).
 #
 # Where that route stops or leaves violations, every signal net is routed
 # again from its guides if the block's additions provide it
@@ -71,58 +72,6 @@ proc refit_cells { record } {
   return $refit
 }
 
-# Keep a layer out of the gap between the supply pads beside each
-# violation against VDD or VSS, 2 um along the layer each way; returns the
-# obstructions and appends the violating signal nets to nets_var
-# The adjacency's second M5 set puts a VSS and a VDD via stack 0.102 um
-# apart on every rail, and the M3 track between their pads is legal only
-# between rails. The first round's keep-out covered only the violation
-# widened by 0.1 um (clear_supply_violations in eco_route.tcl), and the
-# rerouted wire took the same track at the next rail (adjacency_route_13's
-# round 1 left M3 spacing to VSS at y 204.66 um and an M3 short to VDD at
-# y 200.07 um, both at x 32.75 to 32.85 um). A violation's box lies
-# inside the gap, so the keep-out takes the box's width across the layer
-# and no more: widened by 0.1 um it reached over the pads to the tracks
-# beside them, and the whole route of adjacency_route_13's second round
-# stood at 1,229 violations in its 16th iteration, 611 of them on M3
-# within x 30 to 40 um, y 200 to 210 um (round 1's whole route: 38 after
-# its 20th).
-proc supply_keep_outs { report nets_var } {
-  upvar 1 $nets_var nets
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set along [ord::microns_to_dbu 2.0]
-  set obstructions {}
-  set seen [dict create]
-  if { ![file exists $report] } {
-    return $obstructions
-  }
-  foreach violation [route_violation_list $report] {
-    lassign $violation names box layer_name
-    if { [lsearch -exact $names VDD] < 0 && [lsearch -exact $names VSS] < 0 } {
-      continue
-    }
-    lassign $box x0 y0 x1 y1
-    set layer [$tech findLayer $layer_name]
-    if { $layer eq "NULL" } {
-      utl::error FLW 821 "Route repair round 2: no layer $layer_name in the technology."
-    }
-    if { [$layer getDirection] eq "VERTICAL" } {
-      set box [list $x0 [expr { $y0 - $along }] $x1 [expr { $y1 + $along }]]
-    } else {
-      set box [list [expr { $x0 - $along }] $y0 [expr { $x1 + $along }] $y1]
-    }
-    # The router's report can list one violation several times
-    if { [dict exists $seen "$layer_name $box"] } {
-      continue
-    }
-    dict set seen "$layer_name $box" 1
-    lappend obstructions [odb::dbObstruction_create $block $layer {*}$box]
-    lappend nets {*}[signal_nets_named $names]
-  }
-  return $obstructions
-}
-
 set record [record_cells]
 global_route -start_incremental
 
@@ -150,8 +99,6 @@ set refit [refit_cells $record]
 puts "Route repair round 2: [llength $changed] new or resized cells, [llength $refit] of them with another footprint"
 
 set nets {}
-set obstructions [supply_keep_outs $build_dir/reports/route_repair_drc_1.rpt nets]
-puts "Route repair round 2: [llength $obstructions] supply violations of round 1 kept out"
 if { [llength $refit] > 0 } {
   legalize_changes $refit
   report_moved_cells $record "Route repair round 2"
@@ -172,6 +119,13 @@ if { [llength $nets] > 0 } {
     set left [route_violations $report]
     puts "Route repair round 2: $left router violations after the incremental route"
   }
+  if { $left > 0 } {
+    index_cells
+    set left [clear_route_violations $report "Route repair round 2"]
+    if { $left > 0 && [info procs clear_supply_gaps] ne "" } {
+      set left [clear_supply_gaps $report "Route repair round 2"]
+    }
+  }
   if { $left != 0 } {
     if { [info procs route_all_signal_nets] eq "" } {
       utl::error FLW 822 "Route repair round 2: the incremental route did not end clean."
@@ -182,9 +136,6 @@ if { [llength $nets] > 0 } {
 } else {
   global_route -end_incremental -allow_congestion
   puts "Route repair round 2: no wire to change"
-}
-foreach obstruction $obstructions {
-  odb::dbObstruction_destroy $obstruction
 }
 
 if { ![design_is_routed] } {
