@@ -7,7 +7,6 @@ module nhr_adjacency_liveness
   input  logic                      rst_n,
   input  logic                      test_mode,
 
-  input  logic                      tbl_req,
   input  logic [8:0]                tbl_addr,
   input  logic                      write,
   input  logic [31:0]               wdata,
@@ -18,27 +17,22 @@ module nhr_adjacency_liveness
 
   // Decode the word at the command start, which keeps the decoder out of
   // the read and write paths of the next cycle. The select registers load
-  // on the request through a multiplexer, as the table's command registers
-  // do: the request comes straight from a port, and behind a clock gate it
-  // reached the gate's enable too late for the gate's setup.
-  // Store each word behind its own clock gate, opened by the reset as well,
-  // because the reset is synchronous and must see an edge
+  // every cycle, neither behind a clock gate nor through a load
+  // multiplexer: only the cycle after a request reads them (the table's
+  // liveness read and write both follow its quick bit, which follows
+  // tbl_req), and in that cycle they hold the address sampled with the
+  // request. The request comes straight from a port, and as a clock gate's
+  // enable it reached the gate too late for the gate's setup.
   logic [LIVENESS_WORDS-1:0] select;
 
-  // Keep the decode apart from the load multiplexer, so that synthesis does
-  // not fold the request into the decoder's gates
-  (* keep *) logic [LIVENESS_WORDS-1:0] decode;
-
+  // Store each word behind its own clock gate, opened by the reset as well,
+  // because the reset is synchronous and must see an edge
   for (genvar w = 0; w < LIVENESS_WORDS; w++) begin : g_word
     logic word_clk;
     logic [31:0] word;
 
-    assign decode[w] = tbl_addr == 9'(w);
-
     always_ff @(posedge clk) begin
-      if (tbl_req) begin
-        select[w] <= decode[w];
-      end
+      select[w] <= tbl_addr == 9'(w);
     end
 
     nhr_clock_gate u_gate (

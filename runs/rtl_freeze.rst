@@ -233,8 +233,8 @@ raise the utilization by at least another 0.7 points. The ``nhr_level``
 configuration, whose RTL is unchanged, and the lock, gate-level,
 equivalence and later checks were not run.
 
-Adjacency liveness select registers (commit 8103d95)
-----------------------------------------------------
+Adjacency liveness select registers
+-----------------------------------
 
 The report: sign-off's slack check on round 1's database of
 adjacency_route_13 (adjacency_route_13_r1_signoff, scratch configuration,
@@ -251,29 +251,42 @@ freeze had taken out the gates whose enables come straight from ports
 (chain-in and table command registers); this one, whose enable is the
 ``tbl_req`` port, was left.
 
-The change: the 48 select registers of ``nhr_adjacency_liveness`` load on
-``tbl_req`` through a multiplexer on the ungated clock, as the table's
-command registers do, and ``u_gate_select`` is gone. They load in the same
-cycle as before, so the specification (whose list of gated registers does
-not name them), the model and the bench are unchanged.
+Three forms were built to the clock tree (``make postcts-nhr_adjacency
+THREADS=12``, placement parasitics, setup at SS after the tree's repair):
 
-As first written, synthesis folded the request into the decoder's gates:
-``tbl_req`` reached ``select[13]`` through an inverter, two OR3 and an
-OAI22 after its fanout buffers, and after the clock tree that path stood
-at -57.6 ps at SS on placement parasitics (-46.3 ps after the tree's
-repair, 53 endpoints, all select registers). The decode is now a kept
-net (``(* keep *) decode``), so that the request enters at the last gate:
-in the netlist ``select[13]``'s D comes from an AO21 whose inputs are the
-buffered ``tbl_req`` and ``decode[13]`` (an AND4).
+.. list-table::
+   :header-rows: 1
+
+   * - Form of the 48 select registers
+     - After the tree's repair
+   * - load on ``tbl_req`` through a multiplexer (8103d95)
+     - -45.1 ps, 54 endpoints; before repair -185.6 ps at ``select[0]``:
+       synthesis folded the request into the decoder (an inverter, two
+       OR3 and an OAI22 after its fanout buffers)
+   * - the same with the decode kept apart (``(* keep *)``, 1c2fb88)
+     - -31.2 ps, 178 endpoints, worst the table's command registers
+       (``u_table.table_addr[7]``): the request's 48 extra loads along the
+       liveness column slowed its net to the table's 138 load
+       multiplexers; global routing then ended with overflow (GRT-0116)
+       and -50.4 ps after its repair
+   * - load every cycle, no enable (this change)
+     - -0.6 ps, 1 endpoint; hold +25.8 ps SS, +8.4 ps FF
+
+The change kept: the select registers load ``tbl_addr == w`` every cycle
+on the ungated clock, and ``u_gate_select`` and the liveness block's
+``tbl_req`` input are gone. Only the cycle after a request reads them: the
+table's liveness read and write both follow its ``quick`` bit, which is
+``tbl_req`` registered (a liveness command never sets a lane request), and
+in that cycle the registers hold the address sampled in the request's
+cycle, as before. Ports and cycle behaviour are unchanged, so the
+specification (whose list of gated registers does not name them), the
+model and the bench are unchanged.
 
 ``signoff run signoff/nhr_adjacency.toml --only
-lock,design,bench,coverage,mutants -j 2`` on the change: lock, design,
-bench (13 of 13 items; 2 lookups a cycle, latency 45 cycles), coverage
-(147 of 147 lines, 28 of 28 branches) and mutants (27 of 30 all, 19 of 20
-control, each with one proved equivalent) pass; the four survivors are
-the four listed before at the same lines (macro enables for dropped or
-absent lookups, ``command_write`` stuck at 0 in ``liveness_read``).
-
-Not done in this record: synthesis, placement and routing of the changed
-RTL (the adjacency is built again from synthesis), and sign-off's
-equivalence and later checks on it.
+lock,design,bench,coverage,mutants -j 2`` on each form passed lock,
+design, bench (13 of 13 items; 2 lookups a cycle, latency 45 cycles),
+coverage and mutants; on the form kept, lines 146 of 146 and branches 26
+of 26, mutants 27 of 30 (all) and 19 of 20 (control), each with one
+proved equivalent; the four survivors are the four listed before at the
+same lines (macro enables for dropped or absent lookups,
+``command_write`` stuck at 0 in ``liveness_read``).
