@@ -74,6 +74,7 @@ module nhr_adjacency
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
+    .tbl_req   (tbl_req),
     .tbl_addr  (tbl_addr),
     .write     (liveness_write),
     .wdata     (table_wdata[31:0]),

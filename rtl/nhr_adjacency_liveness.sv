@@ -7,6 +7,7 @@ module nhr_adjacency_liveness
   input  logic                      rst_n,
   input  logic                      test_mode,
 
+  input  logic                      tbl_req,
   input  logic [8:0]                tbl_addr,
   input  logic                      write,
   input  logic [31:0]               wdata,
@@ -16,22 +17,25 @@ module nhr_adjacency_liveness
 );
 
   // Decode the word at the command start, which keeps the decoder out of
-  // the read and write paths of the next cycle. The select registers load
-  // every cycle, neither behind a clock gate nor through a load
-  // multiplexer: only the cycle after a request reads them (the table's
-  // liveness read and write both follow its quick bit, which follows
-  // tbl_req), and in that cycle they hold the address sampled with the
-  // request. The request comes straight from a port, and as a clock gate's
-  // enable it reached the gate too late for the gate's setup.
-  logic [LIVENESS_WORDS-1:0] select;
+  // the read and write paths of the next cycle
+  logic select_clk;
+
+  nhr_clock_gate u_gate_select (
+    .clk         (clk),
+    .enable      (tbl_req),
+    .test_enable (test_mode),
+    .gated_clk   (select_clk)
+  );
 
   // Store each word behind its own clock gate, opened by the reset as well,
   // because the reset is synchronous and must see an edge
+  logic [LIVENESS_WORDS-1:0] select;
+
   for (genvar w = 0; w < LIVENESS_WORDS; w++) begin : g_word
     logic word_clk;
     logic [31:0] word;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge select_clk) begin
       select[w] <= tbl_addr == 9'(w);
     end
 

@@ -272,7 +272,7 @@ THREADS=12``, placement parasitics, setup at SS after the tree's repair):
    * - load every cycle, no enable (this change)
      - -0.6 ps, 1 endpoint; hold +25.8 ps SS, +8.4 ps FF
 
-The change kept: the select registers load ``tbl_addr == w`` every cycle
+The third form: the select registers load ``tbl_addr == w`` every cycle
 on the ungated clock, and ``u_gate_select`` and the liveness block's
 ``tbl_req`` input are gone. Only the cycle after a request reads them: the
 table's liveness read and write both follow its ``quick`` bit, which is
@@ -290,3 +290,41 @@ of 26, mutants 27 of 30 (all) and 19 of 20 (control), each with one
 proved equivalent; the four survivors are the four listed before at the
 same lines (macro enables for dropped or absent lookups,
 ``command_write`` stuck at 0 in ``liveness_read``).
+
+Global routing of the third form (``make groute-nhr_adjacency``, the
+stage's own repairs; flow at 6ed9753):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Threads
+     - After global routing (SS)
+     - After the clock flavour balance
+     - After the setup repair with margin
+     - End of the stage
+   * - 12
+     - setup -25.9 ps, hold -32.4 / -65.4 ps (SS / FF)
+     - -61.7 ps; register mean 366.1 ps
+     - -23.3 ps
+     - the shared repair left -6.7 ps (``u_liveness.select[11]``) and
+       hold -10.6 ps, hold repair inserting 5 buffers where setup allowed
+       none; its incremental route ended with overflow (GRT-0116)
+   * - 6
+     - setup -47.6 ps, hold +0.7 ps SS
+     - -75.9 ps; register mean 313.6 to 356.2 ps
+     - -16.8 ps
+     - stopped in the shared setup repair by GRT-0228 (horizontal edge
+       usage 65533 against 3300 at (53, 442): the incremental global
+       route's usage wrapped below zero)
+
+adjacency_route_13's global routing on the gated form (6 threads) had
+ended at +0.1 ps without overflow. Ungated, the select registers are
+clocked with the rest, later than behind the gate, and the table address
+inputs that feed them now need hold buffers that setup does not allow
+(sign-off keeps a clocked port's hold check, so no exception can lift
+it). The third form is therefore not kept: the liveness RTL is back to
+its form at the freeze's second change (commit 9539923), with the gate
+and its -2.2 ps gating check. What would remove both misses is not yet
+built: the gate clocked later by a delay stage in front of its clock
+pin, so that its enable's budget grows, with its select registers
+clocked nearer the port budgets' reference.
