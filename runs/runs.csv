@@ -93,3 +93,8 @@ adjacency_route_13,nhr_adjacency,route repair round 2 (stopped before its whole 
 adjacency_route_13_routing,nhr_adjacency,detailed route (sign-off routing check only),,,,,,1,,,,"signoff run --only routing on adjacency_route_13's 5_2_route.odb (scratch configuration): 1 violation, M3 spacing VSS and _01752_ at (32.752, 200.340) um; router's report 5"
 adjacency_route_13_r1_signoff,nhr_adjacency,"route repair round 1 (sign-off routing, slack, clocks, electrical only)",func,-17.8,-439.9,5.6,,2,,,,"signoff run --only routing,slack,clocks,electrical -j 4 on round 1's 5_3_route_repair.odb (scratch configuration): clocks PASS (port skew inside 44.4 ps); setup -17.8 SS (tbl_addr[4] to u_liveness.select[47], 67 endpoints); hold +5.6; 6 pins over 180 ps (place6612/A 231.1 ps); routing 2 (M3 spacing VSS/net5585 at 32.752 204.660, M3 short VDD/_01710_ at 32.849 200.070)"
 top_cts_13,wewak_nhr,"clock tree (scratch, on adjacency_route_13 round-1 views)",,,,,,,,,,"d7ab6f0's per-feed stage count, floorplan to clock tree in scratch at 12 threads: adjacency feed 334.9 um took 6 stages (as the longest, east 386.8 um), its pin at 250.9 ps SS (top_route_2: 233.9); registers 560.1 to 582.8 ps, insertion max 583.0, late 639.2, skew by means 28.2; change reverted in 00be35e"
+adjacency_route_13_r2,nhr_adjacency,"second repair round as its own stage (stopped in its whole route)",func,-1.4,-1.9,6.2,,,,,,"make rrepair2-nhr_adjacency THREADS=6 ROUTE_THREADS=14 at 62cb7ae and later on round 1's database (rrepair stamp written from unchanged inputs): 7 flavour swaps -16.1 to -3.9 ps SS, sizing -1.4 ps (u_liveness.u_gate_select.u_icg/ENA), 0 pins over the transition limit, 16 cells changed; the incremental try stopped on DRT-1231 (u_lane0.table_rdata[107]/SE, u_liveness.g_word[5].word[20]/D) each time; whole routes with supply pad-gap keep-outs held over them stalled (1,229 violations at iteration 16 with keep-outs 0.1 um wider; 239 at iteration 29 with keep-outs of the violations' width) and were stopped; no database"
+adj_select_mux,nhr_adjacency,clock tree (liveness select registers loaded through a multiplexer),func,-45.1,-1249.3,7.0,,,,,,"make postcts-nhr_adjacency THREADS=12 on RTL 8103d95: -185.6 ps before repair at u_liveness.select[0] (tbl_req folded into the decoder); hold +24.8 SS / +7.0 FF; global routing not judged (stopped for the next form)"
+adj_select_keep,nhr_adjacency,"global routing (select registers through a multiplexer, decode kept)",func,-50.4,-4858.1,,overflow,,,,,"make groute-nhr_adjacency THREADS=12 on RTL 1c2fb88: after the tree's repair -31.2 ps SS (178 endpoints, u_table.table_addr[7]); global routing -51.8 ps, after the stage's setup repair with margin -50.4 ps; the stage stopped with GRT-0116"
+adj_select_free_t12,nhr_adjacency,global routing (select registers loaded every cycle),func,-6.7,,-10.6,overflow,,,,,"make groute-nhr_adjacency THREADS=12 on RTL f19e6e6: after the tree's repair -0.6 ps SS, hold +25.8 / +8.4; after global routing -25.9 ps, after the flavour balance -61.7 ps, after setup repair with margin -23.3 ps; shared repair -6.7 ps (u_liveness.select[11]), hold -10.6 ps; its incremental route ended with GRT-0116; no database"
+adj_select_free_t6,nhr_adjacency,global routing (select registers loaded every cycle),func,-16.8,-798.7,-19.3,,,,,,"make groute-nhr_adjacency THREADS=6 on RTL f19e6e6: after global routing -47.6 ps SS (hold +0.7), after the flavour balance -75.9 ps (register mean 313.6 to 356.2 ps), after setup repair with margin -16.8 ps; the shared setup repair stopped with GRT-0228 (edge usage 65533 against 3300, a wrapped count); RTL reverted in 01be3d6"

@@ -33,36 +33,32 @@ without changing their stamps).
   adj_signoff_5 (adjacency_route_7, the flow at c21ee77: SIGNOFF OPEN on
   slack -71.1 ps, clocks, port skew 53.4 ps against 44.4 ps, and
   electrical, 68 pins over 180 ps; everything else passes; 16,240 um2,
-  19,054 cells, 54.5%). Global routing balances the tree by threshold
-  flavour, and the repair stage balances it again on the extracted routes.
-  Since 1315934 the global-route stage also repairs with margin (35% of
-  the transition limit, 30 ps of setup) and splits by place the long nets
-  that repair_design leaves over the limit (the clock gates' scan enables
-  along the liveness column), and since 58c14b5 the first repair round
-  after routing splits them again. adjacency_route_13 (ROUTE_THREADS=10
-  for detailed routing, 14 for the repair) thereby reached detailed
-  routing at +0.1 ps SS setup and -1.6 / +2.1 ps hold by the flow's
-  estimate, without overflow, and stood after detailed routing at -30.0 ps
-  setup, -12.7 / -11.9 ps hold and 27 pins over the transition limit,
-  against -49.7 ps, -13.6 / -9.2 ps and 108 pins for adjacency_route_12.
-  Its first repair round changed 202 cells (494 before) and routed every
-  signal net again; extracted after it, setup -16.1 ps at SS, hold
-  +15.7 / +6.2 ps, 6 pins over the limit (adjacency_route_12 after its
-  round 1: -113.5 ps, 42 pins). Sign-off's routing, slack, clocks and
-  electrical checks on that database (adjacency_route_13_r1_signoff,
-  scratch configuration, not a sign-off run): clocks pass (the port skew
-  that failed adj_signoff_5 is inside its window); setup -17.8 ps at SS
-  (`tbl_addr[4]` to the liveness select registers, a hold buffer on the
-  input and a capture register clocked 63 ps ahead of the budget's
-  reference); hold +5.6 ps; 6 pins over 180 ps (worst 231.1 ps); 2
-  routing violations against supply shapes at x 32.8 um, y 200 to 205 um.
-  Round 2's incremental route stopped on DRT-1231 and was stopped before
-  it routed every signal net again, so there is no final database.
-  Placement estimates under the extraction, tried so that the first
-  round's new nets would not be timed without wire, stopped repair_timing
-  with GRT-0703 on this block and are not used (`runs/nhr_adjacency_route.rst`).
-  check_targets misses insertion (408.8 ps against 350 ps) and skew
-  (113.4 ps against 80 ps) on adjacency_route_7.
+  19,054 cells, 54.5%). adjacency_route_13 (global routing with margin
+  and a split of long nets, 1315934 and 58c14b5) reached detailed routing
+  at +0.1 ps SS setup without overflow; after its first repair round,
+  sign-off's routing, slack, clocks and electrical checks
+  (adjacency_route_13_r1_signoff, scratch configuration, not a sign-off
+  run) passed clocks and read setup -17.8 ps at SS (the table address
+  inputs into the liveness select registers), hold +5.6 ps, 6 pins over
+  180 ps and 2 routing violations against supply pads at x 32.8 um. The
+  second repair round is now a stage of its own for the adjacency and the
+  top (`rrepair2`, 62cb7ae): on that database it took setup to -1.4 ps by
+  the flow's timing with flavour swaps and sizing (16 cells) and left no
+  pin over the transition limit, but its route did not finish: the
+  incremental try stops on DRT-1231 at two unchanged pins, and the whole
+  routes that followed stalled under keep-outs of the supply pad gaps
+  (1,229 and 239 violations) and were stopped (adjacency_route_13_r2).
+  Keep-outs are now set only while the nets still violating against a pad
+  are routed again after a whole route (6ed9753, not run yet). The
+  remaining setup miss of that round, the liveness select gate's enable
+  straight from `tbl_req` (-2.2 ps in sign-off), was taken at the RTL: three
+  forms of ungated select registers were built (runs/rtl_freeze.rst); the
+  best met setup after the tree (-0.6 ps) but not at global routing (hold
+  buffers on the table address inputs that setup does not allow; overflow
+  at 12 threads, a wrapped edge count, GRT-0228, at 6), so the RTL is back
+  to its gated form (01be3d6). There is no routed database from this
+  session. check_targets misses insertion (408.8 ps against 350 ps) and
+  skew (113.4 ps against 80 ps) on adjacency_route_7.
 - `wewak_nhr` is not signed off, only because the adjacency is not. It was
   not built again, since it needs the adjacency's views. Its last build,
   top_route_2 on the locked outlines (flow at c21ee77, die 157,329 um2,
@@ -90,8 +86,11 @@ The stamps of the build stages carry the thread count, so a build at
 another count runs the stages again: the recorded partition runs use
 `THREADS=6` (level and adjacency), `ROUTE_THREADS=8` for the adjacency's
 detailed route and repair up to adjacency_route_12 (adjacency_route_13:
-10 for its detailed route, 14 for its repair), and the top
-`TOP_THREADS=12`. The level's
+10 for its detailed route, 14 for its repair and second round), and the
+top `TOP_THREADS=12`. The session's global-routing trials of the select
+register forms ran at `THREADS=12` and `THREADS=6`; the adjacency's
+stages through the clock tree were then rebuilt at `THREADS=6` on the
+reverted RTL. The level's
 flow gave a byte-identical DEF at four and six threads.
 
 Recent flow changes, each with its record: the stages after the clock
@@ -113,14 +112,20 @@ the table port and the tree builder's ungated branch, puts its clock
 gates in SLVT, splits the first clock net under each liveness word's gate,
 buffers the scan enable again after the tree, and balances its tree by
 threshold flavour on the global routes (`runs/nhr_adjacency_route.rst`);
-`make handoff` collects the hand-off views.
+`make handoff` collects the hand-off views; for the adjacency and the top
+the second repair round is a stage of its own (`rrepair2`), which repairs
+setup by threshold flavour before size and routes only the changed cells'
+nets before it routes every signal net (`runs/route_repair.rst`).
 
 RTL freeze: the RTL was frozen at commit 382129f. Two changes followed, both
 in the adjacency, each named with the report that called for it
 (`runs/rtl_freeze.rst`): a register stage for table reads (commit 8d257c9,
 sign-off's -62.3 ps on the table read path) and a register stage for each
 lane's table command (commit 9539923, global routing's -88.2 ps on
-the table write path). The level and the top RTL are unchanged.
+the table write path). A third, ungated liveness select registers
+(8103d95, 1c2fb88, f19e6e6, for sign-off's -2.2 ps on the select gate's
+enable), missed at global routing and was reverted (01be3d6), so the RTL
+stands as at 9539923. The level and the top RTL are unchanged.
 
 ## Targets and results
 
@@ -191,7 +196,14 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
   clocks check passes; setup misses by 17.8 ps at SS on the table
   command's input paths, 6 pins exceed 180 ps, and 2 routing violations
   stand against supply shapes in the liveness column
-  (adjacency_route_13_r1_signoff). The first round's
+  (adjacency_route_13_r1_signoff). The second round
+  (`rrepair2`) reached -1.4 ps by the flow's timing, but neither its
+  incremental try (DRT-1231 at two unchanged pins) nor its whole routes
+  under pad-gap keep-outs finished; the keep-outs are now set only while
+  the nets still violating against a pad are routed again (not run yet).
+  The select gate's enable (-2.2 ps) stays open after the ungated RTL
+  forms missed at global routing; a delay stage in front of the gate's
+  clock pin is the next candidate (`runs/rtl_freeze.rst`). The first round's
   new nets are still timed without wire (placement estimates under the
   extraction stopped repair_timing with GRT-0703, probably on the two
   flops that the detailed route's supply keep-out moved by over a micron
