@@ -98,4 +98,4 @@ adj_select_mux,nhr_adjacency,clock tree (liveness select registers loaded throug
 adj_select_keep,nhr_adjacency,"global routing (select registers through a multiplexer, decode kept)",func,-50.4,-4858.1,,overflow,,,,,"make groute-nhr_adjacency THREADS=12 on RTL 1c2fb88: after the tree's repair -31.2 ps SS (178 endpoints, u_table.table_addr[7]); global routing -51.8 ps, after the stage's setup repair with margin -50.4 ps; the stage stopped with GRT-0116"
 adj_select_free_t12,nhr_adjacency,global routing (select registers loaded every cycle),func,-6.7,,-10.6,overflow,,,,,"make groute-nhr_adjacency THREADS=12 on RTL f19e6e6: after the tree's repair -0.6 ps SS, hold +25.8 / +8.4; after global routing -25.9 ps, after the flavour balance -61.7 ps, after setup repair with margin -23.3 ps; shared repair -6.7 ps (u_liveness.select[11]), hold -10.6 ps; its incremental route ended with GRT-0116; no database"
 adj_select_free_t6,nhr_adjacency,global routing (select registers loaded every cycle),func,-16.8,-798.7,-19.3,,,,,,"make groute-nhr_adjacency THREADS=6 on RTL f19e6e6: after global routing -47.6 ps SS (hold +0.7), after the flavour balance -75.9 ps (register mean 313.6 to 356.2 ps), after setup repair with margin -16.8 ps; the shared setup repair stopped with GRT-0228 (edge usage 65533 against 3300, a wrapped count); RTL reverted in 01be3d6"
-adjacency_route_14,nhr_adjacency,global routing,func,0.1,0.0,2.1,0,,,,,"make groute-nhr_adjacency THREADS=6 at 01be3d6 (liveness RTL back to 9539923): -24.5 ps SS after global routing, +14.7 after setup repair with margin, +0.1 SS / +88.9 FF after the shared repair, hold -1.6 SS / +2.1 FF, no overflow (adjacency_route_13's figures; database not byte-identical); detailed routing not started"
+adjacency_route_14,nhr_adjacency,global routing,func,0.1,0.0,-1.6,0,,,,,"make groute-nhr_adjacency THREADS=6 at 01be3d6 (liveness RTL back to 9539923): -24.5 ps SS after global routing, +14.7 after setup repair with margin, +0.1 SS / +88.9 FF after the shared repair, hold -1.6 SS / +2.1 FF, no overflow (adjacency_route_13's figures; database not byte-identical); detailed routing not started"
