@@ -17,9 +17,20 @@ source $script_dir/eco_route.tcl
 set ::droute_end_iter 40
 
 proc finish_detail_route { report } {
-  set left [clear_route_violations $report "Detailed route"]
+  return [clear_route_and_gaps $report "Detailed route"]
+}
+
+# Clear what a route left: the violating nets routed again
+# (clear_route_violations in eco_route.tcl), then the nets still against a
+# supply pad with the pad gap kept out. The cell index that the DRT-1231
+# retry reads is built first. Returns the violations left. The detailed
+# routing stage, the whole routes of the repair stages and the second
+# repair round's incremental route all end here.
+proc clear_route_and_gaps { report label } {
+  index_cells
+  set left [clear_route_violations $report $label]
   if { $left > 0 } {
-    set left [clear_supply_gaps $report "Detailed route"]
+    set left [clear_supply_gaps $report $label]
   }
   return $left
 }

@@ -57,10 +57,7 @@ proc route_all_signal_nets { report label } {
   # and the database has no shape of the net named in the first box. So a
   # count left here is reported, the database is saved, and sign-off's
   # routing check judges the final layout.
-  set left [clear_route_violations $report $label]
-  if { $left > 0 } {
-    set left [clear_supply_gaps $report $label]
-  }
+  set left [clear_route_and_gaps $report $label]
   if { $left > 0 } {
     utl::warn FLW 820 "$label: the whole route ended with $left violations in the router's report; sign-off's routing check judges the saved database."
   }
@@ -169,8 +166,8 @@ proc balance_routed_clock { window_ps slew_limit_ps max_rounds round_swaps } {
 # and without the estimates it did not. So the block is opened with the
 # extraction alone, as before, and the first round's new nets are
 # still timed without wire; the split below keeps their number small.
-# The pad-gap clearing of the detailed routing stage serves the whole
-# routes here too (clear_supply_gaps in detail_route.tcl beside this file)
+# The clearing of the detailed routing stage serves the whole routes here
+# too (clear_route_and_gaps in detail_route.tcl beside this file)
 source_procedures [file join [file dirname [file normalize [info script]]] detail_route.tcl]
 
 if { $block eq "nhr_adjacency" } {

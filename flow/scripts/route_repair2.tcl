@@ -29,12 +29,13 @@
 #   round, which had taken off its neighbours' nets too), and the retries
 #   of route_with_access_retries (the wires of every net within 2 um of
 #   the pin taken off) stood at 1,133 violations after three tries and 25
-#   minutes. So a try that stops or leaves violations goes straight to
-#   the whole route.
+#   minutes. So a try that stops goes straight to the whole route; one
+#   that ends with violations has them cleared first, and goes on to the
+#   whole route only if some remain.
 # - Supply violations that the previous route left are not kept out
 #   here: held over a whole route, keep-outs of the pad gaps around them
 #   stalled it at 239 violations (adjacency_route_13, runs/nhr_adjacency_route.rst).
-#   The whole route's own clearing takes them up (clear_supply_gaps in
+#   The clearing after a route takes them up (clear_route_and_gaps in
 #   flow/nhr_adjacency/detail_route.tcl).
 #
 # Where that route stops or leaves violations, every signal net is routed
@@ -120,11 +121,10 @@ if { [llength $nets] > 0 } {
     puts "Route repair round 2: $left router violations after the incremental route"
   }
   if { $left > 0 } {
-    index_cells
-    set left [clear_route_violations $report "Route repair round 2"]
-    if { $left > 0 && [info procs clear_supply_gaps] ne "" } {
-      set left [clear_supply_gaps $report "Route repair round 2"]
+    if { [info procs clear_route_and_gaps] eq "" } {
+      utl::error FLW 825 "Route repair round 2: the block's additions give no clearing (clear_route_and_gaps)."
     }
+    set left [clear_route_and_gaps $report "Route repair round 2"]
   }
   if { $left != 0 } {
     if { [info procs route_all_signal_nets] eq "" } {
