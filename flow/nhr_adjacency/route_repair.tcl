@@ -180,6 +180,9 @@ if { $block eq "nhr_adjacency" } {
     open_stage_parasitics $database $roles $parasitics
     balance_routed_clock 40.0 70.0 8 12
     read_stage_constraints $mode
+    if { $mode eq "func" && [llength $roles] > 1 } {
+      skew_routed_setup 10.0 36.0 70.0 10.0 48
+    }
   }
 }
 
@@ -204,4 +207,157 @@ if { $block eq "nhr_adjacency" && ![info exists ::env(ECO_START)] } {
     puts "Route repair: $buffers long-net split buffers after repair_design"
     puts "Route repair: [sta::max_slew_violation_count] pins over the transition limit after the split"
   }
+}
+
+# Useful skew by flavour on the routed tree
+#
+# The port budgets count from the mean register clock arrival, so a
+# capture register early in the tree loses setup on its port paths, and a
+# clock gate, whose enable is checked at its own clock pin ahead of the
+# registers it gates, loses more. On round 1's database of
+# adjacency_route_13 (probe, scratch) the 48 liveness select registers
+# stood at 341.8 to 344.1 ps at SS against a mean of 358.3 ps, their
+# inputs from tbl_addr missed setup by up to 16.1 ps, and their clock
+# gate's enable from tbl_req by 0.5 ps, with 32.5 ps of hold at FF at
+# their data inputs, 84.9 ps of setup on the paths they launch and a
+# single BUFx12 (delaybuf_1_clk) in front of the gate alone. A slower
+# flavour on a clock cell above such an endpoint delays its capture clock
+# and keeps every wire, as the balance above does, so here the worst setup
+# endpoints' capture clock paths are slowed cell by cell, nearest the
+# endpoint first. A swap stands only where setup TNS at the slow corner
+# falls and its WNS does not, hold WNS at each corner stays at or above
+# the lesser of its value before and hold_floor_ps, hold TNS summed over
+# both corners does not grow (so that a first round, which starts with
+# hold misses, gets no new ones from it), every register below the cell
+# stays within window_ps of the mean at each corner, and its loads see at
+# most slew_limit_ps; otherwise it is taken back. Subtrees of more than 5%
+# of the registers are left to the balance. The swaps stop at target_ps
+# of slack, after max_swaps, or when no swap on the worst 100 endpoints
+# stands. Returns the swaps that stand. On that database (probe, before
+# the hold TNS rule was added) 23 swaps, 12 in the select registers'
+# subtree, one on delaybuf_1_clk in front of their gate and 10 in table
+# register subtrees, took setup at SS from
+# -16.1 ps to -1.3 ps (TNS -329.2 to -7.7 ps), with hold at +15.7 ps SS
+# and +6.2 to +6.4 ps FF.
+proc capture_clock_pin { endpoint } {
+  set inst [$endpoint instance]
+  set inst_name [get_full_name $inst]
+  set pin_name CLK
+  if { [[[sta::sta_to_db_inst $inst] getMaster] isBlock] } {
+    set pin_name clk
+  }
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $inst_name]/$pin_name]
+  return [expr { [llength $pin] ? $pin : "" }]
+}
+
+# Clock cells above a clock pin, nearest first
+proc clock_ancestors { pin cells } {
+  set ancestors {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while { $net ne "NULL" } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![dict exists $cells [$driver getName]] } {
+      break
+    }
+    set name [$driver getName]
+    lappend ancestors $name
+    set input [expr { [dict get $cells $name output] eq "Y" ? "A" : "CLK" }]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return $ancestors
+}
+
+proc skew_state {} {
+  return [list [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast] \
+    [expr { [sta::total_negative_slack -min -corner slow] + [sta::total_negative_slack -min -corner fast] }]]
+}
+
+# Whether every register below a cell is within the window of the mean
+proc sinks_in_window { cell registers means window_ps } {
+  foreach role {slow fast} {
+    set mean [dict get $means $role]
+    foreach index [dict get $cell sinks] {
+      set arrival [clock_arrival_ps [lindex $registers $index] clk $role]
+      if { $arrival eq "" || abs($arrival - $mean) > $window_ps } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc skew_routed_setup { target_ps window_ps slew_limit_ps hold_floor_ps max_swaps } {
+  set cells [clock_cells_and_sinks registers]
+  set limit [expr { 0.05 * [llength $registers] }]
+  set means [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
+  lassign [skew_state] wns tns hold_slow hold_fast hold_tns
+  puts [format "Routed skew: start, setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps SS, %.1f ps FF; mean %.1f ps SS, %.1f ps FF" \
+    $wns $tns $hold_slow $hold_fast [dict get $means slow] [dict get $means fast]]
+  set swaps 0
+  set tried [dict create]
+  while { $swaps < $max_swaps && $wns < $target_ps } {
+    set stood 0
+    # Path ends do not outlive a timing update: keep their pins
+    set endpoints {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 100 -endpoint_path_count 1] {
+      if { [get_property $path_end slack] < $target_ps } {
+        lappend endpoints [get_property $path_end endpoint]
+      }
+    }
+    foreach endpoint $endpoints {
+      set clock_pin [capture_clock_pin $endpoint]
+      if { $clock_pin eq "" } {
+        continue
+      }
+      foreach name [clock_ancestors $clock_pin $cells] {
+        set cell [dict get $cells $name]
+        if { [llength [dict get $cell sinks]] > $limit } {
+          break
+        }
+        set inst [[ord::get_db_block] findInst $name]
+        set from [[$inst getMaster] getName]
+        set to [slower_flavour $from]
+        if { $to eq "" || [dict exists $tried $name,$to] } {
+          continue
+        }
+        dict set tried $name,$to 1
+        $inst swapMaster [[ord::get_db] findMaster $to]
+        lassign [skew_state] new_wns new_tns new_hold_slow new_hold_fast new_hold_tns
+        set keep [expr { $new_tns > $tns + 0.05 && $new_wns >= $wns - 0.05
+          && $new_hold_slow >= min($hold_slow, $hold_floor_ps)
+          && $new_hold_fast >= min($hold_fast, $hold_floor_ps)
+          && $new_hold_tns >= $hold_tns - 0.05 }]
+        if { $keep } {
+          set keep [expr { [output_net_slew_ps $name [dict get $cell output]] <= $slew_limit_ps
+            && [sinks_in_window $cell $registers $means $window_ps] }]
+        }
+        if { !$keep } {
+          $inst swapMaster [[ord::get_db] findMaster $from]
+          continue
+        }
+        incr swaps
+        set stood 1
+        puts [format "Routed skew: %s %s to %s (%d registers, endpoint %s): setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps SS, %.1f ps FF" \
+          $name $from $to [llength [dict get $cell sinks]] [get_full_name $endpoint] \
+          $new_wns $new_tns $new_hold_slow $new_hold_fast]
+        lassign [list $new_wns $new_tns $new_hold_slow $new_hold_fast $new_hold_tns] wns tns hold_slow hold_fast hold_tns
+        break
+      }
+      if { $stood } {
+        break
+      }
+    }
+    if { !$stood } {
+      break
+    }
+  }
+  puts [format "Routed skew: %d swaps; setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps SS, %.1f ps FF" \
+    $swaps $wns $tns $hold_slow $hold_fast]
+  return $swaps
 }
