@@ -22,6 +22,8 @@
 #   vt_swap) need an incremental global route, which takes the wires off
 #   the swapped cells' nets when it ends (a probe on round 1's database of
 #   adjacency_route_13: 7 swaps left 15 nets without wires).
+# - Drivers of pins over the transition limit get a faster flavour too,
+#   where setup and hold allow it (swap_slew_flavours below).
 # - Where flavour leaves setup at 1 ps or more, no pin over the transition
 #   limit and no hold miss, the round ends there with every wire standing.
 #   Otherwise, inside an incremental global route, drivers of pins over the
@@ -56,7 +58,33 @@ source $script_dir/route_setup.tcl
 source $script_dir/eco_route.tcl
 source_block_additions route_repair
 
+# The nets that the clearing routes again, found by the router's names
+# route_violation_list (eco_route.tcl) reads each report line as a Tcl
+# list, which drops the escapes of a bus index, and signal_nets_named then
+# finds no net: adjacency_route_14's first repair round ended with a
+# violation on u_lane1.bank1_rdata\[48\] against an SRAM's obstruction and
+# cleared it with the wires of no net taken off. It also leaves clock
+# nets out, and the same round's other violation was a clock net's wire
+# 3 nm from a VDD pad. Here a name is tried with its bus indices escaped
+# too, and clock nets are routed again with the signal nets: only a
+# violating clock net's wires come off, and the final stage extracts the
+# routes again.
+proc signal_nets_named { names } {
+  set nets {}
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if { $net eq "NULL" } {
+      set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if { $net ne "NULL" && [lsearch -exact {SIGNAL CLOCK} [$net getSigType]] >= 0 && ![$net isSpecial] } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 open_timed_stage 5_3_route_repair.odb func {slow fast} $build_dir/5_3_route_repair.spef
+file delete -force $build_dir/reports/route_repair_drc_2.rpt
 report_corner_slacks "Routed, repair round 2"
 set slew_misses [sta::max_slew_violation_count]
 puts "Routed: $slew_misses pins over the transition limit"
@@ -214,7 +242,61 @@ proc route_named_retries { report tries } {
   return -1
 }
 
+# Transition by flavour at the drivers, with every wire kept
+# A faster flavour drives harder in the same footprint. Each driver of a
+# pin over the transition limit is swapped a step faster, for up to two
+# passes, and the swap stands where setup WNS at the slow corner does not
+# fall and hold WNS at each corner stays at or above the lesser of its
+# value before and hold_floor_ps. Returns the swaps that stand.
+proc swap_slew_flavours { hold_floor_ps } {
+  set swaps 0
+  for { set pass 0 } { $pass < 2 } { incr pass } {
+    lassign [flavour_state] wns tns hold_slow hold_fast
+    set drivers {}
+    foreach name [slew_violator_pins] {
+      set pin [timing_pin $name]
+      if { [llength $pin] == 0 } {
+        continue
+      }
+      set driver [net_driver [[db_pin_of $pin] getNet]]
+      if { $driver eq "" || [[$driver getMaster] isBlock] || [lsearch -exact $drivers $driver] >= 0 } {
+        continue
+      }
+      lappend drivers $driver
+    }
+    set changed 0
+    foreach driver $drivers {
+      set from [[$driver getMaster] getName]
+      set to [faster_flavour $from]
+      if { $to eq "" || [string match ICG* $from] } {
+        continue
+      }
+      $driver swapMaster [[ord::get_db] findMaster $to]
+      lassign [flavour_state] new_wns new_tns new_hold_slow new_hold_fast
+      if { !($new_wns >= $wns - 0.05
+             && $new_hold_slow >= min($hold_slow, $hold_floor_ps)
+             && $new_hold_fast >= min($hold_fast, $hold_floor_ps)) } {
+        $driver swapMaster [[ord::get_db] findMaster $from]
+        continue
+      }
+      puts "Route repair round 2: transition, [$driver getName] $from to $to"
+      lassign [list $new_wns $new_tns $new_hold_slow $new_hold_fast] wns tns hold_slow hold_fast
+      incr changed
+    }
+    incr swaps $changed
+    if { $changed == 0 } {
+      break
+    }
+  }
+  return $swaps
+}
+
 swap_setup_flavours 10.0 10.0 64
+if { $slew_misses > 0 } {
+  puts "Route repair round 2: [swap_slew_flavours 10.0] flavour swaps for transition"
+  set slew_misses [sta::max_slew_violation_count]
+  puts "Route repair round 2: $slew_misses pins over the transition limit after them"
+}
 report_corner_slacks "Route repair round 2, flavour swaps"
 
 # What flavour leaves is sized, inside an incremental global route, whose
@@ -275,6 +357,137 @@ if { $slew_misses == 0 && [sta::worst_slack -max] >= 1.0 && [sta::worst_slack -m
     puts "Route repair round 2: no wire to change"
   }
 }
+
+# Supply pad gaps: the M3 track between a strap pair's pad columns
+#
+# The violations that outlast every clearing of the adjacency lie on the
+# M3 track between the VSS and VDD via-stack pad columns under an M5 strap
+# pair: on adjacency_route_14's detailed route (probe of its database) the
+# pads stand at x 32.655 to 32.745 um (VSS) and 32.847 to 32.937 um (VDD)
+# at every rail, 0.102 um apart, and the three violations left were M3
+# wires 15 nm from a pad, the box of each being the 15 nm between wire and
+# pad. clear_supply_gaps (flow/nhr_adjacency/detail_route.tcl) keeps out
+# that box, which leaves the wire's own track open: there the violations
+# went from 5 to 6. Here the same clearing runs on a copy of the report
+# whose supply boxes span the whole gap between the two supply shapes on
+# either side of the violation (the supply shapes of its layer within
+# 0.25 um across it and 0.6 um along it, since the two columns' pads sit
+# on alternate rails), so that the gap track itself is kept out; where
+# only one side has a supply shape, the box is widened by 0.087 um each
+# way across its layer. Only the violating nets are routed again, with
+# those keep-outs; the keep-outs go once the route ends. Returns the
+# violations left.
+proc supply_gap_box { layer x0 y0 x1 y1 } {
+  set block [ord::get_db_block]
+  set vertical [expr { [$layer getDirection] eq "VERTICAL" }]
+  set reach [ord::microns_to_dbu 0.25]
+  # The two columns' pads sit on alternate rails, 0.54 um apart
+  set rail [ord::microns_to_dbu 0.6]
+  lassign [lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }] bx0 by0 bx1 by1
+  # Across and along the layer, in database units
+  if { $vertical } {
+    lassign [list $bx0 $bx1 $by0 $by1] a0 a1 l0 l1
+  } else {
+    lassign [list $by0 $by1 $bx0 $bx1] a0 a1 l0 l1
+  }
+  set centre [expr { ($a0 + $a1) / 2.0 }]
+  set low ""
+  set high ""
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] || [$box getTechLayer] ne $layer } {
+          continue
+        }
+        if { $vertical } {
+          lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] s0 s1 t0 t1
+        } else {
+          lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] s0 s1 t0 t1
+        }
+        if { $t1 < $l0 - $rail || $t0 > $l1 + $rail || $s1 < $a0 - $reach || $s0 > $a1 + $reach } {
+          continue
+        }
+        if { $s1 <= $centre && ($low eq "" || $s1 > $low) } {
+          set low $s1
+        }
+        if { $s0 >= $centre && ($high eq "" || $s0 < $high) } {
+          set high $s0
+        }
+      }
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  if { $low ne "" && $high ne "" } {
+    lassign [list [expr { $low / double($dbu) }] [expr { $high / double($dbu) }]] g0 g1
+  } else {
+    lassign [list [expr { $a0 / double($dbu) - 0.087 }] [expr { $a1 / double($dbu) + 0.087 }]] g0 g1
+  }
+  return [expr { $vertical ? [list $g0 $y0 $g1 $y1] : [list $x0 $g0 $x1 $g1] }]
+}
+
+proc clear_pad_gap_tracks { report label } {
+  set tech [[ord::get_db] getTech]
+  set widened [file rootname $report]_gaps.rpt
+  set in [open $report]
+  set out [open $widened w]
+  set supply 0
+  set count 0
+  while { [gets $in line] >= 0 } {
+    if { [string match "*srcs:*" $line] } {
+      set sources [lrange [string trim $line] 1 end]
+      set supply [expr { [lsearch -exact $sources net:VSS] >= 0 || [lsearch -exact $sources net:VDD] >= 0 }]
+    } elseif { $supply && [regexp {^(\s*)bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)$} $line -> lead x0 y0 x1 y1 layer_name] } {
+      set layer [$tech findLayer $layer_name]
+      if { $layer eq "NULL" } {
+        utl::error FLW 827 "$label: no layer $layer_name in the technology."
+      }
+      lassign [supply_gap_box $layer $x0 $y0 $x1 $y1] x0 y0 x1 y1
+      set line [format "%sbbox = (%.4f, %.4f) - (%.4f, %.4f) on Layer %s" $lead $x0 $y0 $x1 $y1 $layer_name]
+      puts "$label: supply gap kept out, $x0 $y0 $x1 $y1 on $layer_name"
+      incr count
+      set supply 0
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if { $count == 0 } {
+    return [llength [route_violation_list $report]]
+  }
+  puts "$label: $count supply violations, their gaps kept out whole"
+  set left [clear_supply_gaps $widened $label]
+  file copy -force $widened $report
+  return $left
+}
+
+# The router's report of the last route: this round's, or a copy of round
+# 1's where this round routed nothing (or the detailed routing stage's,
+# where round 1 routed nothing either), whose violations are then cleared
+# as after any route, with the net names found as above. Round 1's
+# clearing found no net on adjacency_route_14 (the escapes, a clock net).
+# A report older than the database it follows is another build's.
+set report $build_dir/reports/route_repair_drc_2.rpt
+if { ![file exists $report] } {
+  set first $build_dir/reports/route_repair_drc_1.rpt
+  if { ![file exists $first] || [file mtime $first] < [file mtime $build_dir/5_2_route.odb] } {
+    set first $build_dir/reports/route_drc.rpt
+    if { ![file exists $first] || [file mtime $first] < [file mtime $build_dir/5_1_grt.odb] } {
+      utl::error FLW 828 "Route repair round 2: no router report of this build's last route."
+    }
+  }
+  file copy -force $first $report
+  set left [llength [route_violation_list $report]]
+  puts "Route repair round 2: $left router violations in [file tail $first]"
+  if { $left > 0 && [info procs clear_route_and_gaps] ne "" } {
+    set left [clear_route_and_gaps $report "Route repair round 2"]
+  }
+}
+set left [llength [route_violation_list $report]]
+puts "Route repair round 2: $left router violations in the last route's report"
+if { $left > 0 && [info procs clear_supply_gaps] ne "" } {
+  set left [clear_pad_gap_tracks $report "Route repair round 2"]
+}
+puts "Route repair round 2: $left router violations left in the last route's report"
 
 if { ![design_is_routed] } {
   utl::error FLW 823 "Nets are unrouted after the second repair round."
