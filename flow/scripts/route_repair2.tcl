@@ -131,7 +131,9 @@ proc flavour_state {} {
 # round-1 database). A swap by the database alone keeps them, as the
 # routed clock balance does. So the worst setup endpoints' data paths are
 # sped up cell by cell, nearest the endpoint first: a swap stands only
-# where setup TNS at the slow corner falls and its WNS does not, and hold
+# where setup TNS at the slow corner falls (or, once it is zero, the
+# endpoint's own slack rises: on adjacency_route_14 the second round began
+# at +0.1 ps with TNS zero, and no swap stood by TNS alone) and its WNS does not, and hold
 # WNS at each corner stays at or above the lesser of its value before and
 # hold_floor_ps; otherwise it is taken back. Clock gates and macros are
 # left alone. The swaps stop at target_ps of slack, after max_swaps, or
@@ -148,6 +150,7 @@ proc swap_setup_flavours { target_ps hold_floor_ps max_swaps } {
       if { [get_property $path_end slack] >= $target_ps } {
         break
       }
+      set endpoint_pin [get_property $path_end endpoint]
       set insts {}
       foreach pin [[$path_end path] pins] {
         if { [string first / [get_full_name $pin]] < 0 } {
@@ -158,11 +161,11 @@ proc swap_setup_flavours { target_ps hold_floor_ps max_swaps } {
           lappend insts $inst
         }
       }
-      lappend paths [list [get_full_name [get_property $path_end endpoint]] $insts]
+      lappend paths [list [get_full_name $endpoint_pin] $insts $endpoint_pin]
     }
     set stood 0
     foreach path $paths {
-      lassign $path endpoint insts
+      lassign $path endpoint insts endpoint_pin
       foreach inst $insts {
         set from [[$inst getMaster] getName]
         if { [[$inst getMaster] isBlock] || [string match ICG* $from] } {
@@ -174,9 +177,12 @@ proc swap_setup_flavours { target_ps hold_floor_ps max_swaps } {
           continue
         }
         dict set tried $name,$to 1
+        set own [get_property $endpoint_pin slack_max]
         $inst swapMaster [[ord::get_db] findMaster $to]
         lassign [flavour_state] new_wns new_tns new_hold_slow new_hold_fast
-        if { !($new_tns > $tns + 0.05 && $new_wns >= $wns - 0.05
+        set new_own [get_property $endpoint_pin slack_max]
+        if { !(($new_tns > $tns + 0.05 || ($tns == 0.0 && $new_own > $own + 0.05))
+               && $new_tns >= $tns && $new_wns >= $wns - 0.05
                && $new_hold_slow >= min($hold_slow, $hold_floor_ps)
                && $new_hold_fast >= min($hold_fast, $hold_floor_ps)) } {
           $inst swapMaster [[ord::get_db] findMaster $from]
@@ -358,108 +364,6 @@ if { $slew_misses == 0 && [sta::worst_slack -max] >= 1.0 && [sta::worst_slack -m
   }
 }
 
-# Supply pad gaps: the M3 track between a strap pair's pad columns
-#
-# The violations that outlast every clearing of the adjacency lie on the
-# M3 track between the VSS and VDD via-stack pad columns under an M5 strap
-# pair: on adjacency_route_14's detailed route (probe of its database) the
-# pads stand at x 32.655 to 32.745 um (VSS) and 32.847 to 32.937 um (VDD)
-# at every rail, 0.102 um apart, and the three violations left were M3
-# wires 15 nm from a pad, the box of each being the 15 nm between wire and
-# pad. clear_supply_gaps (flow/nhr_adjacency/detail_route.tcl) keeps out
-# that box, which leaves the wire's own track open: there the violations
-# went from 5 to 6. Here the same clearing runs on a copy of the report
-# whose supply boxes span the whole gap between the two supply shapes on
-# either side of the violation (the supply shapes of its layer within
-# 0.25 um across it and 0.6 um along it, since the two columns' pads sit
-# on alternate rails), so that the gap track itself is kept out; where
-# only one side has a supply shape, the box is widened by 0.087 um each
-# way across its layer. Only the violating nets are routed again, with
-# those keep-outs; the keep-outs go once the route ends. Returns the
-# violations left.
-proc supply_gap_box { layer x0 y0 x1 y1 } {
-  set block [ord::get_db_block]
-  set vertical [expr { [$layer getDirection] eq "VERTICAL" }]
-  set reach [ord::microns_to_dbu 0.25]
-  # The two columns' pads sit on alternate rails, 0.54 um apart
-  set rail [ord::microns_to_dbu 0.6]
-  lassign [lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }] bx0 by0 bx1 by1
-  # Across and along the layer, in database units
-  if { $vertical } {
-    lassign [list $bx0 $bx1 $by0 $by1] a0 a1 l0 l1
-  } else {
-    lassign [list $by0 $by1 $bx0 $bx1] a0 a1 l0 l1
-  }
-  set centre [expr { ($a0 + $a1) / 2.0 }]
-  set low ""
-  set high ""
-  foreach name {VDD VSS} {
-    foreach swire [[$block findNet $name] getSWires] {
-      foreach box [$swire getWires] {
-        if { [$box isVia] || [$box getTechLayer] ne $layer } {
-          continue
-        }
-        if { $vertical } {
-          lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] s0 s1 t0 t1
-        } else {
-          lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] s0 s1 t0 t1
-        }
-        if { $t1 < $l0 - $rail || $t0 > $l1 + $rail || $s1 < $a0 - $reach || $s0 > $a1 + $reach } {
-          continue
-        }
-        if { $s1 <= $centre && ($low eq "" || $s1 > $low) } {
-          set low $s1
-        }
-        if { $s0 >= $centre && ($high eq "" || $s0 < $high) } {
-          set high $s0
-        }
-      }
-    }
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  if { $low ne "" && $high ne "" } {
-    lassign [list [expr { $low / double($dbu) }] [expr { $high / double($dbu) }]] g0 g1
-  } else {
-    lassign [list [expr { $a0 / double($dbu) - 0.087 }] [expr { $a1 / double($dbu) + 0.087 }]] g0 g1
-  }
-  return [expr { $vertical ? [list $g0 $y0 $g1 $y1] : [list $x0 $g0 $x1 $g1] }]
-}
-
-proc clear_pad_gap_tracks { report label } {
-  set tech [[ord::get_db] getTech]
-  set widened [file rootname $report]_gaps.rpt
-  set in [open $report]
-  set out [open $widened w]
-  set supply 0
-  set count 0
-  while { [gets $in line] >= 0 } {
-    if { [string match "*srcs:*" $line] } {
-      set sources [lrange [string trim $line] 1 end]
-      set supply [expr { [lsearch -exact $sources net:VSS] >= 0 || [lsearch -exact $sources net:VDD] >= 0 }]
-    } elseif { $supply && [regexp {^(\s*)bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)$} $line -> lead x0 y0 x1 y1 layer_name] } {
-      set layer [$tech findLayer $layer_name]
-      if { $layer eq "NULL" } {
-        utl::error FLW 827 "$label: no layer $layer_name in the technology."
-      }
-      lassign [supply_gap_box $layer $x0 $y0 $x1 $y1] x0 y0 x1 y1
-      set line [format "%sbbox = (%.4f, %.4f) - (%.4f, %.4f) on Layer %s" $lead $x0 $y0 $x1 $y1 $layer_name]
-      puts "$label: supply gap kept out, $x0 $y0 $x1 $y1 on $layer_name"
-      incr count
-      set supply 0
-    }
-    puts $out $line
-  }
-  close $in
-  close $out
-  if { $count == 0 } {
-    return [llength [route_violation_list $report]]
-  }
-  puts "$label: $count supply violations, their gaps kept out whole"
-  set left [clear_supply_gaps $widened $label]
-  file copy -force $widened $report
-  return $left
-}
-
 # The router's report of the last route: this round's, or a copy of round
 # 1's where this round routed nothing (or the detailed routing stage's,
 # where round 1 routed nothing either), whose violations are then cleared
@@ -483,10 +387,6 @@ if { ![file exists $report] } {
   }
 }
 set left [llength [route_violation_list $report]]
-puts "Route repair round 2: $left router violations in the last route's report"
-if { $left > 0 && [info procs clear_supply_gaps] ne "" } {
-  set left [clear_pad_gap_tracks $report "Route repair round 2"]
-}
 puts "Route repair round 2: $left router violations left in the last route's report"
 
 if { ![design_is_routed] } {
