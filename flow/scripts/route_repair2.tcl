@@ -31,7 +31,12 @@
 #   1 ps (no buffers, no pin swaps), and hold is repaired if missed. Only
 #   the cells with another footprint are legalized, with every other cell
 #   locked.
-# - Only the changed cells' own signal nets lose their wires, and the
+# - Where the block's additions provide the whole route
+#   (route_all_signal_nets; the adjacency and the top), every signal net is
+#   routed again from its guides at once, since no incremental route of
+#   the adjacency has converged (adjacency_route_14, below and in
+#   runs/nhr_adjacency_route.rst). Otherwise only the changed cells' own
+#   signal nets lose their wires, and the
 #   detailed router takes up to three incremental tries at them, each
 #   capped at 16 iterations; a try that stops on pins without access point
 #   (DRT-1231) takes the wires off those pins' nets before the next
@@ -341,7 +346,19 @@ if { $slew_misses == 0 && [sta::worst_slack -max] >= 1.0 && [sta::worst_slack -m
 
   set report $build_dir/reports/route_repair_drc_2.rpt
   file delete -force $report
-  if { [llength $nets] > 0 } {
+  if { [llength $nets] > 0 && [info procs route_all_signal_nets] ne "" } {
+    # On adjacency_route_14 the incremental route of the 6 nets of 3
+    # upsized long-wire buffers stopped on DRT-1231 at
+    # u_liveness.g_word[5].word[20] D, routed after the retry, and stood at
+    # 126 violations from its 12th to its 16th iteration, 118 of them on
+    # those 3 nets, along the liveness column's supply stacks at x 32 to
+    # 36 um, y 200 to 215 um; its clearing began at 1,520. Every
+    # incremental route of this block has ended so, so a block that
+    # provides the whole route takes it at once.
+    global_route -end_incremental -allow_congestion
+    puts "Route repair round 2: routing every signal net again"
+    route_all_signal_nets $report "Route repair round 2"
+  } elseif { [llength $nets] > 0 } {
     puts "Route repair round 2: wires taken off [destroy_wires $nets] nets"
     global_route -end_incremental -allow_congestion
     set left [route_named_retries $report 3]
