@@ -113,9 +113,14 @@ gates in SLVT, splits the first clock net under each liveness word's gate,
 buffers the scan enable again after the tree, and balances its tree by
 threshold flavour on the global routes (`runs/nhr_adjacency_route.rst`);
 `make handoff` collects the hand-off views; for the adjacency and the top
-the second repair round is a stage of its own (`rrepair2`), which repairs
-setup by threshold flavour before size and routes only the changed cells'
-nets before it routes every signal net (`runs/route_repair.rst`).
+the second repair round is a stage of its own (`rrepair2`): it repairs
+setup by threshold flavour, made by the database so that every wire
+stays, sizes and routes every signal net again only where flavour leaves
+a transition or hold miss, and ends with its result extracted again and
+repaired by flavour alone (`flow/scripts/route_flavour.tcl`); both repair
+rounds of the adjacency first slow the worst capture clocks by flavour on
+the routed tree (useful skew, `skew_routed_setup`), within the port
+window (`runs/nhr_adjacency_route.rst`).
 
 RTL freeze: the RTL was frozen at commit 382129f. Two changes followed, both
 in the adjacency, each named with the report that called for it
