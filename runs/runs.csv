@@ -99,3 +99,7 @@ adj_select_keep,nhr_adjacency,"global routing (select registers through a multip
 adj_select_free_t12,nhr_adjacency,global routing (select registers loaded every cycle),func,-6.7,,-10.6,overflow,,,,,"make groute-nhr_adjacency THREADS=12 on RTL f19e6e6: after the tree's repair -0.6 ps SS, hold +25.8 / +8.4; after global routing -25.9 ps, after the flavour balance -61.7 ps, after setup repair with margin -23.3 ps; shared repair -6.7 ps (u_liveness.select[11]), hold -10.6 ps; its incremental route ended with GRT-0116; no database"
 adj_select_free_t6,nhr_adjacency,global routing (select registers loaded every cycle),func,-16.8,-798.7,-19.3,,,,,,"make groute-nhr_adjacency THREADS=6 on RTL f19e6e6: after global routing -47.6 ps SS (hold +0.7), after the flavour balance -75.9 ps (register mean 313.6 to 356.2 ps), after setup repair with margin -16.8 ps; the shared setup repair stopped with GRT-0228 (edge usage 65533 against 3300, a wrapped count); RTL reverted in 01be3d6"
 adjacency_route_14,nhr_adjacency,global routing,func,0.1,0.0,-1.6,0,,,,,"make groute-nhr_adjacency THREADS=6 at 01be3d6 (liveness RTL back to 9539923): -24.5 ps SS after global routing, +14.7 after setup repair with margin, +0.1 SS / +88.9 FF after the shared repair, hold -1.6 SS / +2.1 FF, no overflow (adjacency_route_13's figures; database not byte-identical); detailed routing not started"
+adjacency_route_14_r1,nhr_adjacency,route repair round 1,func,-6.0,-108.2,7.8,,5,,,,"make rrepair2-nhr_adjacency THREADS=6 ROUTE_THREADS=14 (repair stage at 1322c19's additions): routed -30.0 ps SS, skew 22 swaps, 181 changes, every signal net routed again; its extraction -6.0 ps SS, hold +10.0 SS / +7.8 FF, 8 pins over the transition limit; 5 router violations in the report (2 places; the clearing found no net)"
+adjacency_route_14,nhr_adjacency,second repair round (rrepair2) and flavour repair,func,10.2,0.0,8.2,,1,,,,"rrepair2 at 202846b: skew 9 swaps, 34 data-path flavour swaps to +10.4 ps, 3 drivers upsized, every signal net routed again (1 violation after 40 iterations, 4 in the report after the clearing, the same box); extracted again: +9.0 ps SS, hold +9.9 SS / +8.2 FF, 0 pins over the transition limit; flavour repair 4 swaps, +10.2 ps SS / +87.7 FF"
+adjacency_route_14_r2_signoff,nhr_adjacency,"second repair round (sign-off routing, slack, clocks, electrical only)",func,8.0,,6.6,,1,,,,"signoff run --only routing,slack,clocks,electrical -j 8 on rrepair2's 5_3_route_repair2.odb (scratch configuration): slack, clocks and electrical PASS (setup +8.0 ps, hold +6.6 ps); routing FAIL, 1 M3 spacing between VDD and _02191_ at 32.938, 201.150 um"
+adjacency_route_14,nhr_adjacency,signoff whole run,func,8.0,,6.6,,1,3134.4,19645,55.1,"adj_signoff_6 (signoff run signoff/nhr_adjacency.toml -j 14): SIGNOFF FAIL on routing (1 M3 spacing, VDD and _02191_ at 32.938, 201.150 um), on slack, clocks and electrical only by their stale pending rows, and on record (older figures); adj_signoff_7 after the pending rows and runs/signoff.csv were brought up to it: SIGNOFF OPEN on routing alone, 28 checks pass; setup +8.0 SS / +88.7 FF, hold +9.9 SS / +6.6 FF, shift setup +3,040.5 / +3,234.5, port skew 41.0 ps, IR 0.266%, DRC 0; check_targets: insertion 421.2 ps and utilization 55.1% missed, skew 77.9 ps, SLVT 15.3%, hold buffers 2.94%, B0 forecast 2.08%"

@@ -29,36 +29,25 @@ without changing their stamps).
   `scripts/check_targets` passed every project target on level_route_6
   (not run again on the later builds, whose sign-off figures are equal).
   Its routed picture is `runs/nhr_level_routed.png`.
-- `nhr_adjacency` is not signed off; its last sign-off is still
-  adj_signoff_5 (adjacency_route_7, the flow at c21ee77: SIGNOFF OPEN on
-  slack -71.1 ps, clocks, port skew 53.4 ps against 44.4 ps, and
-  electrical, 68 pins over 180 ps; everything else passes; 16,240 um2,
-  19,054 cells, 54.5%). adjacency_route_13 (global routing with margin
-  and a split of long nets, 1315934 and 58c14b5) reached detailed routing
-  at +0.1 ps SS setup without overflow; after its first repair round,
-  sign-off's routing, slack, clocks and electrical checks
-  (adjacency_route_13_r1_signoff, scratch configuration, not a sign-off
-  run) passed clocks and read setup -17.8 ps at SS (the table address
-  inputs into the liveness select registers), hold +5.6 ps, 6 pins over
-  180 ps and 2 routing violations against supply pads at x 32.8 um. The
-  second repair round is now a stage of its own for the adjacency and the
-  top (`rrepair2`, 62cb7ae): on that database it took setup to -1.4 ps by
-  the flow's timing with flavour swaps and sizing (16 cells) and left no
-  pin over the transition limit, but its route did not finish: the
-  incremental try stops on DRT-1231 at two unchanged pins, and the whole
-  routes that followed stalled under keep-outs of the supply pad gaps
-  (1,229 and 239 violations) and were stopped (adjacency_route_13_r2).
-  Keep-outs are now set only while the nets still violating against a pad
-  are routed again after a whole route (6ed9753, not run yet). The
-  remaining setup miss of that round, the liveness select gate's enable
-  straight from `tbl_req` (-2.2 ps in sign-off), was taken at the RTL: three
-  forms of ungated select registers were built (runs/rtl_freeze.rst); the
-  best met setup after the tree (-0.6 ps) but not at global routing (hold
-  buffers on the table address inputs that setup does not allow; overflow
-  at 12 threads, a wrapped edge count, GRT-0228, at 6), so the RTL is back
-  to its gated form (01be3d6). There is no routed database from this
-  session. check_targets misses insertion (408.8 ps against 350 ps) and
-  skew (113.4 ps against 80 ps) on adjacency_route_7.
+- `nhr_adjacency` is not signed off, on one routing violation. Its
+  latest build, adjacency_route_14 (`make abstract-nhr_adjacency THREADS=6
+  ROUTE_THREADS=14`, detailed routing from 5e5c10a, second repair round
+  at 202846b), gave adj_signoff_6: every check passes but routing (one M3
+  spacing violation between VDD and a liveness scan net beside a supply
+  pad column at x 32.94 um, y 201.15 um), with setup +8.0 ps at SS and
+  hold +6.6 ps, port skew inside its window, no pin over 180 ps, DRC,
+  LVS and IR passing (19,645 cells, 55.1%, 16,240 um2); its slack, clocks
+  and electrical checks failed there only on pending rows that no longer
+  held, and its record on the older figures, both since brought up to
+  it (adj_signoff_7, `runs/nhr_adjacency_route.rst`). What closed the
+  timing: both repair rounds now slow the worst capture clocks by flavour
+  on the routed tree (useful skew), the second round repairs setup by
+  data-path flavour swaps that keep every wire, and its result is
+  extracted again and repaired by flavour alone after its last route.
+  check_targets on it misses insertion (421.2 ps against 350 ps) and
+  utilization (55.1% against 54% within one point) and passes skew
+  (77.9 ps), SLVT (15.3%), hold buffers (2.94%) and the B0 forecast
+  (2.08%). Its routed picture is `runs/nhr_adjacency_routed.png`.
 - `wewak_nhr` is not signed off, only because the adjacency is not. It was
   not built again, since it needs the adjacency's views. Its last build,
   top_route_2 on the locked outlines (flow at c21ee77, die 157,329 um2,
@@ -153,24 +142,24 @@ a record row that the run made stale, since removed), and the top's from
 the committed flow at c21ee77 on those partitions' views (top_route_2,
 `TOP_THREADS=12`).
 
-| target | limit | `nhr_level` (level_signoff_10, equal in level_signoff_15) | `nhr_adjacency` (adj_signoff_4 and adj_signoff_5, adjacency_route_7) | `wewak_nhr` (top_signoff_2 and top_signoff_3, top_route_2; flat figures from `scripts/flat_timing`) |
+| target | limit | `nhr_level` (level_signoff_10, equal in level_signoff_15) | `nhr_adjacency` (adj_signoff_7, adjacency_route_14) | `wewak_nhr` (top_signoff_2 and top_signoff_3, top_route_2; flat figures from `scripts/flat_timing`) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | SIGNOFF OPEN (slack, clocks, electrical; adj_signoff_5) | SIGNOFF OPEN on levels only (top_signoff_3) |
-| setup WNS, function, SS / FF | at least 0 | +10.4 / +105.7 ps | -71.1 / +75.2 ps | +20.8 / +252.9 ps (flat +24.2 / +265.8 ps) |
-| hold WNS, function, SS / FF | at least 0 | +29.5 / +8.0 ps | +25.4 / +5.5 ps | +23.0 / +9.1 ps (flat +23.0 / +5.7 ps) |
-| setup WNS, shift, SS / FF | at least 0 | +2,962.7 / +3,187.9 ps | +3,042.5 / +3,228.1 ps | +247.6 / +485.4 ps (flat +255.3 / +474.3 ps) |
-| hold WNS, shift, SS / FF | at least 0 | +29.5 / +8.0 ps | +25.4 / +5.5 ps | +23.0 / +9.1 ps (flat +23.0 / +5.7 ps) |
-| DRC (deck) / router violations | 0 | 0 / 0 | 0 / 0 | 0 / 0 |
-| static IR drop | 0.75% (partitions), 2.25% (top) | 0.589% | 0.221% | 0.891% |
-| insertion delay, SS | 350 ps (partition), 595 ps (top) | 343.9 ps | 408.8 ps (missed) | 622.7 ps (flat, missed) |
-| skew with SRAM clock pins, SS | 80 ps (partition), 100 ps (hierarchy) | 79.8 ps | 113.4 ps (missed) | 120.0 ps (flat, missed) |
-| clock-pin transition, TT | at most 60 ps | 34.6 ps | 37.5 ps | 58.0 ps |
+| sign-off verdict | SIGNOFF PASS | PASS | SIGNOFF OPEN on routing alone (1 violation; adj_signoff_7) | SIGNOFF OPEN on levels only (top_signoff_3) |
+| setup WNS, function, SS / FF | at least 0 | +10.4 / +105.7 ps | +8.0 / +88.7 ps | +20.8 / +252.9 ps (flat +24.2 / +265.8 ps) |
+| hold WNS, function, SS / FF | at least 0 | +29.5 / +8.0 ps | +9.9 / +6.6 ps | +23.0 / +9.1 ps (flat +23.0 / +5.7 ps) |
+| setup WNS, shift, SS / FF | at least 0 | +2,962.7 / +3,187.9 ps | +3,040.5 / +3,234.5 ps | +247.6 / +485.4 ps (flat +255.3 / +474.3 ps) |
+| hold WNS, shift, SS / FF | at least 0 | +29.5 / +8.0 ps | +9.9 / +6.6 ps | +23.0 / +9.1 ps (flat +23.0 / +5.7 ps) |
+| DRC (deck) / router violations | 0 | 0 / 0 | 0 / 1 (missed) | 0 / 0 |
+| static IR drop | 0.75% (partitions), 2.25% (top) | 0.589% | 0.266% | 0.891% |
+| insertion delay, SS | 350 ps (partition), 595 ps (top) | 343.9 ps | 421.2 ps (missed) | 622.7 ps (flat, missed) |
+| skew with SRAM clock pins, SS | 80 ps (partition), 100 ps (hierarchy) | 79.8 ps | 77.9 ps | 120.0 ps (flat, missed) |
+| clock-pin transition, TT | at most 60 ps | 34.6 ps | 45.3 ps | 58.0 ps |
 | die area | level 23,300 to 24,300, adjacency 15,600 to 16,300, top at most 164,000 um2 | 23,796 um2 | 16,240 um2 | 157,329 um2 |
-| utilization | 50% / 54% within one point | 49.3% | 54.5% | 73.4% (partitions as macros) |
-| cells | about 110,000 in all | 22,027 | 19,054 | 15,700 (122,862 with four levels and the adjacency) |
-| SLVT share | at most 25% | 9.3% | 14.8% | 10.7% |
-| hold-buffer area | under 10% of cell area | 6.64% | 3.32% | 8.17% |
-| B0 forecast | at most 4% of instances | 1.05% | 3.41% | 2.46% |
+| utilization | 50% / 54% within one point | 49.3% | 55.1% (missed by 0.1 point) | 73.4% (partitions as macros) |
+| cells | about 110,000 in all | 22,027 | 19,645 | 15,700 (122,862 with four levels and the adjacency) |
+| SLVT share | at most 25% | 9.3% | 15.3% | 10.7% |
+| hold-buffer area | under 10% of cell area | 6.64% | 2.94% | 8.17% |
+| B0 forecast | at most 4% of instances | 1.05% | 2.08% | 2.46% |
 | latency per level | at most 10 cycles | 9 | | |
 | throughput / latency | 2 lookups a cycle / 48 cycles | | | 2.0 / 45 (bench) |
 
@@ -192,31 +181,25 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
 
 ## Open items
 
-- `nhr_adjacency`: not signed off. Its last sign-off (adj_signoff_5 on
-  adjacency_route_7) is open on slack (-71.1 ps), clocks (port skew
-  53.4 ps against 44.4 ps) and electrical (68 pins over 180 ps).
-  adjacency_route_13 carries the changes of 1315934 and 58c14b5: margin
-  and a split of long nets by place at global routing, the split again
-  after the first repair round's repair_design. On round 1's database sign-off's
-  clocks check passes; setup misses by 17.8 ps at SS on the table
-  command's input paths, 6 pins exceed 180 ps, and 2 routing violations
-  stand against supply shapes in the liveness column
-  (adjacency_route_13_r1_signoff). The second round
-  (`rrepair2`) reached -1.4 ps by the flow's timing, but neither its
-  incremental try (DRT-1231 at two unchanged pins) nor its whole routes
-  under pad-gap keep-outs finished; the keep-outs are now set only while
-  the nets still violating against a pad are routed again (not run yet).
-  The select gate's enable (-2.2 ps) stays open after the ungated RTL
-  forms missed at global routing; a delay stage in front of the gate's
-  clock pin is the next candidate (`runs/rtl_freeze.rst`). The first round's
-  new nets are still timed without wire (placement estimates under the
-  extraction stopped repair_timing with GRT-0703, probably on the two
-  flops that the detailed route's supply keep-out moved by over a micron
-  after global routing; not traced). Every whole reroute of the
-  adjacency takes about 75 to 130 minutes. The insertion target (350 ps)
-  stays missed by the design of the flavour balance, and the skew target
-  with the SRAM pins (80 ps) was missed on adjacency_route_7
-  (`runs/nhr_adjacency_route.rst`).
+- `nhr_adjacency`: not signed off, on one routing violation (adj_signoff_6
+  and adj_signoff_7 on adjacency_route_14): M3 spacing between VDD and
+  net _02191_, which runs on the track beside the VDD pad column of the
+  liveness column's strap pair (x 32.85 to 32.94 um). Every build of the
+  adjacency has left its last violations on those doubled pad stacks, and
+  on this block each clearing route after a whole route added a
+  violation rather than removing one (round 1: 2 to 5; round 2: 1 to 4
+  in the router's report, the same box). Not built: a scripted ECO of
+  that net on the routed database, or a floorplan that keeps signal
+  tracks off the pad stacks. No incremental route of the adjacency has
+  converged (126 violations after the second round's try on 3 upsized
+  buffers' nets), so the second round routes every signal net again
+  after any sizing (about 85 minutes at 14 threads). The first round's
+  new nets are still timed without wire; the second round's extraction
+  and flavour repair now make up for it. check_targets on
+  adjacency_route_14 misses insertion (421.2 ps against 350 ps; the
+  flavour balance and the useful skew both slow subtrees) and
+  utilization (55.1%, 0.1 point over the band, from the repairs' buffers
+  after routing) (`runs/nhr_adjacency_route.rst`).
 - `wewak_nhr`: the clock from the top's source misses insertion (622.7 ps
   against 595 ps) and skew across the hierarchy (120.0 ps against
   100 ps) in flat timing of top_route_2. The partition clock pins are
