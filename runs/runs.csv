@@ -103,3 +103,5 @@ adjacency_route_14_r1,nhr_adjacency,route repair round 1,func,-6.0,-108.2,7.8,,5
 adjacency_route_14,nhr_adjacency,second repair round (rrepair2) and flavour repair,func,10.2,0.0,8.2,,1,,,,"rrepair2 at 202846b: skew 9 swaps, 34 data-path flavour swaps to +10.4 ps, 3 drivers upsized, every signal net routed again (1 violation after 40 iterations, 4 in the report after the clearing, the same box); extracted again: +9.0 ps SS, hold +9.9 SS / +8.2 FF, 0 pins over the transition limit; flavour repair 4 swaps, +10.2 ps SS / +87.7 FF"
 adjacency_route_14_r2_signoff,nhr_adjacency,"second repair round (sign-off routing, slack, clocks, electrical only)",func,8.0,,6.6,,1,,,,"signoff run --only routing,slack,clocks,electrical -j 8 on rrepair2's 5_3_route_repair2.odb (scratch configuration): slack, clocks and electrical PASS (setup +8.0 ps, hold +6.6 ps); routing FAIL, 1 M3 spacing between VDD and _02191_ at 32.938, 201.150 um"
 adjacency_route_14,nhr_adjacency,signoff whole run,func,8.0,,6.6,,1,3134.4,19645,55.1,"adj_signoff_6 (signoff run signoff/nhr_adjacency.toml -j 14): SIGNOFF FAIL on routing (1 M3 spacing, VDD and _02191_ at 32.938, 201.150 um), on slack, clocks and electrical only by their stale pending rows, and on record (older figures); adj_signoff_7 after the pending rows and runs/signoff.csv were brought up to it: SIGNOFF OPEN on routing alone, 28 checks pass; setup +8.0 SS / +88.7 FF, hold +9.9 SS / +6.6 FF, shift setup +3,040.5 / +3,234.5, port skew 41.0 ps, IR 0.266%, DRC 0; check_targets: insertion 421.2 ps and utilization 55.1% missed, skew 77.9 ps, SLVT 15.3%, hold buffers 2.94%, B0 forecast 2.08%"
+adjacency_route_14,nhr_adjacency,fill with the supply trim,func,8.0,,6.6,,0,3134.4,19645,55.1,"make final-nhr_adjacency then make abstract-nhr_adjacency THREADS=6 (fill stage with flow/scripts/supply_trim.tcl): 1 VDD strap via stack taken out beside _02191_ at 32.892, 201.150 um (its rail keeps 9 stacks); views byte-identical to the earlier ones"
+adjacency_route_14,nhr_adjacency,signoff whole run,func,8.0,,6.6,,0,3134.4,19645,55.1,"adj_signoff_8 (signoff run signoff/nhr_adjacency.toml -j 4): routing passes, FAIL only because the pending row nhr_adjacency:routing no longer held; adj_signoff_9 (-j 3) after the row was removed: SIGNOFF PASS, 29 checks; setup +8.0 SS / +88.7 FF, hold +9.9 SS / +6.6 FF, IR 0.266%, DRC 0, router violations 0"
