@@ -125,9 +125,9 @@ All figures are at SS unless a corner is named.
                      level_signoff_10            the latest    343.9 ps)                 clock-pin transition
                                                  of 3,410                                34.6 ps at TT, latency
                                                  sinks                                   167.3 to 224.6 ps at FF
-   ``nhr_adjacency`` adjacency_route_7,          408.8 ps,     113.4 ps (295.4 to        clock-pin transition
-                     sign-off adj_signoff_4      missed        408.8 ps), missed         37.5 ps at TT, latency
-                                                                                         186.2 to 268.1 ps at FF
+   ``nhr_adjacency`` adjacency_route_14,         421.2 ps,     77.9 ps (343.3 to         clock-pin transition
+                     sign-off adj_signoff_9      missed        421.2 ps)                 45.3 ps at TT, latency
+                                                                                         200.6 to 273.8 ps at FF
    ``wewak_nhr``     top_route_2, sign-off       622.7 ps from 120.0 ps (502.7 to        clock-pin transition
                      top_signoff_2, flat timing  the source,   622.7 ps) across the      58.0 ps at TT; partition
                                                  missed        hierarchy, missed         pins at 233.9 to 292.6 ps
@@ -140,15 +140,13 @@ register skew from the final stage's report. The skew with the SRAM clock
 pins is 0.2 ps inside its 80 ps target.
 
 The adjacency's figures come from ``scripts/check_targets nhr_adjacency``
-on the final database of adjacency_route_7 (the flow at c21ee77) and its
-clock-pin transition from sign-off adj_signoff_4: its routed tree spread
-well beyond the clock stage's estimate (run record Adjacency partition
-routing). The flow now balances the adjacency's tree by threshold flavour
-on its global routes, which on adjacency_route_8's global routes put the
-registers at 308.6 to 386.2 ps (mean 348.0 ps, skew with the SRAM pins
-77.6 ps, slow corner, estimates); that build has no routed figures yet,
-so integration should plan for an adjacency insertion near 390 ps until
-it does. The top's figures come from ``scripts/flat_timing`` on the
+on the final database of adjacency_route_14 and its clock-pin transition
+from sign-off adj_signoff_7 (adj_signoff_9 signed off the same tree). Its
+tree is balanced by threshold flavour on the global routes and again on
+the routed tree, and the repair rounds after routing slow the worst
+capture clocks by flavour, which keeps the skew inside 80 ps but leaves
+the latest register 71 ps past the 350 ps limit. Plan for an adjacency
+insertion of 421 ps. The top's figures come from ``scripts/flat_timing`` on the
 final databases of top_route_2 and its partitions, and the partition pin
 arrivals from the top's final stage report.
 
@@ -264,12 +262,15 @@ and 3.5 mW for each 256x128 SRAM.
    block             limit    measured                     run
    ================= ======== ============================ ==========================================
    ``nhr_level``     0.75%    0.589% VSS, 0.514% VDD       level_signoff_10
-   ``nhr_adjacency`` 0.75%    0.221%                       adj_signoff_4 (adjacency_route_7)
+   ``nhr_adjacency`` 0.75%    0.266%                       adj_signoff_9 (adjacency_route_14)
    ``wewak_nhr``     2.25%    0.891%                       top_signoff_2 (top_route_2)
    ================= ======== ============================ ==========================================
 
 The adjacency's grid has a second set of M5 straps (run record Adjacency
-power grid); with them sign-off measured 0.221% on the new outline.
+power grid). Where the router left a signal wire in violation beside a
+strap via stack, the fill stage takes that stack out if its rail keeps
+other stacks: one VDD stack on adjacency_route_14, with the drop at
+0.266% in adj_signoff_9.
 
 SRAM models
 -----------

@@ -52,16 +52,16 @@ wewak_nhr,bench_latency_cycles,45
 wewak_nhr,bench_lookups_per_cycle,2
 wewak_nhr,bench_window_end_ns,16503
 wewak_nhr,bench_window_start_ns,14725
-wewak_nhr,cell_area_um2,2248.08
+wewak_nhr,cell_area_um2,2298.36
 wewak_nhr,core_area_um2,155579
 wewak_nhr,die_area_um2,157329
 wewak_nhr,excepted_endpoints,1152
 wewak_nhr,exceptions,20
-wewak_nhr,hold_slack_ns,0.009056
+wewak_nhr,hold_slack_ns,0.009861
 wewak_nhr,max_delays_ns,0.888889
 wewak_nhr,period_ns,0.888889
 wewak_nhr,power_mw,242.936
-wewak_nhr,setup_slack_ns,0.02079
+wewak_nhr,setup_slack_ns,0.023914
 wewak_nhr,synth_cells,10161
 wewak_nhr,timed_endpoints,10822
-wewak_nhr,wire_length_um,236076
+wewak_nhr,wire_length_um,236146

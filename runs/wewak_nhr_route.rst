@@ -183,3 +183,69 @@ root below it at y 377.2 um, while the adjacency's feed ends about
 143 um east of it and 192 um below, level with the adjacency's clock pin
 at y 184.8 um) or fewer, stronger stages; neither was tried. Nothing of
 this run is kept.
+
+On adjacency_route_14's views (top_route_3)
+-------------------------------------------
+
+``make route-wewak_nhr THREADS=6 TOP_THREADS=12 -o abstract-nhr_level -o
+abstract-nhr_adjacency`` rebuilt the top from floorplan on the views of
+adjacency_route_14 (written before the adjacency's supply trim; the views
+written after it are byte-identical) and level_route_8, with the flow at
+678a419. Global routing ended with no overflow, the detailed route with
+0 violations. The first repair round changed 141 cells (its extraction:
+setup +8.3 ps at SS, hold -0.1 ps at FF, 11 pins over the transition
+limit before the round), so it routed every signal net again and left 0
+violations; the second round found nothing to resize and the flavour
+repair nothing to swap: setup +23.9 ps at SS, hold +9.9 ps at FF.
+
+top_signoff_4 (``signoff run signoff/wewak_nhr.toml -j 6``) failed only
+on the level check and the record. The level check found that no run of
+``nhr_level``'s own had judged its GDS: level_signoff_15 judged the GDS
+before the level's final stage wrote it again on the same database, and
+the GDS carries the date it was written. level_signoff_16 (``signoff run
+signoff/nhr_level.toml -j 4``) judged the present GDS with the figures of
+level_signoff_15 and passed. The record failed on the cell area (2,298.4
+against 2,248.1 um2 of top_route_2, now recorded) and on power (35.2 mW
+against 242.9 mW), since a level that no run has judged adds no power of
+its own run.
+
+``scripts/flat_timing --jobs 4`` on top_route_3 and its partitions:
+
+=========  =====  ==========  =========  ==============  ==============
+corner     mode   setup WNS   hold WNS   clk insertion   clk skew
+=========  =====  ==========  =========  ==============  ==============
+SS         func   +21.1 ps    +9.9 ps    642.6 ps        87.3 ps
+SS         shift  +231.1 ps   +9.9 ps    642.6 ps        87.3 ps
+FF         func   +273.5 ps   -0.3 ps    440.3 ps        79.3 ps
+FF         shift  +460.2 ps   -0.3 ps    440.3 ps        79.3 ps
+=========  =====  ==========  =========  ==============  ==============
+
+The skew across the hierarchy now passes (87.3 ps against 100 ps; 120.0 ps
+on top_route_2), and the insertion misses by more (642.6 ps against
+595 ps; 622.7 ps), since the adjacency's own tree grew from 408.8 ps to
+421.2 ps. Flat hold misses by 0.3 ps at one endpoint, in both modes:
+
+::
+
+  Startpoint: u_ingress_lane1.t2_signature[45]$_DFF_P_
+  Endpoint: u_level_service/u_lane1.c1_chain[59]$_DFF_P_
+    333.3 ^ u_ingress_lane1.t2_signature[45]$_DFF_P_/CLK
+    419.6   data arrival time
+    413.3 ^ u_level_service/u_lane1.c1_chain[59]$_DFF_P_/CLK
+     -3.3   clock reconvergence pessimism
+    420.0   data required time
+     -0.3   slack (VIOLATED)
+
+The top times this path through the level's timing view with +9.9 ps or
+more, so flat timing takes back about 10 ps here: the 5% late derate on
+the level's own 186.6 ps from its clock pin to the capture register,
+which the view holds as a fixed arc, is most of it. The top's hold repair
+works to 10 ps of margin, and its hold buffers already take 9.99% of its
+cell area (``scripts/check_targets wewak_nhr``: 3,150 cells, 229.6 of
+2,298.4 um2, against under 10%), so a larger margin there would trade one
+miss for another. Not mended; the cure is the clock scheduling of the
+partition feeds against the partitions' input hold, not more buffers.
+
+check_targets on top_route_3: insertion missed (642.6 ps), skew 87.3 ps,
+apb_pclk 272.2 ps and 24.1 ps, SLVT 10.2%, hold buffers 9.99%, B0
+forecast 2.32% (380 of 16,375 instances) pass.

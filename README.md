@@ -29,35 +29,42 @@ without changing their stamps).
   `scripts/check_targets` passed every project target on level_route_6
   (not run again on the later builds, whose sign-off figures are equal).
   Its routed picture is `runs/nhr_level_routed.png`.
-- `nhr_adjacency` is not signed off, on one routing violation. Its
-  latest build, adjacency_route_14 (`make abstract-nhr_adjacency THREADS=6
-  ROUTE_THREADS=14`, detailed routing from 5e5c10a, second repair round
-  at 202846b), gave adj_signoff_6: every check passes but routing (one M3
-  spacing violation between VDD and a liveness scan net beside a supply
-  pad column at x 32.94 um, y 201.15 um), with setup +8.0 ps at SS and
-  hold +6.6 ps, port skew inside its window, no pin over 180 ps, DRC,
-  LVS and IR passing (19,645 cells, 55.1%, 16,240 um2); its slack, clocks
-  and electrical checks failed there only on pending rows that no longer
-  held, and its record on the older figures, both since brought up to
-  it (adj_signoff_7, `runs/nhr_adjacency_route.rst`). What closed the
-  timing: both repair rounds now slow the worst capture clocks by flavour
-  on the routed tree (useful skew), the second round repairs setup by
-  data-path flavour swaps that keep every wire, and its result is
-  extracted again and repaired by flavour alone after its last route.
-  check_targets on it misses insertion (421.2 ps against 350 ps) and
-  utilization (55.1% against 54% within one point) and passes skew
-  (77.9 ps), SLVT (15.3%), hold buffers (2.94%) and the B0 forecast
-  (2.08%). Its routed picture is `runs/nhr_adjacency_routed.png`.
-- `wewak_nhr` is not signed off, only because the adjacency is not. It was
-  not built again, since it needs the adjacency's views. Its last build,
-  top_route_2 on the locked outlines (flow at c21ee77, die 157,329 um2,
-  15,700 cells, on adjacency_route_7's views), routed without overflow or
-  violations, and top_signoff_3 is SIGNOFF OPEN on levels only (setup
-  +20.8 ps at SS, hold +9.1 ps at FF, IR 0.891%, DRC 0). Flat timing of
-  the whole chip passes in both modes at SS and FF (setup +24.2 ps, hold
-  +23.0 ps at SS and +5.7 ps at FF). check_targets misses the clock from
-  the top's source, insertion 622.7 ps (595 ps) and skew 120.0 ps
-  (100 ps), and passes the rest (`runs/wewak_nhr_route.rst`).
+- `nhr_adjacency` is signed off on its outline (16,240 um2): SIGNOFF
+  PASS (adj_signoff_9). Its build, adjacency_route_14 (`make
+  abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=14`, detailed routing
+  from 5e5c10a, second repair round at 202846b, fill at 45606de), has
+  setup +8.0 ps at SS and hold +6.6 ps at FF, port skew inside its
+  window, no pin over 180 ps, DRC, LVS and IR passing (19,645 cells,
+  55.1%). What closed the timing: both repair rounds slow the worst
+  capture clocks by flavour on the routed tree (useful skew), the second
+  round repairs setup by data-path flavour swaps that keep every wire, and
+  its result is extracted again and repaired by flavour alone after its
+  last route. The last router violation, a scan net 3 nm from the M3 pad
+  of a strap via stack in the liveness column, is cleared by the fill
+  stage, which takes out such a stack where its rail keeps other stacks
+  (`flow/scripts/supply_trim.tcl`; one of ten on that rail, IR unchanged
+  at 0.266%). check_targets on it misses insertion (421.2 ps against
+  350 ps) and utilization (55.1% against 54% within one point) and passes
+  skew (77.9 ps), SLVT (15.3%), hold buffers (2.94%) and the B0 forecast
+  (2.08%) (`runs/nhr_adjacency_route.rst`). Its routed picture is
+  `runs/nhr_adjacency_routed.png`.
+- `wewak_nhr` passes every check on its outline (157,329 um2) in
+  top_signoff_5 but the pending row's own (the row, written while the
+  adjacency was open, no longer held and is removed; top_signoff_6 is the
+  whole run after it). Its build, top_route_3 (`make route-wewak_nhr
+  THREADS=6 TOP_THREADS=12` on the views of adjacency_route_14 and
+  level_route_8, flow at 678a419), routed without overflow or violations:
+  setup +23.9 ps at SS, hold +9.9 ps at FF, IR 0.944%, DRC 0, 16,375
+  cells. The level check needed a run of the level's own on its present
+  GDS, which the level's final stage had written again after
+  level_signoff_15: level_signoff_16 passes with level_signoff_15's
+  figures. Flat timing of the whole chip (`scripts/flat_timing`) passes
+  setup in both modes at SS and FF (+21.1 ps at SS) and hold at SS
+  (+9.9 ps), and misses hold at FF by 0.3 ps on one chain input of the
+  service level. check_targets misses the clock insertion from the top's
+  source (642.6 ps against 595 ps), and passes the skew across the
+  hierarchy (87.3 ps), SLVT (10.2%), hold buffers (9.99%) and the B0
+  forecast (2.32%) (`runs/wewak_nhr_route.rst`).
 - B0: the ECO stage (`make b0-BLOCK`) runs three rounds, the later two on
   the previous round's extraction, sizing drivers and splitting the nets
   whose drivers are already the largest of their family. The level's B0
@@ -136,30 +143,30 @@ detailed routing at af4bf7f and 08afab9, level_signoff_14 and 15), its B0
 figures from 4b01b7b (b0_level_5; rebuilt at c21ee77 as b0_level_6 and
 on level_route_8 as b0_level_9 with the same figures, level_b0_signoff_7
 and 10), and the
-adjacency's from the committed flow at c21ee77 (adjacency_route_7, on
-adjacency_route_6's routed database; its sign-off run's only failure is
-a record row that the run made stale, since removed), and the top's from
-the committed flow at c21ee77 on those partitions' views (top_route_2,
+adjacency's from adjacency_route_14 (detailed routing from 5e5c10a, the
+second repair round at 202846b and fill with the supply trim at 45606de),
+and the top's from
+the flow at 678a419 on those partitions' views (top_route_3,
 `TOP_THREADS=12`).
 
-| target | limit | `nhr_level` (level_signoff_10, equal in level_signoff_15) | `nhr_adjacency` (adj_signoff_7, adjacency_route_14) | `wewak_nhr` (top_signoff_2 and top_signoff_3, top_route_2; flat figures from `scripts/flat_timing`) |
+| target | limit | `nhr_level` (level_signoff_10, equal in level_signoff_16) | `nhr_adjacency` (adj_signoff_9, adjacency_route_14) | `wewak_nhr` (top_signoff_5, top_route_3; flat figures from `scripts/flat_timing`) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | SIGNOFF OPEN on routing alone (1 violation; adj_signoff_7) | SIGNOFF OPEN on levels only (top_signoff_3) |
-| setup WNS, function, SS / FF | at least 0 | +10.4 / +105.7 ps | +8.0 / +88.7 ps | +20.8 / +252.9 ps (flat +24.2 / +265.8 ps) |
-| hold WNS, function, SS / FF | at least 0 | +29.5 / +8.0 ps | +9.9 / +6.6 ps | +23.0 / +9.1 ps (flat +23.0 / +5.7 ps) |
-| setup WNS, shift, SS / FF | at least 0 | +2,962.7 / +3,187.9 ps | +3,040.5 / +3,234.5 ps | +247.6 / +485.4 ps (flat +255.3 / +474.3 ps) |
-| hold WNS, shift, SS / FF | at least 0 | +29.5 / +8.0 ps | +9.9 / +6.6 ps | +23.0 / +9.1 ps (flat +23.0 / +5.7 ps) |
-| DRC (deck) / router violations | 0 | 0 / 0 | 0 / 1 (missed) | 0 / 0 |
-| static IR drop | 0.75% (partitions), 2.25% (top) | 0.589% | 0.266% | 0.891% |
-| insertion delay, SS | 350 ps (partition), 595 ps (top) | 343.9 ps | 421.2 ps (missed) | 622.7 ps (flat, missed) |
-| skew with SRAM clock pins, SS | 80 ps (partition), 100 ps (hierarchy) | 79.8 ps | 77.9 ps | 120.0 ps (flat, missed) |
-| clock-pin transition, TT | at most 60 ps | 34.6 ps | 45.3 ps | 58.0 ps |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | every check passes but the stale pending row's (top_signoff_5) |
+| setup WNS, function, SS / FF | at least 0 | +10.4 / +105.7 ps | +8.0 / +88.7 ps | +23.9 / +267.4 ps (flat +21.1 / +273.5 ps) |
+| hold WNS, function, SS / FF | at least 0 | +29.5 / +8.0 ps | +9.9 / +6.6 ps | +25.6 / +9.9 ps (flat +9.9 / -0.3 ps, missed) |
+| setup WNS, shift, SS / FF | at least 0 | +2,962.7 / +3,187.9 ps | +3,040.5 / +3,234.5 ps | +235.4 / +480.1 ps (flat +231.1 / +460.2 ps) |
+| hold WNS, shift, SS / FF | at least 0 | +29.5 / +8.0 ps | +9.9 / +6.6 ps | +25.6 / +9.9 ps (flat +9.9 / -0.3 ps, missed) |
+| DRC (deck) / router violations | 0 | 0 / 0 | 0 / 0 | 0 / 0 |
+| static IR drop | 0.75% (partitions), 2.25% (top) | 0.589% | 0.266% | 0.944% |
+| insertion delay, SS | 350 ps (partition), 595 ps (top) | 343.9 ps | 421.2 ps (missed) | 642.6 ps (flat, missed) |
+| skew with SRAM clock pins, SS | 80 ps (partition), 100 ps (hierarchy) | 79.8 ps | 77.9 ps | 87.3 ps (flat) |
+| clock-pin transition, TT | at most 60 ps | 34.6 ps | 45.3 ps | 38.5 ps |
 | die area | level 23,300 to 24,300, adjacency 15,600 to 16,300, top at most 164,000 um2 | 23,796 um2 | 16,240 um2 | 157,329 um2 |
 | utilization | 50% / 54% within one point | 49.3% | 55.1% (missed by 0.1 point) | 73.4% (partitions as macros) |
-| cells | about 110,000 in all | 22,027 | 19,645 | 15,700 (122,862 with four levels and the adjacency) |
-| SLVT share | at most 25% | 9.3% | 15.3% | 10.7% |
-| hold-buffer area | under 10% of cell area | 6.64% | 2.94% | 8.17% |
-| B0 forecast | at most 4% of instances | 1.05% | 2.08% | 2.46% |
+| cells | about 110,000 in all | 22,027 | 19,645 | 16,375 (124,128 with four levels and the adjacency) |
+| SLVT share | at most 25% | 9.3% | 15.3% | 10.2% |
+| hold-buffer area | under 10% of cell area | 6.64% | 2.94% | 9.99% |
+| B0 forecast | at most 4% of instances | 1.05% | 2.08% | 2.32% |
 | latency per level | at most 10 cycles | 9 | | |
 | throughput / latency | 2 lookups a cycle / 48 cycles | | | 2.0 / 45 (bench) |
 
@@ -181,39 +188,36 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
 
 ## Open items
 
-- `nhr_adjacency`: not signed off, on one routing violation (adj_signoff_6
-  and adj_signoff_7 on adjacency_route_14): M3 spacing between VDD and
-  net _02191_, which runs on the track beside the VDD pad column of the
-  liveness column's strap pair (x 32.85 to 32.94 um). Every build of the
-  adjacency has left its last violations on those doubled pad stacks, and
-  on this block each clearing route after a whole route added a
-  violation rather than removing one (round 1: 2 to 5; round 2: 1 to 4
-  in the router's report, the same box). Not built: a scripted ECO of
-  that net on the routed database, or a floorplan that keeps signal
-  tracks off the pad stacks. No incremental route of the adjacency has
-  converged (126 violations after the second round's try on 3 upsized
-  buffers' nets), so the second round routes every signal net again
-  after any sizing (about 85 minutes at 14 threads). The first round's
-  new nets are still timed without wire; the second round's extraction
-  and flavour repair now make up for it. check_targets on
-  adjacency_route_14 misses insertion (421.2 ps against 350 ps; the
-  flavour balance and the useful skew both slow subtrees) and
-  utilization (55.1%, 0.1 point over the band, from the repairs' buffers
-  after routing) (`runs/nhr_adjacency_route.rst`).
-- `wewak_nhr`: the clock from the top's source misses insertion (622.7 ps
-  against 595 ps) and skew across the hierarchy (120.0 ps against
-  100 ps) in flat timing of top_route_2. The partition clock pins are
-  reached at 233.9 to 292.6 ps and the adjacency's own tree takes
-  408.8 ps, so the adjacency's tree is the likely late end. Giving each
-  feed only the stages its own length needs was tried (d7ab6f0, reverted
-  in 00be35e): in a scratch build of the top through its clock tree on
-  adjacency_route_13's round-1 views (top_cts_13), the adjacency's feed
-  (334.9 um) needs six stages by its own length, as many as the longest
-  feed, so its pin came no earlier (250.9 ps at SS) and its late
-  insertion estimate stood at 639.2 ps. What would shorten it is a clock
-  port and root nearer the adjacency, or longer, stronger stages; not
-  tried. Its clock-pin transition (58.0 ps at TT) is 2 ps inside its
-  limit.
+- `nhr_adjacency`: check_targets on adjacency_route_14 misses insertion
+  (421.2 ps against 350 ps; the flavour balance and the useful skew both
+  slow subtrees) and utilization (55.1%, 0.1 point over the band, from
+  the repairs' buffers after routing). Both need the block built again
+  from its clock tree (about five hours). No incremental route of the
+  adjacency has converged (126 violations after the second round's try
+  on 3 upsized buffers' nets), so the second round routes every signal
+  net again after any sizing (about 85 minutes at 14 threads)
+  (`runs/nhr_adjacency_route.rst`).
+- `wewak_nhr`: the clock from the top's source misses insertion (642.6 ps
+  against 595 ps) in flat timing of top_route_3; the skew across the
+  hierarchy now passes (87.3 ps). The adjacency's own tree takes 421.2 ps
+  of it, so the top's feeds would have to reach its pin in 174 ps, where
+  they take about 220 ps. Giving each feed only the stages its own length
+  needs was tried (d7ab6f0, reverted in 00be35e): in a scratch build of
+  the top through its clock tree on adjacency_route_13's round-1 views
+  (top_cts_13), the adjacency's feed (334.9 um) needs six stages by its
+  own length, as many as the longest feed, so its pin came no earlier
+  (250.9 ps at SS) and its late insertion estimate stood at 639.2 ps.
+  What would shorten it is a clock port and root nearer the adjacency,
+  longer and stronger stages, or a shorter tree inside the adjacency; not
+  tried. Flat hold misses by 0.3 ps at FF on one chain input of the
+  service level (u_ingress_lane1.t2_signature[45] to
+  u_lane1.c1_chain[59]): the top times it at +9.9 ps through the level's
+  timing view, whose fixed arc leaves out the 5% late derate on the
+  level's own 186.6 ps of clock path. The top's hold buffers already take
+  9.99% of its cell area against under 10%, so a larger hold margin at
+  the top would only move the miss; the cure is the scheduling of the
+  partition feeds against the partitions' input hold, not tried
+  (`runs/wewak_nhr_route.rst`).
 - B0: the adjacency's and the top's B0 were not run (forecasts 3.41% of the
   adjacency's instances and 2.46% of the top's).
   The level's worst B0 transition stands at 119.9 ps, with no margin.
