@@ -128,9 +128,9 @@ All figures are at SS unless a corner is named.
    ``nhr_adjacency`` adjacency_route_14,         421.2 ps,     77.9 ps (343.3 to         clock-pin transition
                      sign-off adj_signoff_9      missed        421.2 ps)                 45.3 ps at TT, latency
                                                                                          200.6 to 273.8 ps at FF
-   ``wewak_nhr``     top_route_2, sign-off       622.7 ps from 120.0 ps (502.7 to        clock-pin transition
-                     top_signoff_2, flat timing  the source,   622.7 ps) across the      58.0 ps at TT; partition
-                                                 missed        hierarchy, missed         pins at 233.9 to 292.6 ps
+   ``wewak_nhr``     top_route_3, sign-off       642.6 ps from 87.3 ps (555.3 to         clock-pin transition
+                     top_signoff_5, flat timing  the source,   642.6 ps) across the      38.5 ps at TT
+                                                 missed        hierarchy
    ================= =========================== ============= ========================= =========================
 
 The level's insertion, skew and fast-corner latency come from
@@ -147,14 +147,14 @@ the routed tree, and the repair rounds after routing slow the worst
 capture clocks by flavour, which keeps the skew inside 80 ps but leaves
 the latest register 71 ps past the 350 ps limit. Plan for an adjacency
 insertion of 421 ps. The top's figures come from ``scripts/flat_timing`` on the
-final databases of top_route_2 and its partitions, and the partition pin
-arrivals from the top's final stage report.
+final databases of top_route_3 and its partitions.
 
 The top's tree runs along the north strip and down each channel to the
 partition clock pin at the middle of the partition's west edge. Its share
 of the 595 ps insertion budget is 595 ps less the slowest partition's own
-insertion, so with the level at 343.9 ps the clock must reach the
-partition clock pins about 250 ps after the top's source. Skew across the
+insertion. With the adjacency at 421.2 ps that share is 174 ps, and the
+feeds take about 220 ps to the adjacency's pin, so the flat insertion
+misses by 47.6 ps. Skew across the
 hierarchy must stay within 100 ps.
 
 Scan and resets
@@ -263,7 +263,7 @@ and 3.5 mW for each 256x128 SRAM.
    ================= ======== ============================ ==========================================
    ``nhr_level``     0.75%    0.589% VSS, 0.514% VDD       level_signoff_10
    ``nhr_adjacency`` 0.75%    0.266%                       adj_signoff_9 (adjacency_route_14)
-   ``wewak_nhr``     2.25%    0.891%                       top_signoff_2 (top_route_2)
+   ``wewak_nhr``     2.25%    0.944%                       top_signoff_5 (top_route_3)
    ================= ======== ============================ ==========================================
 
 The adjacency's grid has a second set of M5 straps (run record Adjacency
