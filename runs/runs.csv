@@ -108,3 +108,4 @@ adjacency_route_14,nhr_adjacency,signoff whole run,func,8.0,,6.6,,0,3134.4,19645
 top_route_3,wewak_nhr,final (route-wewak_nhr),func,23.9,0.0,9.9,0,0,2298.4,16375,73.4,"make route-wewak_nhr THREADS=6 TOP_THREADS=12 -o abstract-nhr_level -o abstract-nhr_adjacency at 678a419, on adjacency_route_14's and level_route_8's views: no overflow, 0 router violations; round 1 changed 141 cells and routed every signal net again (0 violations); round 2 and the flavour repair changed nothing; setup +23.9 SS, hold +9.9 FF"
 top_route_3,wewak_nhr,signoff whole run,func,23.9,,9.9,,0,2298.4,16375,73.4,"top_signoff_4 (-j 6): FAIL on levels (nhr_level's GDS written again after level_signoff_15) and record (cell area; power without the levels' own runs); level_signoff_16 (signoff run signoff/nhr_level.toml -j 4) PASS on the present level GDS, figures of level_signoff_15; top_signoff_5 (-j 4): every check passes but the stale pending row wewak_nhr:levels, since removed; setup +23.9 / +267.4, hold +25.6 / +9.9, shift setup +235.4 / +480.1, IR 0.944%, DRC 0, power 243.0 mW"
 top_route_3,wewak_nhr,flat timing and check_targets,func,21.1,0.0,-0.3,,,,,,"scripts/flat_timing --jobs 4: setup +21.1 SS / +273.5 FF, shift +231.1 / +460.2, hold +9.9 SS / -0.3 FF (1 endpoint, u_ingress_lane1.t2_signature[45] to u_level_service/u_lane1.c1_chain[59]); clk insertion 642.6 ps (missed), skew 87.3 ps; check_targets wewak_nhr: insertion missed, SLVT 10.2%, hold buffers 9.99%, B0 forecast 2.32%"
+top_route_3,wewak_nhr,signoff whole run,func,23.9,,9.9,,0,2298.4,16375,73.4,"top_signoff_6 (signoff run signoff/wewak_nhr.toml -j 6) after the pending row was removed: SIGNOFF PASS, 30 checks; figures of top_signoff_5"

@@ -249,3 +249,8 @@ partition feeds against the partitions' input hold, not more buffers.
 check_targets on top_route_3: insertion missed (642.6 ps), skew 87.3 ps,
 apb_pclk 272.2 ps and 24.1 ps, SLVT 10.2%, hold buffers 9.99%, B0
 forecast 2.32% (380 of 16,375 instances) pass.
+
+top_signoff_6 (``signoff run signoff/wewak_nhr.toml -j 6``), the whole
+run after the pending row was removed, is SIGNOFF PASS: 30 checks pass,
+with frozen, antenna, rebuilt and faults not applicable, and the figures
+of top_signoff_5 (power 243.0 mW with each level's own run).

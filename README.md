@@ -24,7 +24,8 @@ without changing their stamps).
 - `nhr_level` is signed off on its outline (23,796 um2): SIGNOFF PASS.
   Its latest build, level_route_8 (detailed routing onward at 08afab9,
   `make abstract-nhr_level THREADS=6`), gave level_signoff_15 with every
-  figure equal to level_signoff_10's, 13's and 14's; a four-thread rebuild
+  figure equal to level_signoff_10's, 13's and 14's, and level_signoff_16
+  the same on its GDS as its final stage wrote it again; a four-thread rebuild
   from synthesis gave a byte-identical DEF (`runs/nhr_level_route.rst`).
   `scripts/check_targets` passed every project target on level_route_6
   (not run again on the later builds, whose sign-off figures are equal).
@@ -48,10 +49,8 @@ without changing their stamps).
   skew (77.9 ps), SLVT (15.3%), hold buffers (2.94%) and the B0 forecast
   (2.08%) (`runs/nhr_adjacency_route.rst`). Its routed picture is
   `runs/nhr_adjacency_routed.png`.
-- `wewak_nhr` passes every check on its outline (157,329 um2) in
-  top_signoff_5 but the pending row's own (the row, written while the
-  adjacency was open, no longer held and is removed; top_signoff_6 is the
-  whole run after it). Its build, top_route_3 (`make route-wewak_nhr
+- `wewak_nhr` is signed off on its outline (157,329 um2): SIGNOFF PASS
+  (top_signoff_6). Its build, top_route_3 (`make route-wewak_nhr
   THREADS=6 TOP_THREADS=12` on the views of adjacency_route_14 and
   level_route_8, flow at 678a419), routed without overflow or violations:
   setup +23.9 ps at SS, hold +9.9 ps at FF, IR 0.944%, DRC 0, 16,375
@@ -149,9 +148,9 @@ and the top's from
 the flow at 678a419 on those partitions' views (top_route_3,
 `TOP_THREADS=12`).
 
-| target | limit | `nhr_level` (level_signoff_10, equal in level_signoff_16) | `nhr_adjacency` (adj_signoff_9, adjacency_route_14) | `wewak_nhr` (top_signoff_5, top_route_3; flat figures from `scripts/flat_timing`) |
+| target | limit | `nhr_level` (level_signoff_10, equal in level_signoff_16) | `nhr_adjacency` (adj_signoff_9, adjacency_route_14) | `wewak_nhr` (top_signoff_5 and top_signoff_6, top_route_3; flat figures from `scripts/flat_timing`) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | every check passes but the stale pending row's (top_signoff_5) |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS (top_signoff_6) |
 | setup WNS, function, SS / FF | at least 0 | +10.4 / +105.7 ps | +8.0 / +88.7 ps | +23.9 / +267.4 ps (flat +21.1 / +273.5 ps) |
 | hold WNS, function, SS / FF | at least 0 | +29.5 / +8.0 ps | +9.9 / +6.6 ps | +25.6 / +9.9 ps (flat +9.9 / -0.3 ps, missed) |
 | setup WNS, shift, SS / FF | at least 0 | +2,962.7 / +3,187.9 ps | +3,040.5 / +3,234.5 ps | +235.4 / +480.1 ps (flat +231.1 / +460.2 ps) |
