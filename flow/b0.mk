@@ -50,10 +50,17 @@ $(1)-$(2)-b0: $(4)
 endef
 
 # The ECO starts from the A0 final database and the parasitics that
-# sign-off extracted from it in its A0 run.
+# sign-off extracted from it in its A0 run. Its later rounds size again on
+# the previous round's extraction. The blocks in B0_FLAVOUR, which route
+# every signal net again after sizing, begin and end with a round by
+# flavour alone around one sizing round, which sizes drivers before it
+# buffers (flow/scripts/b0_flavour.tcl says why).
+B0_FLAVOUR := nhr_adjacency
+B0_SIZING_ROUNDS = :: $$(call B0_ENV,$(1)) REPAIR_ROUND=2 $$(RUN_OPENROAD) flow/scripts/route_extract.tcl :: $$(call B0_ENV,$(1)) ECO_ROUND=2 ECO_START=$(B0_DIR)/$(1)/5_3_route_repair.odb $$(RUN_OPENROAD) flow/scripts/b0_eco.tcl :: $$(call B0_ENV,$(1)) REPAIR_ROUND=2 $$(RUN_OPENROAD) flow/scripts/route_extract.tcl :: $$(call B0_ENV,$(1)) ECO_ROUND=3 ECO_START=$(B0_DIR)/$(1)/5_3_route_repair.odb $$(RUN_OPENROAD) flow/scripts/b0_eco.tcl
+B0_FLAVOUR_ROUNDS = :: $$(call B0_ENV,$(1)) ECO_UPSIZE_FIRST=1 ECO_START=$(B0_DIR)/$(1)/5_3_route_repair.odb ECO_PARASITICS=$(call B0_PARASITICS,$(1)) $$(RUN_OPENROAD) flow/scripts/b0_eco.tcl :: $$(call B0_ENV,$(1)) REPAIR_ROUND=2 $$(RUN_OPENROAD) flow/scripts/route_extract.tcl :: $$(call B0_ENV,$(1)) B0_FLAVOUR_STEP=end $$(RUN_OPENROAD) flow/scripts/b0_flavour.tcl
 define b0_block_stages
-$(eval $(call b0_stage_rule,eco,$(1),b0_eco,b0-constraints $(2),$(BUILD)/$(1)/final.odb,5_3_route_repair.odb,$(ECO_SCRIPTS) $(call REPAIR_ADDITIONS,$(1)) flow/scripts/route_extract.tcl $(call B0_PARASITICS,$(1))/SS.spef $(call B0_PARASITICS,$(1))/FF.spef $(3),:: $$(call B0_ENV,$(1)) REPAIR_ROUND=2 $$(RUN_OPENROAD) flow/scripts/route_extract.tcl :: $$(call B0_ENV,$(1)) ECO_ROUND=2 ECO_START=$(B0_DIR)/$(1)/5_3_route_repair.odb $$(RUN_OPENROAD) flow/scripts/b0_eco.tcl :: $$(call B0_ENV,$(1)) REPAIR_ROUND=2 $$(RUN_OPENROAD) flow/scripts/route_extract.tcl :: $$(call B0_ENV,$(1)) ECO_ROUND=3 ECO_START=$(B0_DIR)/$(1)/5_3_route_repair.odb $$(RUN_OPENROAD) flow/scripts/b0_eco.tcl,ECO_START=$(abspath $(BUILD))/$(1)/final.odb ECO_PARASITICS=$(call B0_PARASITICS,$(1))))
-$(eval $(call b0_stage_rule,fill,$(1),fill,eco-$(1)-b0,$(B0_DIR)/$(1)/5_3_route_repair.odb,5_4_fill.odb,$(ROUTE_SETUP)))
+$(eval $(call b0_stage_rule,eco,$(1),$(if $(filter $(1),$(B0_FLAVOUR)),b0_flavour,b0_eco),b0-constraints $(2),$(BUILD)/$(1)/final.odb,5_3_route_repair.odb,$(ECO_SCRIPTS) $(call REPAIR_ADDITIONS,$(1)) flow/scripts/route_extract.tcl $(call B0_PARASITICS,$(1))/SS.spef $(call B0_PARASITICS,$(1))/FF.spef $(if $(filter $(1),$(B0_FLAVOUR)),flow/scripts/b0_eco.tcl flow/scripts/route_repair2.tcl) $(3),$(if $(filter $(1),$(B0_FLAVOUR)),$(B0_FLAVOUR_ROUNDS),$(B0_SIZING_ROUNDS)),ECO_START=$(abspath $(BUILD))/$(1)/final.odb ECO_PARASITICS=$(call B0_PARASITICS,$(1)) $(if $(filter $(1),$(B0_FLAVOUR)),B0_FLAVOUR_STEP=start)))
+$(eval $(call b0_stage_rule,fill,$(1),fill,eco-$(1)-b0,$(B0_DIR)/$(1)/5_3_route_repair.odb,5_4_fill.odb,$(ROUTE_SETUP) $(if $(filter $(1),$(SUPPLY_TRIM)),flow/scripts/supply_trim.tcl),$(if $(filter $(1),$(SUPPLY_TRIM)),:: $$(call B0_ENV,$(1)) $$(RUN_OPENROAD) flow/scripts/supply_trim.tcl :: $$(call B0_ENV,$(1)) TRIM_STEP=check $$(RUN_OPENROAD) flow/scripts/supply_trim.tcl)))
 $(eval $(call b0_stage_rule,final,$(1),final,fill-$(1)-b0,$(B0_DIR)/$(1)/5_4_fill.odb,final.gds,$(ROUTE_SETUP) flow/scripts/save_image.tcl flow/scripts/stream_gds.py $(4),:: $$(call B0_ENV,$(1)) $$(KLAYOUT_STREAM)))
 $(eval $(call b0_stage_rule,report,$(1),b0_report,final-$(1)-b0,$(B0_DIR)/$(1)/final.odb,reports/b0_report.txt,$(ROUTE_SETUP) $(B0_DIR)/$(1)/reports/b0_eco_endpoints.tsv))
 

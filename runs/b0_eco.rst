@@ -705,3 +705,85 @@ three rounds with the same figures in its log (after setup repair +8.8,
 DEF that sign-off exported from b0_level_9's database in
 level_b0_signoff_10 (``cmp``). So level_b0_signoff_10 stands for
 b0_level_10; sign-off was not run again.
+
+The adjacency's B0 on adjacency_route_14
+----------------------------------------
+
+The first start (b0_adjacency_1, ``make b0-nhr_adjacency THREADS=4
+B0_AFTER_A0=0`` at 45606de, on adj_signoff_8's extraction) read the signed-off
+adjacency against B0's limits and was stopped in the whole route of its
+first round, whose count was already over the bar:
+
+::
+
+  A0 with B0 constraints, slow corner: setup WNS 10.2 ps, TNS 0.0 ps, hold WNS 4.9 ps, TNS 0.0 ps
+  A0 with B0 constraints, fast corner: setup WNS 86.6 ps, TNS 0.0 ps, hold WNS 3.2 ps, TNS 0.0 ps
+  A0 with B0 constraints: 1337 pins over the transition limit, worst 176.4 ps
+  [INFO RSZ-0034] Found 908 slew violations.
+  [INFO RSZ-0038] Inserted 1199 buffers in 880 nets.
+  ECO: 1217 cells added, 82 resized, flip-flops 3714 before and 3714 after
+
+1,299 changed cells are 6.6% of the 19,645 instances. The pins over
+120 ps lie on 415 nets, so one change a net would do. Probes on a copy of
+the final database with sign-off's parasitics (two threads, not flow
+runs) compared the cures:
+
+=================================================  =====================  ==================
+cure                                               pins over 120 ps left  changes
+=================================================  =====================  ==================
+every driver of those nets to SLVT                 807                    288
+sizing the drivers (upsize_slew_drivers, 3 passes) 108                    495 sized
+sizing, then repair_design at its 10% margin       (its own count: 689)   886 added, 405 sized
+sizing, then the later rounds' split_slew_nets     17 (worst 141.0 ps)    62 added, 396 sized
+=================================================  =====================  ==================
+
+b0_adjacency_2 (``make b0-nhr_adjacency THREADS=8 B0_AFTER_A0=0``) sized
+the drivers first and split the rest in its first round, and kept
+repair_design for the level:
+
+::
+
+  B0 ECO round 1: 495 drivers upsized for transition
+  B0 ECO round 1: 43 nets split for transition
+  After short-branch delays, fast corner: setup WNS 94.5 ps, TNS 0.0 ps, hold WNS 5.1 ps, TNS 0.0 ps
+  After setup repair, slow corner: setup WNS 11.0 ps, TNS 0.0 ps, hold WNS 10.1 ps, TNS 0.0 ps
+  After repair: 17 pins over the transition limit, worst 141.0 ps
+  ECO: 62 cells added, 396 resized, flip-flops 3714 before and 3714 after
+
+458 changed cells, 2.33%. Its whole route converged far more slowly than
+the A0 whole route of the same block, and late iterations ran on one or
+two cores (a 9-minute iteration took 15 minutes of CPU):
+
+==========  =======  ===================================
+iteration   A0       b0_adjacency_2
+==========  =======  ===================================
+0           21,875   23,985
+5           772      1,938
+10          86       952
+15          43       298
+16          19       258
+17          19       997
+20          10       208 (stopped in the 21st)
+==========  =======  ===================================
+
+The A0 route reached 1 violation in its 32nd iteration. The 458
+changes include 396 sized cells, most of them wider, in the liveness
+column where A0 was hardest to route. The run was stopped so that the
+first round changes fewer outlines: a probe of the first round (scratch
+copy, two threads) that swapped the flavour of the drivers first
+(``swap_slew_flavours`` with 5 ps of hold kept) took 387 swaps to bring
+the pins over 120 ps from 1,337 to 303, then sized 202 drivers and split
+24 nets, leaving 7 pins over (worst 141.0 ps) with setup +11.0 ps at SS
+and hold +5.1 ps at FF: 455 changed cells again, but 245 new or wider
+outlines instead of 458.
+
+So the blocks in ``B0_FLAVOUR`` (the adjacency) now begin the ECO with a
+round by flavour alone on the A0 database (``flow/scripts/b0_flavour.tcl``,
+``B0_FLAVOUR_STEP=start``), repair transitions in the sizing round as the
+later rounds do (``ECO_UPSIZE_FIRST``: drivers sized, nets of the largest
+drivers split), and end with one more round by flavour alone on that
+round's extraction (``B0_FLAVOUR_STEP=end``: hold by slower flavours on
+the paths under zero, then setup and transition by faster ones, every
+wire kept) instead of two more sizing rounds, each of which would route
+every signal net again. repair_design stays in the level's first round,
+whose commands and result are unchanged.

@@ -162,8 +162,15 @@ proc split_slew_nets {} {
 # already the largest, so that nearly every net keeps the parasitics
 # extracted from the previous round's result (upsize_slew_drivers in
 # eco_route.tcl).
+# Blocks with ECO_UPSIZE_FIRST repair in the first round as in the later
+# ones. On the adjacency, with 1,342 pins over the limit on 415 nets,
+# repair_design inserted 1,199 buffers in 880 nets and the ECO changed 6.6%
+# of the instances; after 495 drivers were sized, it still inserted 867
+# buffers in 680 nets at its 10% margin on its own wire estimates, where
+# the extracted parasitics left 108 pins over the limit (probes on
+# adjacency_route_14's final database).
 global_route -start_incremental
-if { $round == 1 } {
+if { $round == 1 && ![info exists ::env(ECO_UPSIZE_FIRST)] } {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
 } else {
   puts "B0 ECO round $round: [upsize_slew_drivers] drivers upsized for transition"
