@@ -706,6 +706,18 @@ DEF that sign-off exported from b0_level_9's database in
 level_b0_signoff_10 (``cmp``). So level_b0_signoff_10 stands for
 b0_level_10; sign-off was not run again.
 
+The level with the adjacency's changes (b0_level_11)
+----------------------------------------------------
+
+``make b0-nhr_level THREADS=4 B0_AFTER_A0=0`` ran the level's ECO again
+after ``b0_eco.tcl`` gained the adjacency's first-round branch (326ac8e),
+which the level does not take. Its final DEF is byte-identical (cmp) to
+b0_level_10's, which sign-off exported in level_b0_signoff_10, so that
+sign-off stands for it. A first start beside the adjacency's ECO and two
+sign-off runs was ended by the kernel's out-of-memory killer (the
+machine's 47 GB); the runs since keep at most two routing sessions side
+by side.
+
 The adjacency's B0 on adjacency_route_14
 ----------------------------------------
 
@@ -787,3 +799,64 @@ the paths under zero, then setup and transition by faster ones, every
 wire kept) instead of two more sizing rounds, each of which would route
 every signal net again. repair_design stays in the level's first round,
 whose commands and result are unchanged.
+
+b0_adjacency_3 (``make b0-nhr_adjacency THREADS=12 B0_AFTER_A0=0`` at
+326ac8e) ran the new rounds. The start swapped 387 drivers' flavours
+(1,337 to 303 pins over 120 ps, setup +10.2 ps at SS and hold +3.2 ps at
+FF unchanged), and the sizing round sized 202 drivers, split 24 nets,
+added 18 hold buffers and 1 short-branch delay cell, and left 7 pins over
+by its own timing:
+
+::
+
+  ECO: 43 cells added, 138 resized, flip-flops 3714 before and 3714 after
+  ECO: 0 unchanged cells moved in legalization
+  B0 ECO round 1: wires taken off 18933 signal nets; clock nets keep theirs
+  B0 ECO round 1: 0 router violations left
+  [INFO DRT-0267] cpu time = 05:35:26, elapsed time = 00:56:45, memory = 14477.38 (MB), peak = 18251.79 (MB)
+
+The whole route converged as A0's did (22,597, 5,182, 3,278 ... 27 at the
+13th iteration, 3 from the 21st, 0 at the 33rd). On its extraction the
+end round found what the route had moved:
+
+::
+
+  B0 flavour round (end), slow corner: setup WNS -32.6 ps, TNS -47.2 ps, hold WNS 8.5 ps, TNS 0.0 ps
+  B0 flavour round (end), fast corner: setup WNS 79.4 ps, TNS 0.0 ps, hold WNS 2.1 ps, TNS 0.0 ps
+  Route repair round 2: 30 flavour swaps on data paths; setup WNS 10.1 ps, TNS 0.0 ps at SS; hold WNS 8.5 ps SS, 2.1 ps FF
+  B0 flavour round: 43 flavour swaps for transition
+  B0 flavour round: 130 pins over the transition limit, worst 162.7 ps
+
+``scripts/check_eco_count --build build nhr_level nhr_adjacency``:
+
+::
+
+  check_eco_count: nhr_adjacency: 19645 standard cells in A0; 43 added, 480 resized, 0 moved, 0 removed
+  check_eco_count: pass nhr_adjacency: 523 changed instances, 2.66% of 19645 (at most 4%), no new flip-flop
+
+Setup and hold close, and the count is within its budget, but 130 pins
+stay over the B0 transition limit. The flavour start and the sizing
+round repaired to the limit itself, where the level's first round
+repairs to 10% under it: the start left many pins just under 120 ps, and
+the whole route, which changes every net's wire, took them over. The
+next run repairs to a margin in both (a tighter max_transition while
+they run), and the end round sizes in place where flavour is not
+enough; not done in this session.
+
+adj_b0_signoff_1 (``signoff run signoff/nhr_adjacency_b0.toml -j 14``)
+failed on electrical and on record (no row for the configuration yet);
+every other check passes, the frozen check with 0 changes to the logic,
+ports, pins, pin order, outline and clock tree, and equivalence with the
+frozen RTL. Setup +10.5 ps at SS and +91.9 ps at FF, hold +8.5 ps at SS
+and +3.8 ps at FF, IR 0.267%, DRC 0, 0 router violations, 19,688 cells:
+
+::
+
+  FAIL  electrical   7 of 13 items passed, 74 s
+        fail slew/func/SS: 130 pins over; worst _12698_/A2 0.1627 ns (at most 0.12), _12748_/A2 0.1621 ns (at most 0.12)
+        fail slew/func/TT: 30 pins over; worst _12698_/A2 0.1598 ns (at most 0.12), _12748_/A2 0.1591 ns (at most 0.12)
+        fail slew/func/FF: 28 pins over; worst _12698_/A2 0.1623 ns (at most 0.12), _12748_/A2 0.1616 ns (at most 0.12)
+
+adj_b0_signoff_2 ran it again with ``--record``, which wrote the
+configuration's figures into ``runs/signoff.csv``: SIGNOFF OPEN on
+electrical alone, with its pending row.

@@ -109,3 +109,8 @@ top_route_3,wewak_nhr,final (route-wewak_nhr),func,23.9,0.0,9.9,0,0,2298.4,16375
 top_route_3,wewak_nhr,signoff whole run,func,23.9,,9.9,,0,2298.4,16375,73.4,"top_signoff_4 (-j 6): FAIL on levels (nhr_level's GDS written again after level_signoff_15) and record (cell area; power without the levels' own runs); level_signoff_16 (signoff run signoff/nhr_level.toml -j 4) PASS on the present level GDS, figures of level_signoff_15; top_signoff_5 (-j 4): every check passes but the stale pending row wewak_nhr:levels, since removed; setup +23.9 / +267.4, hold +25.6 / +9.9, shift setup +235.4 / +480.1, IR 0.944%, DRC 0, power 243.0 mW"
 top_route_3,wewak_nhr,flat timing and check_targets,func,21.1,0.0,-0.3,,,,,,"scripts/flat_timing --jobs 4: setup +21.1 SS / +273.5 FF, shift +231.1 / +460.2, hold +9.9 SS / -0.3 FF (1 endpoint, u_ingress_lane1.t2_signature[45] to u_level_service/u_lane1.c1_chain[59]); clk insertion 642.6 ps (missed), skew 87.3 ps; check_targets wewak_nhr: insertion missed, SLVT 10.2%, hold buffers 9.99%, B0 forecast 2.32%"
 top_route_3,wewak_nhr,signoff whole run,func,23.9,,9.9,,0,2298.4,16375,73.4,"top_signoff_6 (signoff run signoff/wewak_nhr.toml -j 6) after the pending row was removed: SIGNOFF PASS, 30 checks; figures of top_signoff_5"
+b0_level_11,nhr_level,B0 ECO (make b0-nhr_level),func,7.3,0.0,5.0,,0,,,,make b0-nhr_level THREADS=4 B0_AFTER_A0=0 with b0_eco.tcl at 326ac8e: final DEF byte-identical to b0_level_10's (cmp); level_b0_signoff_10 stands; a first start was ended by the out-of-memory killer
+b0_adjacency_1,nhr_adjacency,B0 ECO round 1 (stopped),func,,,,,,,,,"make b0-nhr_adjacency THREADS=4 B0_AFTER_A0=0 at 45606de: 1,337 pins over 120 ps; repair_design inserted 1,199 buffers; ECO 1,217 added, 82 resized (6.6%); stopped in the whole route"
+b0_adjacency_2,nhr_adjacency,B0 ECO round 1 route (stopped),func,11.0,0.0,5.1,,208,,,,"make b0-nhr_adjacency THREADS=8 B0_AFTER_A0=0: drivers sized first (495), 43 nets split, 17 pins over; 62 added, 396 resized (2.33%); whole route at 208 violations after its 20th iteration, stopped"
+b0_adjacency_3,nhr_adjacency,B0 ECO through report (make b0-nhr_adjacency),func,10.1,0.0,2.1,,0,3144.4,19688,55.2,"make b0-nhr_adjacency THREADS=12 B0_AFTER_A0=0 at 326ac8e: flavour start 387 swaps (1,337 to 303 pins over), sizing round 202 sized, 24 split, 18 hold buffers; whole route 0 violations at its 33rd iteration; end round 30 setup and 43 transition swaps; 130 pins over 120 ps (worst 162.7); check_eco_count 523 changed (2.66%), no new flip-flop"
+b0_adjacency_3,nhr_adjacency,B0 signoff whole run,func,10.5,,3.8,,0,3144.4,19688,55.2,"adj_b0_signoff_1 (signoff run signoff/nhr_adjacency_b0.toml -j 14): FAIL on electrical (130 pins over 120 ps at SS, 30 TT, 28 FF) and record (no row yet); frozen, equiv, slack, routing, DRC, LVS, IR 0.267% pass; adj_b0_signoff_2 with --record"

@@ -15,6 +15,23 @@ nhr_adjacency,setup_slack_ns,0.008024
 nhr_adjacency,synth_cells,13336
 nhr_adjacency,timed_endpoints,16738
 nhr_adjacency,wire_length_um,330101
+nhr_adjacency_b0,bench_latency_cycles,45
+nhr_adjacency_b0,bench_lookups_per_cycle,2
+nhr_adjacency_b0,bench_window_end_ns,16503
+nhr_adjacency_b0,bench_window_start_ns,14725
+nhr_adjacency_b0,cell_area_um2,3144.44
+nhr_adjacency_b0,core_area_um2,16042.4
+nhr_adjacency_b0,die_area_um2,16240.5
+nhr_adjacency_b0,eco_changes_pct,3.00331
+nhr_adjacency_b0,excepted_endpoints,0
+nhr_adjacency_b0,exceptions,4
+nhr_adjacency_b0,hold_slack_ns,0.003797
+nhr_adjacency_b0,period_ns,0.888889
+nhr_adjacency_b0,power_mw,30.9961
+nhr_adjacency_b0,setup_slack_ns,0.010517
+nhr_adjacency_b0,synth_cells,13336
+nhr_adjacency_b0,timed_endpoints,16738
+nhr_adjacency_b0,wire_length_um,330516
 nhr_level,bench_latency_cycles,45
 nhr_level,bench_lookups_per_cycle,2
 nhr_level,bench_window_end_ns,16503

@@ -64,18 +64,28 @@ without changing their stamps).
   source (642.6 ps against 595 ps), and passes the skew across the
   hierarchy (87.3 ps), SLVT (10.2%), hold buffers (9.99%) and the B0
   forecast (2.32%) (`runs/wewak_nhr_route.rst`).
-- B0: the ECO stage (`make b0-BLOCK`) runs three rounds, the later two on
-  the previous round's extraction, sizing drivers and splitting the nets
-  whose drivers are already the largest of their family. The level's B0
-  is signed off: level_b0_signoff_10 on b0_level_9 (on level_route_8),
-  SIGNOFF PASS with the figures of level_b0_signoff_6 to 9: 772 instances
-  changed (3.50% by `scripts/check_eco_count`, 3.66% by sign-off's count,
-  no new flip-flop), setup +6.7 ps at SS, hold +5.0 ps at FF and no pin
-  over 120 ps (`runs/b0_eco.rst`). b0_level_10, run again after the ECO's
-  setup trigger was corrected to compare in ps (1315934), gave a DEF
-  byte-identical to the one sign-off exported in level_b0_signoff_10, so
-  that sign-off stands for it. The adjacency's and the top's B0 were
-  not run, since their A0 is not signed off. Release 1.0 is not recorded.
+- B0: the ECO stage (`make b0-BLOCK`) runs three rounds on the level and
+  the top, the later two on the previous round's extraction, sizing
+  drivers and splitting the nets whose drivers are already the largest
+  of their family. The level's B0 is signed off: level_b0_signoff_10 on
+  b0_level_9 (on level_route_8), SIGNOFF PASS with the figures of
+  level_b0_signoff_6 to 9: 772 instances changed (3.50% by
+  `scripts/check_eco_count`, 3.66% by sign-off's count, no new
+  flip-flop), setup +6.7 ps at SS, hold +5.0 ps at FF and no pin over
+  120 ps. b0_level_11, run again after the ECO gained the adjacency's
+  branch (326ac8e), gave a DEF byte-identical to the one sign-off
+  exported in level_b0_signoff_10, so that sign-off stands for it. The
+  adjacency, whose sizing rounds route every signal net again, takes a
+  round by flavour alone on the A0 database, one sizing round that sizes
+  drivers before it buffers, and a round by flavour alone on its
+  extraction (`flow/scripts/b0_flavour.tcl`). Its B0, b0_adjacency_3,
+  changed 523 instances (2.66%, no new flip-flop), routed with 0
+  violations and passes setup (+10.5 ps at SS), hold (+3.8 ps at FF), the
+  frozen check and equivalence, but 130 pins stay over 120 ps at SS
+  (worst 162.7 ps): adj_b0_signoff_2 is SIGNOFF OPEN on electrical alone
+  (`runs/b0_eco.rst`). The top's B0 was not
+  run, since it reads the adjacency's B0 views. Release 1.0 is not
+  recorded.
 
 The stamps of the build stages carry the thread count, so a build at
 another count runs the stages again: the recorded partition runs use
@@ -177,13 +187,13 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
 
 | B0 figure | limit | `nhr_level` | `nhr_adjacency` | `wewak_nhr` |
 |---|---|---|---|---|
-| run | | b0_level_5, level_b0_signoff_6 (equal in level_b0_signoff_10 on b0_level_9) | not run | not run |
-| sign-off verdict | SIGNOFF PASS | PASS | | |
-| setup WNS, SS / FF | at least 0 (25 ps uncertainty) | +6.7 / +107.1 ps | | |
-| hold WNS, SS / FF | at least 0 (10 ps uncertainty) | +24.4 / +5.0 ps | | |
-| worst data transition | 120 ps | no pin over at SS (119.9 ps in the flow's final timing) | | |
-| instances changed against A0 | at most 4%, no new flip-flop | 772 (3.50%; 3.66% by sign-off), 0 new flip-flops | | |
-| static IR drop | 0.75% | 0.589% | | |
+| run | | b0_level_5, level_b0_signoff_6 (equal in level_b0_signoff_10 on b0_level_9; b0_level_11 byte-identical) | b0_adjacency_3, adj_b0_signoff_1 and 2 | not run |
+| sign-off verdict | SIGNOFF PASS | PASS | OPEN on electrical (adj_b0_signoff_2) | |
+| setup WNS, SS / FF | at least 0 (25 ps uncertainty) | +6.7 / +107.1 ps | +10.5 / +91.9 ps | |
+| hold WNS, SS / FF | at least 0 (10 ps uncertainty) | +24.4 / +5.0 ps | +8.5 / +3.8 ps | |
+| worst data transition | 120 ps | no pin over at SS (119.9 ps in the flow's final timing) | 162.7 ps, 130 pins over at SS (missed) | |
+| instances changed against A0 | at most 4%, no new flip-flop | 772 (3.50%; 3.66% by sign-off), 0 new flip-flops | 523 (2.66%), 0 new flip-flops | |
+| static IR drop | 0.75% | 0.589% | 0.267% | |
 
 ## Open items
 
@@ -217,9 +227,15 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
   the top would only move the miss; the cure is the scheduling of the
   partition feeds against the partitions' input hold, not tried
   (`runs/wewak_nhr_route.rst`).
-- B0: the adjacency's and the top's B0 were not run (forecasts 3.41% of the
-  adjacency's instances and 2.46% of the top's).
-  The level's worst B0 transition stands at 119.9 ps, with no margin.
+- B0: the adjacency's B0 (b0_adjacency_3) misses the 120 ps transition
+  limit on 130 pins at SS (worst 162.7 ps). Its flavour start and sizing
+  round repaired to the limit itself, and the whole route after them,
+  which changes every net's wire, took the pins left just under it over;
+  the end round by flavour alone mended only part. Next: repair both to
+  a margin under the limit, as the level's first round does, and size in
+  place in the end round. The top's B0 was not run (forecast 2.32% of
+  its instances). The level's worst B0 transition stands at 119.9 ps,
+  with no margin.
 - Macro enables: sign-off's design check rejects a bench that reaches
   inside the design, so the sign-off mutants that enable an unused SRAM
   read still survive its bench. The project's macro enable check
