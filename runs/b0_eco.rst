@@ -860,3 +860,13 @@ and +3.8 ps at FF, IR 0.267%, DRC 0, 0 router violations, 19,688 cells:
 adj_b0_signoff_2 ran it again with ``--record``, which wrote the
 configuration's figures into ``runs/signoff.csv``: SIGNOFF OPEN on
 electrical alone, with its pending row.
+
+A read of b0_adjacency_3's final database with its final extraction (a
+scratch STA session, four threads) puts the 130 pins on 52 nets: 51 are
+driven by cells that are already SLVT, 48 of them buffers (BUFx2 to
+BUFx12, mostly BUFx3 and BUFx5), one by an input port, and none is a net
+that the ECO split. So the
+pins over are on nets that the start's flavour swaps brought just under
+the limit and the whole route took over again; the fanouts reach 48
+(net6464). Sizing those drivers, or a margin of about 20% in the start
+and the sizing round, would cover them.
