@@ -125,7 +125,11 @@ a transition or hold miss, and ends with its result extracted again and
 repaired by flavour alone (`flow/scripts/route_flavour.tcl`); both repair
 rounds of the adjacency first slow the worst capture clocks by flavour on
 the routed tree (useful skew, `skew_routed_setup`), within the port
-window (`runs/nhr_adjacency_route.rst`).
+window (`runs/nhr_adjacency_route.rst`); the adjacency's fill stage takes
+out a strap via stack that the router left in violation beside a signal
+wire where its rail keeps other stacks (`flow/scripts/supply_trim.tcl`);
+the adjacency's B0 runs a round by flavour alone before and after one
+sizing round (`flow/scripts/b0_flavour.tcl`, `runs/b0_eco.rst`).
 
 RTL freeze: the RTL was frozen at commit 382129f. Two changes followed, both
 in the adjacency, each named with the report that called for it
