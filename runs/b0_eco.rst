@@ -870,3 +870,6 @@ pins over are on nets that the start's flavour swaps brought just under
 the limit and the whole route took over again; the fanouts reach 48
 (net6464). Sizing those drivers, or a margin of about 20% in the start
 and the sizing round, would cover them.
+
+``runs/nhr_adjacency_b0_routed.png`` is b0_adjacency_3's routed picture,
+written by its B0 final stage.

@@ -254,3 +254,6 @@ top_signoff_6 (``signoff run signoff/wewak_nhr.toml -j 6``), the whole
 run after the pending row was removed, is SIGNOFF PASS: 30 checks pass,
 with frozen, antenna, rebuilt and faults not applicable, and the figures
 of top_signoff_5 (power 243.0 mW with each level's own run).
+
+``runs/wewak_nhr_routed.png`` is now top_route_3's routed picture, written
+by its final stage.

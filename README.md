@@ -9,7 +9,7 @@ macros, one copy per lane, and are written over APB4. The block is built for
 ASAP7 at 1.125 GHz as four level partitions and an adjacency partition under
 a top.
 
-![Top level after routing on the partitions' locked outlines (top_route_2): the four levels and the adjacency in chain order](runs/wewak_nhr_routed.png)
+![Top level after routing on the partitions' locked outlines (top_route_3): the four levels and the adjacency in chain order](runs/wewak_nhr_routed.png)
 
 ## Status
 
@@ -83,7 +83,8 @@ without changing their stamps).
   violations and passes setup (+10.5 ps at SS), hold (+3.8 ps at FF), the
   frozen check and equivalence, but 130 pins stay over 120 ps at SS
   (worst 162.7 ps): adj_b0_signoff_2 is SIGNOFF OPEN on electrical alone
-  (`runs/b0_eco.rst`). The top's B0 was not
+  (`runs/b0_eco.rst`; routed picture
+  `runs/nhr_adjacency_b0_routed.png`). The top's B0 was not
   run, since it reads the adjacency's B0 views. Release 1.0 is not
   recorded.
 
