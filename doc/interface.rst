@@ -71,17 +71,22 @@ on access.
                                       accepted
    ``STATUS`` 2       in reset ?      the core domain is in reset, as seen in the
                                       APB domain
-   ``STATUS`` 3       corr.    0      the last table read corrected an error
+   ``STATUS`` 3       corr.    0      the last table read corrected an error,
+                                      and a liveness or counter read clears it
    ``STATUS`` 4       uncorr.  0      the last table read found an uncorrectable
-                                      error
+                                      error, and a liveness or counter read
+                                      clears it
    ``CMD``    2:0     op       --     write only; starts a command
    ``CMD``    3       raw      --     write only; no check-bit handling
+   ``CMD``    31:4    --       --     ignored
    ``ADDR``   8:0     word     0      word address
    ``ADDR``   18:16   part.    0      partition
    ``ADDR``   22:20   table    0      table
    ``ADDR``   24      lane     0      lane of a table read
    ``WDATAn`` 31:0    data     0      write data
-   ``RDATAn`` 31:0    data     0      data of the last read command
+   ``RDATAn`` 31:0    data     0      data of the last read command. A read
+                                      command sets every ``RDATA`` register,
+                                      and those it does not fill read as zero.
    ========== ======= ======== ====== ===========================================
 
 ``STATUS`` bit 2 follows the core domain's reset through two ``apb_pclk``
@@ -92,10 +97,13 @@ Transfers
 
 Every transfer except a ``CMD`` write takes the two cycles of APB4 (setup and
 access) with ``PREADY`` high. A valid ``CMD`` write holds ``PREADY`` low in
-its access phase for about three to five ``apb_pclk`` cycles, until the core
-domain has accepted the command or reported that it is in reset. A ``CMD``
-with an invalid operation or ``ADDR``, or while busy, completes at once with
-PSLVERR.
+its access phase until the core domain has accepted the command or reported
+that it is in reset. At the rated clocks an accepted ``CMD`` waits exactly
+three ``apb_pclk`` cycles with ``PREADY`` low. A ``CMD`` that is refused
+because the core domain is in reset waits one to three cycles, and one cycle
+when the APB domain already sees the core domain in reset (``STATUS`` bit 2
+set). A ``CMD`` with an invalid operation or ``ADDR``, or while busy,
+completes at once with PSLVERR.
 
 .. table:: ``CMD`` outcomes
 
@@ -112,6 +120,13 @@ A command ends when ``STATUS.busy`` falls. A table write ends when both lane
 copies are written, a read when ``RDATA`` and ``STATUS`` bits 3 and 4 hold the
 word read. Software polls ``STATUS`` and reads ``RDATA`` once busy is low.
 
+A table read or write waits for a cycle without a request on each lane that
+it acts on. The upstream leaves at least one such cycle in every 64
+consecutive cycles per lane. Without one the command stays busy. The lanes
+wait independently, so each acts at most 63 ``clk`` cycles later than with
+no lookups, and busy falls at most 11 ``apb_pclk`` cycles (110 ns) after the
+edge that completes the ``CMD``.
+
 Collisions
 ----------
 
@@ -125,7 +140,7 @@ Collisions
                                             lookup in flight during the write may see
                                             the old or the new word.
    the two lane copies during a write       Each lane writes in its own first idle
-                                            slot, so for up to about 64 cycles one
+                                            slot, so for up to 63 cycles one
                                             lane may resolve with the new word and
                                             the other with the old. Both hold the new
                                             word when busy falls.
@@ -151,7 +166,9 @@ Collisions
                                             command ends in the core domain without
                                             an acknowledge. Busy stays set until the
                                             core domain is idle, and a ``CMD`` until
-                                            then gets PSLVERR.
+                                            then gets PSLVERR. A ``CMD`` in its wait
+                                            when ``apb_presetn`` falls may still be
+                                            accepted, and then runs to its end.
    back-to-back transfers                   Each transfer completes on its own. A
                                             ``STATUS`` read right after an OKAY
                                             ``CMD`` shows busy. ``ADDR`` and

@@ -458,12 +458,14 @@ domain.
    0x02C    ``RDATA3``  RO     bits 127:96
    ======== =========== ====== =====================================================
 
-Bits of ``ADDR`` outside its fields read as zero. ``PSTRB`` selects the bytes
-written in ``ADDR`` and ``WDATA0`` to ``WDATA3``. ``PPROT`` is ignored. Every
-register but ``CMD`` completes without wait states.
+Bits of ``ADDR`` and ``STATUS`` outside their fields read as zero. ``PSTRB``
+selects the bytes written in ``ADDR`` and ``WDATA0`` to ``WDATA3``. A ``CMD``
+write ignores ``PSTRB``. ``PPROT`` is ignored. Every register but ``CMD``
+completes without wait states.
 
 A transfer completes with PSLVERR and has no effect when it reads ``CMD``,
-writes a read-only register, or uses an offset outside the map.
+writes a read-only register, or uses an offset outside the map. An offset
+that is not a multiple of four is outside the map.
 
 ``PREADY`` is high except while a ``CMD`` transfer waits for the core domain
 and while the APB domain is in reset. ``PSLVERR`` and ``PRDATA`` are zero
@@ -502,10 +504,11 @@ word takes bits 25:0 of ``WDATAk``, and adjacency entry *h* takes bits 56:0 of
 and is stored as given (a group entry uses ``WDATA1:WDATA0``). A read returns
 the same layout in ``RDATA``: corrected data bits with other bits zero, or the
 coded word with raw set. Either way the read sets ``STATUS`` bits 3 and 4
-from the codes of the word read. Liveness bit *n* is bit ``n mod 32`` of
-liveness word ``n / 32``, and one means live.
+from the codes of the word read. Liveness and counter commands ignore raw.
+Liveness bit *n* is bit ``n mod 32`` of liveness word ``n / 32``, and one
+means live.
 
-Each lane counter is 16 bits and saturates. The top keeps one corrected and
+Each counter is 16 bits and saturates. The top keeps one corrected and
 one uncorrectable counter for each partition, and adds up to four events a
 cycle to each.
 
@@ -565,9 +568,10 @@ effect at the sixth ``clk`` edge after it falls, and results of requests
 taken before then still leave until that edge. After ``rst_n`` rises,
 requests are taken from the sixth ``clk`` edge on. An upstream that starts
 eight edges after the rise is always served. Counter commands ignore the word
-and lane fields of ``ADDR``. A table read with an uncorrectable error returns
-the stored data bits as read. A dropped result carries the depth and the
-packed stack that the lookup had when it was dropped.
+and lane fields of ``ADDR``. Liveness commands ignore the lane field. A table
+read with an uncorrectable error returns the stored data bits as read. A
+dropped result carries the depth and the packed stack that the lookup had
+when it was dropped.
 
 ``apb_presetn`` passes a two-stage synchronizer in the ``apb_pclk`` domain.
 An APB reset returns the registers to zero, drops request and go, and holds
@@ -669,12 +673,14 @@ pin is on the west edge at mid-height, between the lanes. Signals route on M2
 to M6.
 
 The top places the partitions in a west-to-east row in chain order (service,
-tunnel, LSP, LAG, adjacency) with channels of 10.42 um. Requests enter on the
+tunnel, LSP, LAG, adjacency) with channels of 10.152 um between them, and of
+10.056 um and 10.002 um to the west and east regions. Requests enter on the
 west edge and results leave on the east edge. APB, scan, clocks and resets
 enter on the north edge. The ingress sits in a 15 um west region, the egress
 in a 15 um east region, and the APB registers, command engine, counters and
 reset pipeline in a north strip above the partitions' north pins. The die is
-387.29 x 388.26 um. Signals route on M2 to M7, and M8 and M9 carry only power.
+405.216 x 388.260 um (157,329 um2). Signals route on M2 to M7, and M8 and M9
+carry only power.
 
 Power grid
 ----------
