@@ -126,8 +126,9 @@ from a second reading of the plan against the requirements.
      - A hash of the form P(signature) XOR K(seed) meets the plan's rule, yet
        every flow that took one member of a two-slot group takes the same
        member of the next two-slot group, whatever the seeds.
-     - The seed selects which mixed signature bits form each hash bit (a
-       seed-dependent mask on every term of every hash bit), so different
-       seeds draw on different bits.
-     - Bench run ``distribution``: the joint choice over two levels in
-       series is checked against a uniform split.
+     - The seed sets a multiplier of the upper half of the mixed signature
+       in GF(2^32), and two seeds differ by a non-zero field element, so
+       the hashes of two levels with different seeds are independent.
+     - Bench run ``distribution``: the joint choice of every pair of levels
+       on six paths with patterned and random seeds is checked against the
+       product of the two levels' member shares.

@@ -161,18 +161,26 @@ into a 32-bit hash *H*. Indices below wrap modulo the word width.
 
 1. The seed-free mix is ``T[j] = S[j] ^ (~S[j+1] & S[j+2])`` for *j* from 0
    to 63.
-2. The seed chooses which mixed bits form each hash bit. For *i* from 0 to 31
-   and *j* from 0 to 63, the mask bit is
-   ``M[i][j] = K[(i+j) mod 64] ^ s[(i + 5*j) mod 24]``, with the constant
-   ``K = 0x9E3779B97F4A7C15``, and ``L[i]`` is the XOR over *j* of
-   ``T[j] & M[i][j]``.
+2. The seed sets the multiplier ``a = 0x9E3779B9 ^ s``, with *s* in bits
+   23:0. The linear hash is ``L = T[31:0] ^ (a * T[63:32])``, where the
+   product is taken in GF(2\ :sup:`32`) modulo the irreducible polynomial
+   x\ :sup:`32` + x\ :sup:`7` + x\ :sup:`3` + x\ :sup:`2` + 1. Bit *k* of
+   a word is the coefficient of x\ :sup:`k`, so the product is the
+   carry-less product of the two words reduced by ``0x1_0000_008D``.
 3. ``H[i] = L[i] ^ (~L[i+1] & L[i+2])`` for *i* from 0 to 31.
 
-Because 5 and 24 are coprime, two different seeds give different masks for
-every hash bit, so two levels with different seeds select members from
-different signature bits. Two groups on one path that share a seed choose
-alike, and software gives each group of a path its own seed. The hash is not
-a linear function of ``S ^ s``.
+For example, ``T = 0x0123456789ABCDEF`` with seed 0 gives
+``H = 0x22E9916F``, and ``T = 0xDEADBEEFCAFEF00D`` with seed ``0x5A5A5A``
+gives ``H = 0xEDD65BA9``.
+
+The multiplier is never zero, and the multipliers of two different seeds
+differ by a non-zero field element. The map from *T* to the linear hashes
+of two levels with different seeds is therefore one-to-one on all 64 bits,
+so for flows whose mixed signatures are spread evenly the two hashes are
+independent, and two levels in series choose members with the product of
+their shares at every slot count. Two groups on one path that share a seed
+choose alike, and software gives each group of a path its own seed. The
+hash is not a linear function of the signature.
 
 Member selection
 ----------------

@@ -18,8 +18,12 @@ CRC-64 signature, the seeded level hash, the member selection, the SEC-DED
 code and the walk through the four levels and the adjacency with every drop
 cause, the stage field, the status bits and the stack packing. Its code is its
 own: the signature is a sum of precomputed powers of x modulo the polynomial,
-and the check bits come from masks built out of the Hamming positions. It
-shares no function with ``nhr_pkg``.
+the level hash forms the whole carry-less product of the multiplier and the
+upper half before it reduces it, highest term first, and the check bits come
+from masks built out of the Hamming positions. It shares no function with
+``nhr_pkg``. When the model is built it computes the two examples of the
+specification (section Level hash), and a wrong value stops the run with an
+error.
 
 The model's tables change only when the testbench has seen a command end, that
 is when ``STATUS.busy`` reads low after an OKAY ``CMD``. A command that a reset may
@@ -208,15 +212,82 @@ Runs
        registers, counters, liveness and both lane copies.
      - R3
    * - ``+test=distribution``
-     - A two-slot service group above two two-slot tunnel groups that share
-       a seed different from the service seed, and 4,000 flows with random
-       keys. Each of the four joint choices must lie within 4.5 standard
-       deviations of the binomial spread (about 123 flows) of one quarter.
+     - Six paths of four levels with patterned and random seeds, at two,
+       three, 64 and 255 members a level, and about 4,000 flows with random
+       keys on each path. Every pair of levels of a path must choose its
+       members with the product of the two levels' member shares (section
+       Distribution run).
      - D2
 
 The runs draw their tables, keys and timing from the seed, so no test input
-files are kept. All ten runs together take about 7 s of wall time on the RTL,
-2 s of it in the ``ecc`` run.
+files are kept. In the sign-off command's bench check the ten runs together
+take 10 to 13 s of simulation on the RTL, 2 to 3 s of it in the ``ecc`` run
+and 1.3 to 2 s in the ``distribution`` run.
+
+Distribution run
+~~~~~~~~~~~~~~~~
+
+The distribution run checks that two levels in series choose their members
+independently. For a correct hash the flows that take index *i* of the first
+level and index *j* of the second are a share *p*\ :sub:`i` *q*\ :sub:`j`
+of all flows, where the share of an index is the fraction of the 65,536
+values of ``H[31:16]`` that the member selection maps to it.
+
+Each path has one root group and, on each later level, one group for each of
+up to four members of the level above. The groups of a level share one seed
+and one slot range, so the member that a flow takes on a level depends on its
+hash alone. Their encap indices and the eight adjacency entries under the LAG
+slots make the member choices visible in the results, which are checked
+against the model as in every run. The flows go to the six paths at random.
+
+.. table:: Paths of the distribution run
+
+   ==== ============== ===========================================================
+   path members        seeds, service to LAG
+   ==== ============== ===========================================================
+   0    2, 2, 2, 2     0x000000, 0xFFFFFF, 0x555555, 0xAAAAAA
+   1    2, 2, 3, 3     0xA5A5A5, 0x5A5A5A, 0x000000, 0xFFFFFF
+   2    2, 3, 2, 3     0x123456, 0xEDCBA9, two random seeds
+   3    255 a level    0x000000, 0x050505, 0xAAAAAA, 0x555555
+   4    2, 3, 3, 2     four random seeds
+   5    64 a level     four random seeds
+   ==== ============== ===========================================================
+
+All six pairs of levels of every path are judged, 36 pairs in all. The tests
+depend on the member counts of the pair.
+
+.. list-table:: Tests of one pair of levels
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Members a level
+     - Test
+     - Tolerance
+   * - up to 4
+     - every joint count against its expected count, *N p*\ :sub:`i`
+       *q*\ :sub:`j` for *N* flows on the path
+     - 4.5 standard deviations of the binomial spread
+   * - more than 4, equal counts
+     - chi-square of an 8 by 8 grid of index ranges
+     - 127.1 (63 degrees of freedom)
+   * - more than 4, equal counts
+     - chi-square of the index difference modulo the member count
+     - 368.7 for 255 members, 127.1 for 64
+   * - more than 4, equal counts
+     - flows with the same index on both levels
+     - 4.5 standard deviations of the binomial spread
+
+Each chi-square limit is the point that a chi-square of its degrees of
+freedom exceeds as rarely as a normal variable exceeds 4.5 standard
+deviations (about 3.4 in a million), by the approximation of Wilson and
+Hilferty. With about 4,000 flows a path, a correct hash exceeds the bound of
+a joint count or a chi-square with a chance of 3 to 8 in a million. The
+same-index count has a small expected count (16 flows at 255 members, 61 at
+64), which skews it, so its chance is 4 and 2 in 100,000. Over the 171 tests
+of a run (135 joint counts and 36 projections) a correct hash fails with a
+chance of about 0.14%. The run also fails when a path counts fewer than
+3,000 flows. The random seeds follow ``+seed``, so you can repeat the run
+with other random pairs by giving another seed.
 
 Mutants
 -------

@@ -69,7 +69,8 @@ package nhr_pkg;
 
   // hash constants
   localparam logic [63:0] CRC_POLY = 64'h42F0_E1EB_A9EA_3693;
-  localparam logic [63:0] HASH_MASK_CONST = 64'h9E37_79B9_7F4A_7C15;
+  localparam logic [31:0] HASH_SEED_CONST = 32'h9E37_79B9;
+  localparam logic [31:0] HASH_FIELD_POLY = 32'h0000_008D;
 
   // CRC-64 column of each key bit: x^(i+64) mod P
   typedef logic [128*64-1:0] crc_columns_t;
@@ -103,21 +104,22 @@ package nhr_pkg;
   endfunction
 
   // seeded hash of the mixed signature
-  // Mask row i is K rotated by i, XOR the seed taken at (i + 5j) mod 24. Since
-  // 25 = 1 mod 24, that seed pattern is one permuted seed rotated by 5i.
+  // The seed sets a multiplier in GF(2^32) modulo x^32 + x^7 + x^3 + x^2 + 1.
+  // Two seeds differ by a non-zero field element, so two levels with
+  // different seeds hash one signature independently.
   function automatic logic [31:0] hash_seeded(input logic [63:0] mixed, input logic [23:0] seed);
-    logic [23:0] permuted;
-    logic [95:0] seed_pattern;
-    logic [127:0] constant_pattern;
+    logic [31:0] multiplier;
+    logic [31:0] term;
+    logic [31:0] product;
     logic [31:0] linear;
-    for (int j = 0; j < 24; j++) begin
-      permuted[j] = seed[(5 * j) % 24];
+    multiplier = HASH_SEED_CONST ^ {8'd0, seed};
+    term = mixed[63:32];
+    product = '0;
+    for (int k = 0; k < 32; k++) begin
+      product = product ^ (term & {32{multiplier[k]}});
+      term = {term[30:0], 1'b0} ^ (term[31] ? HASH_FIELD_POLY : 32'd0);
     end
-    seed_pattern = {permuted, permuted, permuted, permuted};
-    constant_pattern = {HASH_MASK_CONST, HASH_MASK_CONST};
-    for (int i = 0; i < 32; i++) begin
-      linear[i] = ^(mixed & (constant_pattern[i +: 64] ^ seed_pattern[(5 * i) % 24 +: 64]));
-    end
+    linear = mixed[31:0] ^ product;
     return linear ^ (~{linear[0], linear[31:1]} & {linear[1:0], linear[31:2]});
   endfunction
 

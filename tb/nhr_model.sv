@@ -41,7 +41,6 @@ package nhr_model;
   int key_width = 128;
   int signature_width = 64;
   int hash_width = 32;
-  int seed_width = 24;
   int wide_data_width = 57;
   int narrow_data_width = 26;
   int table_words = 512;
@@ -49,7 +48,8 @@ package nhr_model;
   int level_count = 4;
 
   localparam logic [63:0] POLYNOMIAL = 64'h42F0E1EBA9EA3693;
-  localparam logic [63:0] MASK_CONSTANT = 64'h9E3779B97F4A7C15;
+  localparam logic [31:0] MULTIPLIER_CONSTANT = 32'h9E3779B9;
+  localparam logic [63:0] FIELD_POLYNOMIAL = 64'h1_0000_008D;
 
   // one word a lookup or a command touches
   function automatic int word_key(int partition, int table_code, int word);
@@ -150,7 +150,6 @@ package nhr_model;
     int wide_syndrome_bit [64];
     int narrow_syndrome_bit [32];
     logic [63:0] key_power [128];
-    logic [63:0] mask_rows [int];
 
     // Hamming position of data bit k, skipping the powers of two
     static function int data_position(int k);
@@ -234,33 +233,49 @@ package nhr_model;
       return sum;
     endfunction
 
-    // seeded level hash; the mask rows of a seed are kept once computed
-    function logic [31:0] level_hash(logic [63:0] signature_value, logic [23:0] seed);
+    // seed-free mix of the signature
+    function logic [63:0] mixed_signature(logic [63:0] signature_value);
       logic [63:0] mixed;
-      logic [63:0] row;
-      logic [31:0] linear;
-      logic [31:0] hash;
-      int key;
-      key = 32 * int'(seed);
-      if (!mask_rows.exists(key)) begin
-        for (int i = 0; i < hash_width; i++) begin
-          for (int j = 0; j < signature_width; j++) begin
-            row[j] = MASK_CONSTANT[(i + j) % signature_width] ^ seed[(i + 5 * j) % seed_width];
-          end
-          mask_rows[key + i] = row;
-        end
-      end
       for (int j = 0; j < signature_width; j++) begin
         mixed[j] = signature_value[j] ^ (~signature_value[(j + 1) % signature_width] &
                                          signature_value[(j + 2) % signature_width]);
       end
-      for (int i = 0; i < hash_width; i++) begin
-        linear[i] = ^(mixed & mask_rows[key + i]);
+      return mixed;
+    endfunction
+
+    // seeded hash of a mixed signature
+    function logic [31:0] seeded_hash(logic [63:0] mixed, logic [23:0] seed);
+      logic [63:0] multiplier;
+      logic [63:0] product;
+      logic [31:0] linear;
+      logic [31:0] hash;
+      multiplier = {32'h0, MULTIPLIER_CONSTANT ^ {8'h0, seed}};
+
+      // multiply the upper half without carries
+      product = '0;
+      for (int k = 0; k < hash_width; k++) begin
+        if (mixed[hash_width + k]) begin
+          product = product ^ (multiplier << k);
+        end
       end
+
+      // reduce by the field polynomial, highest term first
+      for (int k = 2 * hash_width - 2; k >= hash_width; k--) begin
+        if (product[k]) begin
+          product = product ^ (FIELD_POLYNOMIAL << (k - hash_width));
+        end
+      end
+
+      linear = mixed[31:0] ^ product[31:0];
       for (int i = 0; i < hash_width; i++) begin
         hash[i] = linear[i] ^ (~linear[(i + 1) % hash_width] & linear[(i + 2) % hash_width]);
       end
       return hash;
+    endfunction
+
+    // level hash of a signature
+    function logic [31:0] level_hash(logic [63:0] signature_value, logic [23:0] seed);
+      return seeded_hash(mixed_signature(signature_value), seed);
     endfunction
 
     // member index within a group
@@ -324,6 +339,13 @@ package nhr_model;
         end
       end
       core_reset();
+
+      // check the hash examples
+      if (seeded_hash(64'h0123456789ABCDEF, 24'h000000) !== 32'h22E9916F ||
+          seeded_hash(64'hDEADBEEFCAFEF00D, 24'h5A5A5A) !== 32'hEDD65BA9) begin
+        $error("level hash examples do not hold: %h %h", seeded_hash(64'h0123456789ABCDEF, 24'h000000),
+               seeded_hash(64'hDEADBEEFCAFEF00D, 24'h5A5A5A));
+      end
     endfunction
 
     // core reset: all live, counters zero, tables kept

@@ -11,6 +11,10 @@ module wewak_nhr_tb;
   localparam int APB_WAIT_LIMIT = 40;
   localparam int BUSY_POLL_LIMIT = 400;
 
+  // Each distribution test allows 4.5 standard deviations, so a correct hash
+  // fails one of the 171 tests of that run with a chance of about 0.14%.
+  localparam real DISTRIBUTION_SIGMAS = 4.5;
+
   // rst_n acts at this clk edge after it falls, and requests are taken from
   // this edge after it rises.
   localparam int RESET_EDGES = 6;
@@ -131,8 +135,8 @@ module wewak_nhr_tb;
   typedef struct {
     logic [95:0] result;
     longint send_cycle;
-    int member_service;
-    int member_tunnel;
+    int path;
+    int members;
   } expectation_t;
 
   expectation_t expected [2][$];
@@ -150,8 +154,11 @@ module wewak_nhr_tb;
   longint window_results;
   int latency_min;
   int latency_max;
-  int joint_count [2][2];
-  bit count_joint;
+  bit count_paths;
+  int path_of_root [int];
+  int path_flows [8][$];
+  int path_counts [8][4];
+  logic [23:0] path_seeds [8][4];
 
   // traffic settings
   bit traffic_on [2];
@@ -296,8 +303,8 @@ module wewak_nhr_tb;
         if (latency > latency_max) begin
           latency_max = latency;
         end
-        if (front.member_service >= 0 && front.member_tunnel >= 0) begin
-          joint_count[front.member_service][front.member_tunnel]++;
+        if (front.path >= 0) begin
+          path_flows[front.path].push_back(front.members);
         end
       end
       results_seen[lane]++;
@@ -390,8 +397,17 @@ module wewak_nhr_tb;
       data = {13'(tag), 9'(group), key};
       entry.result = record.result;
       entry.send_cycle = cycle;
-      entry.member_service = count_joint ? record.member[0] : -1;
-      entry.member_tunnel = count_joint ? record.member[1] : -1;
+      entry.path = -1;
+      entry.members = 0;
+      if (count_paths && path_of_root.exists(group)) begin
+        entry.path = path_of_root[group];
+        for (int level = 0; level < 4; level++) begin
+          if (record.member[level] < 0) begin
+            fail($sformatf("bench error: a flow of path %0d stops before level %0d", entry.path, level));
+          end
+          entry.members[8 * level +: 8] = 8'(record.member[level]);
+        end
+      end
       if (request_taken()) begin
         expected[lane].push_back(entry);
         model.count_events(record);
@@ -2712,76 +2728,313 @@ module wewak_nhr_tb;
     // ------------------------------------------------------------------
     // run: joint member choice of two levels
 
-    task automatic run_distribution();
-      int entries [4];
-      int lower [4];
-      int tunnel [2];
-      int service;
-      int chain [$];
-      logic [23:0] service_seed;
-      logic [23:0] tunnel_seed;
+    // share of the upper hash halves that select one member index
+    function automatic real member_share(int index, int count);
+      longint first;
+      longint next;
+      first = (longint'(index) * 65536 + longint'(count) - 1) / longint'(count);
+      next = (longint'(index + 1) * 65536 + longint'(count) - 1) / longint'(count);
+      return real'(next - first) / 65536.0;
+    endfunction
+
+    // chi-square that a correct hash exceeds as rarely as 4.5 standard deviations (Wilson and Hilferty)
+    function automatic real chi_square_limit(int freedom);
+      real scale;
+      real root;
+      scale = 2.0 / (9.0 * real'(freedom));
+      root = 1.0 - scale + DISTRIBUTION_SIGMAS * $sqrt(scale);
+      return real'(freedom) * root * root * root;
+    endfunction
+
+    // draw four seeds that differ from each other
+    function automatic void random_seeds(ref logic [23:0] seeds [4]);
+      bit repeated;
+      do begin
+        repeated = 0;
+        for (int level = 0; level < 4; level++) begin
+          seeds[level] = 24'($urandom);
+          for (int other = 0; other < level; other++) begin
+            if (seeds[other] == seeds[level]) begin
+              repeated = 1;
+            end
+          end
+        end
+      end while (repeated);
+    endfunction
+
+    // A path has one root group and, on each later level, one group for each
+    // of up to four members above. The groups of a level share one seed and
+    // one slot range, so the member that a flow takes on a level depends on
+    // its hash alone, and their encap indices show which member above led
+    // there.
+    function automatic void add_path(int path, int counts [4], logic [23:0] seeds [4], int entries [$]);
+      int groups [4][$];
+      int width;
+      int base;
+      int group;
+      int target;
+      for (int level = 3; level >= 0; level--) begin
+        width = 1;
+        if (level > 0) begin
+          width = counts[level - 1] < 4 ? counts[level - 1] : 4;
+        end
+        base = free_slots(level, counts[level]);
+        for (int s = 0; s < counts[level]; s++) begin
+          target = level == 3 ? entries[s % entries.size()] : groups[level + 1][s % groups[level + 1].size()];
+          slot_image[level][base + s] = slot_data(1, target);
+          note_slot_word(level, (base + s) / 4);
+        end
+        for (int d = 0; d < width; d++) begin
+          group = free_group(level);
+          group_image[level][group] = group_data(1, base, counts[level], seeds[level], level > 0,
+                                                 64 * path + 16 * level + d);
+          group_capacity[level][group] = counts[level];
+          graph_groups[level].push_back(group);
+          groups[level].push_back(group);
+        end
+      end
+      path_of_root[groups[0][0]] = path;
+      root_groups.push_back(groups[0][0]);
+      path_counts[path] = counts;
+      path_seeds[path] = seeds;
+    endfunction
+
+    // Pairs of up to four members a level check every joint count against
+    // its expected count. Larger groups check three projections: a grid of
+    // 8 by 8 index ranges, the index difference modulo the count, and how
+    // often both levels take the same index.
+    function automatic bit check_pair(int path, int first, int second);
+      int first_count;
+      int second_count;
       int total;
+      int first_index;
+      int second_index;
+      int cells [];
+      int grid [8][8];
+      real first_share [];
+      real second_share [];
+      real grid_first [8];
+      real grid_second [8];
+      real expected;
       real spread;
-      real tolerance;
-      real share;
+      real deviation;
+      real worst;
+      int outside;
+      string worst_text;
+      real grid_chi_square;
+      real difference_chi_square;
+      real same_share;
+      int same;
+      string counts_text;
+      string projections;
+      bit passed;
+      first_count = path_counts[path][first];
+      second_count = path_counts[path][second];
+      total = path_flows[path].size();
+      passed = 1;
+      first_share = new[first_count];
+      second_share = new[second_count];
+      for (int i = 0; i < first_count; i++) begin
+        first_share[i] = member_share(i, first_count);
+      end
+      for (int j = 0; j < second_count; j++) begin
+        second_share[j] = member_share(j, second_count);
+      end
+
+      // judge every joint count of small groups
+      if (first_count <= 4 && second_count <= 4) begin
+        cells = new[first_count * second_count];
+        foreach (path_flows[path][n]) begin
+          first_index = (path_flows[path][n] >> (8 * first)) & 255;
+          second_index = (path_flows[path][n] >> (8 * second)) & 255;
+          cells[first_index * second_count + second_index]++;
+        end
+        worst = -1.0;
+        outside = 0;
+        counts_text = "";
+        for (int i = 0; i < first_count; i++) begin
+          for (int j = 0; j < second_count; j++) begin
+            expected = real'(total) * first_share[i] * second_share[j];
+            spread = $sqrt(expected * (1.0 - first_share[i] * second_share[j]));
+            deviation = (real'(cells[i * second_count + j]) - expected) / spread;
+            if (deviation < 0.0) begin
+              deviation = -deviation;
+            end
+            counts_text = {counts_text, $sformatf(" %0d", cells[i * second_count + j])};
+            if (deviation > DISTRIBUTION_SIGMAS) begin
+              outside++;
+            end
+            if (deviation > worst) begin
+              worst = deviation;
+              worst_text = $sformatf("members %0d,%0d with %0d flows against %.1f +- %.1f", i, j,
+                                     cells[i * second_count + j], expected, DISTRIBUTION_SIGMAS * spread);
+            end
+          end
+        end
+        $display("progress: path %0d levels %0d,%0d seeds %h,%h, %0dx%0d members:%s flows, worst %.1f sd", path,
+                 first, second, path_seeds[path][first], path_seeds[path][second], first_count, second_count,
+                 counts_text, worst);
+        if (outside > 0) begin
+          fail($sformatf("path %0d levels %0d,%0d: %0d of %0d joint counts outside the tolerance, worst %s", path,
+                         first, second, outside, first_count * second_count, worst_text));
+          passed = 0;
+        end
+        return passed;
+      end
+      if (first_count != second_count || first_count < 8) begin
+        fail($sformatf("bench error: path %0d levels %0d,%0d have %0d and %0d members", path, first, second,
+                       first_count, second_count));
+        return 0;
+      end
+
+      // count the three projections
+      cells = new[first_count];
+      same = 0;
+      for (int g = 0; g < 8; g++) begin
+        grid_first[g] = 0.0;
+        grid_second[g] = 0.0;
+        for (int h = 0; h < 8; h++) begin
+          grid[g][h] = 0;
+        end
+      end
+      for (int i = 0; i < first_count; i++) begin
+        grid_first[i * 8 / first_count] += first_share[i];
+      end
+      for (int j = 0; j < second_count; j++) begin
+        grid_second[j * 8 / second_count] += second_share[j];
+      end
+      foreach (path_flows[path][n]) begin
+        first_index = (path_flows[path][n] >> (8 * first)) & 255;
+        second_index = (path_flows[path][n] >> (8 * second)) & 255;
+        grid[first_index * 8 / first_count][second_index * 8 / second_count]++;
+        cells[(second_index - first_index + first_count) % first_count]++;
+        if (first_index == second_index) begin
+          same++;
+        end
+      end
+
+      // sum the grid of index ranges
+      grid_chi_square = 0.0;
+      for (int g = 0; g < 8; g++) begin
+        for (int h = 0; h < 8; h++) begin
+          expected = real'(total) * grid_first[g] * grid_second[h];
+          grid_chi_square += (real'(grid[g][h]) - expected) * (real'(grid[g][h]) - expected) / expected;
+        end
+      end
+
+      // sum the index differences
+      difference_chi_square = 0.0;
+      for (int d = 0; d < first_count; d++) begin
+        expected = 0.0;
+        for (int i = 0; i < first_count; i++) begin
+          expected += first_share[i] * second_share[(i + d) % first_count];
+        end
+        expected = expected * real'(total);
+        difference_chi_square += (real'(cells[d]) - expected) * (real'(cells[d]) - expected) / expected;
+      end
+
+      // bound the flows with the same index on both levels
+      same_share = 0.0;
+      for (int i = 0; i < first_count; i++) begin
+        same_share += first_share[i] * second_share[i];
+      end
+      expected = real'(total) * same_share;
+      spread = $sqrt(expected * (1.0 - same_share));
+
+      $display("progress: path %0d levels %0d,%0d seeds %h,%h, %0dx%0d members: %s", path, first, second,
+               path_seeds[path][first], path_seeds[path][second], first_count, second_count,
+               $sformatf("grid chi-square %.1f (limit %.1f), difference chi-square %.1f (limit %.1f), %s",
+                         grid_chi_square, chi_square_limit(63), difference_chi_square,
+                         chi_square_limit(first_count - 1),
+                         $sformatf("same index %0d flows (%.1f +- %.1f)", same, expected,
+                                   DISTRIBUTION_SIGMAS * spread)));
+      projections = "";
+      if (grid_chi_square > chi_square_limit(63)) begin
+        projections = {projections, " grid"};
+      end
+      if (difference_chi_square > chi_square_limit(first_count - 1)) begin
+        projections = {projections, " difference"};
+      end
+      if (real'(same) > expected + DISTRIBUTION_SIGMAS * spread ||
+          real'(same) < expected - DISTRIBUTION_SIGMAS * spread) begin
+        projections = {projections, " same-index"};
+      end
+      if (projections != "") begin
+        fail($sformatf("path %0d levels %0d,%0d: projections outside the tolerance:%s", path, first, second,
+                       projections));
+        passed = 0;
+      end
+      return passed;
+    endfunction
+
+    task automatic run_distribution();
+      int entries [$];
+      int counts [4];
+      logic [23:0] seeds [4];
+      int checked;
+      int failed;
       start_up(0);
       clear_graph();
-      count_joint = 1;
+      path_of_root.delete();
 
-      // four paths below two tunnel groups that share a seed
-      for (int n = 0; n < 4; n++) begin
-        entries[n] = add_entry(adjacency_data(1, liveness_depth + n, $urandom_range(1023), $urandom_range(4095), 0, 0,
-                                              0));
-        chain.delete();
-        chain.push_back(entries[n]);
-        lower[n] = add_group_ordered(3, chain, 0);
-        chain[0] = lower[n];
-        lower[n] = add_group_ordered(2, chain, 0);
+      // add eight entries under every LAG slot
+      for (int n = 0; n < 8; n++) begin
+        entries.push_back(add_entry(adjacency_data(1, liveness_depth + n, $urandom_range(1023), $urandom_range(4095),
+                                                   0, 0, 0)));
       end
-      service_seed = 24'($urandom);
-      do begin
-        tunnel_seed = 24'($urandom);
-      end while (tunnel_seed == service_seed);
-      for (int t = 0; t < 2; t++) begin
-        chain.delete();
-        chain.push_back(lower[2 * t]);
-        chain.push_back(lower[2 * t + 1]);
-        tunnel[t] = add_group_ordered(1, chain, 1);
-        group_image[1][tunnel[t]][43:20] = tunnel_seed;
-        group_image[1][tunnel[t]][54:45] = 10'(100 + t);
-      end
-      chain.delete();
-      chain.push_back(tunnel[0]);
-      chain.push_back(tunnel[1]);
-      service = add_group_ordered(0, chain, 0);
-      group_image[0][service][43:20] = service_seed;
+
+      // add the paths with patterned seeds
+      counts = '{2, 2, 2, 2};
+      seeds = '{24'h000000, 24'hFFFFFF, 24'h555555, 24'hAAAAAA};
+      add_path(0, counts, seeds, entries);
+      counts = '{2, 2, 3, 3};
+      seeds = '{24'hA5A5A5, 24'h5A5A5A, 24'h000000, 24'hFFFFFF};
+      add_path(1, counts, seeds, entries);
+      counts = '{2, 3, 2, 3};
+      random_seeds(seeds);
+      seeds[0] = 24'h123456;
+      seeds[1] = 24'hEDCBA9;
+      add_path(2, counts, seeds, entries);
+      counts = '{255, 255, 255, 255};
+      seeds = '{24'h000000, 24'h050505, 24'hAAAAAA, 24'h555555};
+      add_path(3, counts, seeds, entries);
+
+      // add the paths with random seeds
+      counts = '{2, 3, 3, 2};
+      random_seeds(seeds);
+      add_path(4, counts, seeds, entries);
+      counts = '{64, 64, 64, 64};
+      random_seeds(seeds);
+      add_path(5, counts, seeds, entries);
       write_graph();
-      root_groups.delete();
-      root_groups.push_back(service);
 
-      // a few thousand random flows
+      // send random flows over the six paths
+      count_paths = 1;
       start_traffic(0, 100);
-      wait_cycles(2000);
+      for (int block = 1; block <= 4; block++) begin
+        wait_cycles(3000);
+        $display("progress: %0.1f ns %0d flows sent", $realtime, flows_sent[0] + flows_sent[1]);
+      end
       drain();
-      total = joint_count[0][0] + joint_count[0][1] + joint_count[1][0] + joint_count[1][1];
-      spread = $sqrt(real'(total) * 0.25 * 0.75);
-      tolerance = 4.5 * spread;
-      $display("progress: %0d flows, service seed %h, tunnel seed %h, tolerance %.1f flows (4.5 standard deviations)",
-               total, service_seed, tunnel_seed, tolerance);
-      for (int m = 0; m < 2; m++) begin
-        for (int t = 0; t < 2; t++) begin
-          share = real'(joint_count[m][t]) - real'(total) / 4.0;
-          $display("progress: service member %0d, tunnel member %0d: %0d flows (%.1f%%)", m, t, joint_count[m][t],
-                   100.0 * real'(joint_count[m][t]) / real'(total));
-          if (share > tolerance || share < -tolerance) begin
-            fail($sformatf("joint choice %0d,%0d has %0d flows, outside %.0f +- %.1f", m, t, joint_count[m][t],
-                           real'(total) / 4.0, tolerance));
+      count_paths = 0;
+
+      // judge every pair of levels of every path
+      checked = 0;
+      failed = 0;
+      for (int path = 0; path < 6; path++) begin
+        if (path_flows[path].size() < 3000) begin
+          fail($sformatf("only %0d flows counted on path %0d", path_flows[path].size(), path));
+        end
+        for (int first = 0; first < 4; first++) begin
+          for (int second = first + 1; second < 4; second++) begin
+            checked++;
+            if (!check_pair(path, first, second)) begin
+              failed++;
+            end
           end
         end
       end
-      if (total < 3000) begin
-        fail($sformatf("only %0d flows counted", total));
-      end
+      $display("progress: %0d level pairs on 6 paths checked, %0d outside the tolerance", checked, failed);
     endtask
 
   endclass
@@ -2801,7 +3054,7 @@ module wewak_nhr_tb;
     core_release_cycle = 0;
     window_open = 0;
     window_results = 0;
-    count_joint = 0;
+    count_paths = 0;
     for (int n = 0; n < 4; n++) begin
       read_data_known[n] = 0;
     end
@@ -2829,11 +3082,6 @@ module wewak_nhr_tb;
       hold_armed[lane] = 0;
       for (int c = 0; c < 64; c++) begin
         cause_seen[lane][c] = 0;
-      end
-    end
-    for (int m = 0; m < 2; m++) begin
-      for (int n = 0; n < 2; n++) begin
-        joint_count[m][n] = 0;
       end
     end
     req0_valid = 1'b0;
