@@ -45,13 +45,11 @@ ci-early: place-nhr_level synth-nhr_adjacency synth-wewak_nhr
 	exit $$status
 
 # Floorplan, scan and shift checks of the placed level, each also shown failing on a bad case
-ci-checks: place-nhr_level
+ci-checks: place-nhr_level scan-shift-bad
 	scripts/check_floorplan $(BUILD)/nhr_level/3_3_place.odb
 	scripts/check_floorplan tests/cases/floorplan_check/bad.def \
 	  --chains tests/cases/floorplan_check/chains.json \
 	  --targets tests/cases/floorplan_check/targets.json --expect-failure
-	scripts/scan_shift_sim tests/cases/scan_chain/good.v tests/cases/scan_chain/chains.json
-	scripts/scan_shift_sim tests/cases/scan_chain/broken.v tests/cases/scan_chain/chains.json --expect-failure
 
 # Shift through every chain of the placed level
 $(BUILD)/nhr_level/3_3_place.v: place-nhr_level flow/scripts/write_netlist.tcl
