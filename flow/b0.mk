@@ -127,4 +127,6 @@ signoff-b0:
 	  signoff run signoff/$$config.toml -j $(THREADS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco-count || status=1; \
+	$(MAKE) --no-print-directory checks-b0 || status=1; \
+	$(MAKE) --no-print-directory scan-shift-b0 || status=1; \
 	exit $$status
