@@ -519,3 +519,81 @@ lanes carry them. It does not cover the following:
 * Resets during traffic, and ``test_mode`` and scan, which stay low.
 * The partitions inside the top, with the table port driven by the command
   engine. A run uses one seed.
+
+Scan shift check
+~~~~~~~~~~~~~~~~
+
+The scan shift check simulates the final netlist of each block in Icarus
+with ``scan_en`` and ``test_mode`` at 1, and shifts a random pattern through
+every chain, first with both clocks running and then with each clock alone.
+``make signoff`` runs it on the A0 databases as part of ``make checks``
+(``make scan-shift``) and on the B0 databases after the B0 sign-off runs
+(``make scan-shift-b0``). Each target reports every block before it fails.
+You can run ``scripts/scan_shift_sim NETLIST CHAINS`` on any netlist.
+
+The netlist is written again from the block's ``final.odb``, under a stamp
+of that database. The order that the netlist must have comes from the chain
+file of the stage that last ordered the chains, never from the netlist:
+
+.. table:: Chain files of the final netlists
+
+   ================= ========================================= ==========================================
+   block             chain file                                written by
+   ================= ========================================= ==========================================
+   ``nhr_level``,    ``build/PARTITION/scan_chains_cts.json``  the clock tree stage, which orders the
+   ``nhr_adjacency``                                           chains again by clock leaf
+   ``wewak_nhr``     ``build/wewak_nhr/scan_chains.json``      the stitching at global placement, whose
+                                                               order the top's clock tree stage keeps
+   ================= ========================================= ==========================================
+
+No later stage writes an order. The repairs, the routing rounds, the fill
+stage and the B0 ECO add, remove and resize buffers on scan nets, so they
+could break a chain or change its order without a record, and the shift is
+what shows that they did not. The B0 databases start from the A0 ones and
+are shifted against the same chain files.
+
+The top is simulated with the netlists of its partitions of the same
+revision, so each of the 28 chains runs from its own ``scan_in`` pin to its
+``scan_out`` pin. Chains 0 to 2 are the top's own, and chains 3 to 27 are
+each partition's chains 0 to 4 in chain order, as the integration notes give
+them (section Scan and resets).
+
+A chain passes when its ``scan_out`` shows its ``scan_in`` after exactly as
+many clock edges as the chain file lists flip-flops, inverted at every
+flip-flop, and when each flip-flop, read at the end of each phase, holds the
+bit of its place in the file. The check also fails when a scan flip-flop is
+in no chain or in two, when a bit of ``scan_in`` or ``scan_out`` carries no
+chain, when a listed flip-flop is missing or is not a scan cell, and when a
+tool is missing, the simulation stops or times out, or a log line cannot be
+read.
+
+``make scan-shift-bad``, which CI and ``make checks-bad`` run, shows the
+check on the cases in ``tests/cases/scan_chain``:
+
+.. table:: Cases of the scan shift check
+
+   ================ ================================================ ==================================
+   case             input                                            result
+   ================ ================================================ ==================================
+   ``good``         ``good.v`` with ``chains.json``                  passes
+   ``broken``       ``broken.v``, whose chain 0 skips its first      fails, ``scan_out[0]`` follows
+                    flip-flop                                        after 2 edges, expected 3
+   ``out_of_order`` ``good.v`` with ``chains_out_of_order.json``,    fails, flip-flop 1 of chain 1
+                    chain 1 listed in reverse                        out of order
+   ``top_good``     ``top_good.v`` with ``good.v`` as its block      passes
+   ``top_crossed``  ``top_crossed.v``, whose block scan inputs are   fails on both block chains
+                    crossed
+   ``top_alone``    ``top_good.v`` without the block's chain file    fails, ``scan_in[1]`` carries no
+                                                                     chain
+   ================ ================================================ ==================================
+
+So far the check has run on databases of a rebuild, written as netlists
+outside the build folder: both partitions after the clock tree, its repair
+and global routing, and the level after detailed routing and the first
+repair round after routing. Every chain shifted in order against
+``scan_chains_cts.json``, and the adjacency's clock tree netlist and the
+level's global routing netlist failed against ``scan_chains.json``, whose
+order the clock tree stage replaced. A test top made of the partitions'
+clock tree netlists and three chains of its own shifted all 28 chains in
+7.5 minutes. No final database, and no top built by the flow, has been
+shifted yet.
