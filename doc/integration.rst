@@ -8,7 +8,9 @@ west-to-east row. It runs at 1.125 GHz in ASAP7, takes two requests a cycle
 on its west edge and returns their results 45 cycles later on its east
 edge. APB, clocks, resets and scan enter on the north edge. The top's die
 is 405.216 x 388.260 um (157,329 um2, within the 164,000 um2 limit) in
-top_route_2, on the partitions' locked outlines.
+top_route_2, on the partitions' locked outlines. The level's present
+outline is 1.35 um narrower than in that run, so a top built on it is
+5.4 um narrower.
 
 The SRAM macros have typical-only timing and no layout, so every timing,
 power and IR figure below is an estimate. Each figure names the run that

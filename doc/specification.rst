@@ -645,18 +645,20 @@ and the depth that comes nearest to the plan.
 Floorplan
 ---------
 
-Each partition is a rectangle 349.92 um tall (54 row pairs of 6.48 um), so
-that four 256x128 macros (84 um each) stand in one column. Its outline is
-fixed: the die area is the one at which the routed partition stands at its
-utilization target (cells, taps and macros over the core), within one
-point.
+Each partition's core is 349.92 um tall (54 row pairs of 6.48 um), so that
+four 256x128 macros (84 um each) stand in one column, and its die is
+354.24 um tall. Its outline is fixed: the die area is the one at which the
+routed partition stands at its utilization target (cells, taps and macros
+over the core), within one point. The level takes the smallest outline
+that its limits allow, 23,318 um2, at which it stands a little under its
+target.
 
 .. table:: Partition floorplans
 
    ================= ============== ================= =========== ==================================
    block             core (um)      die area (um2)    utilization macros
    ================= ============== ================= =========== ==================================
-   ``nhr_level``     67.18 x 349.92 23,796            50%         group banks west, slot banks east
+   ``nhr_level``     65.83 x 349.92 23,318            50%         group banks west, slot banks east
    ``nhr_adjacency`` 45.85 x 349.92 16,240            54%         adjacency banks west
    ================= ============== ================= =========== ==================================
 
@@ -686,8 +688,10 @@ tunnel, LSP, LAG, adjacency) with channels of 10.152 um between them, and of
 west edge and results leave on the east edge. APB, scan, clocks and resets
 enter on the north edge. The ingress sits in a 15 um west region, the egress
 in a 15 um east region, and the APB registers, command engine, counters and
-reset pipeline in a north strip above the partitions' north pins. The die is
-405.216 x 388.260 um (157,329 um2). Signals route on M2 to M7, and M8 and M9
+reset pipeline in a north strip above the partitions' north pins. The top
+delivered so far was laid out on the level's earlier outline, 67.18 um wide,
+and its die is 405.216 x 388.260 um (157,329 um2). On the present outline
+each level is 1.35 um narrower. Signals route on M2 to M7, and M8 and M9
 carry only power.
 
 Power grid

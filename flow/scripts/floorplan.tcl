@@ -39,17 +39,19 @@ puts [format "Floorplan: %.1f um2 of cells (%d flip-flops at scan area), %.1f um
 
 if { $block ne "wewak_nhr" } {
   # Size a partition core from its outline
-  # The die areas are the specification's outlines. Each holds the routed
-  # partition (cells, taps and macros over the core) at its utilization
-  # target, after the 3 to 5 points that the tree and repairs add to the
-  # synthesized area. The height holds 1296 rows (349.92 um) and stacks
-  # four 256x128 macros (336 um) with room for halos.
-  array set partition_die_area {nhr_level 23800 nhr_adjacency 16240}
+  # The die areas are the specification's outlines, rounded up to whole
+  # sites. The adjacency's holds its routed cells, taps and macros at its
+  # utilization target, after the 3 to 5 points that the tree and repairs
+  # add to the synthesized area. The level takes the smallest outline that
+  # the limits allow, which is still a little large for its 50% target.
+  # The height holds 1296 rows (349.92 um) and stacks four 256x128 macros
+  # (336 um) with room for halos.
+  array set partition_die_area {nhr_level 23300 nhr_adjacency 16240}
   set row_count 1296
   set core_height [expr { $row_count * $row_height }]
   set core_margin 2.16
   set die_height [expr { $core_height + 2 * $core_margin }]
-  set core_width [expr { round($partition_die_area($block) / $die_height / $site_width) * $site_width }]
+  set core_width [expr { ceil($partition_die_area($block) / $die_height / $site_width) * $site_width }]
 
   # Estimate taps as an endcap pair, two macro-side caps and one tap every
   # 25 um in each row
