@@ -126,3 +126,11 @@ b0_top_4,wewak_nhr,B0 signoff whole run,func,33.2,,5.4,,0,2306.1,16400,73.4,"top
 b0_top_4_r4,wewak_nhr,B0 fourth sizing round (scratch),func,33.2,0.0,5.4,,0,,,,"scratch: sizing only on b0_top_4's result: 6 upsizes, incremental route clean; the 3 pins stay over (168.1, 123.2, 122.1 ps)"
 top_route_4,wewak_nhr,check_targets (scripts/check_targets wewak_nhr),func,,,,,,2298.4,16375,73.4,"insertion 642.6 ps missed (595); skew 87.3 ps, SLVT 10.2%, hold buffers 9.99%, B0 forecast 2.32% pass"
 b0_adjacency_5s,nhr_adjacency,B0 ECO round 1 route (scratch; stopped),func,,,,,,,,,"scratch at 4 threads with the mended held route (9dec1e5): whole route repeated b0_adjacency_4 iteration by iteration (4 violations at the 40th); stopped in its clearing, no extraction"
+level_route_9,nhr_level,final (make abstract-nhr_level THREADS=4),func,4.5,0.0,9.8,,0,2782.3,19085,48.1,"at cd920a7 (GF(2^32) level hash), outline 23,796 um2: repair stage stopped after round 1 on the Makefile's joined commands (mended in 4916669), last two commands run by the stage runner; 3,374 flip-flops"
+level_route_9,nhr_level,signoff whole run,func,4.6,,9.8,,0,2782.3,19085,48.1,"level_signoff_17 (signoff run signoff/nhr_level.toml -j 4): FAIL on record only (figures of the earlier RTL); IR 0.621%, DRC 0, LVS, equiv, gatesim pass"
+level_route_9,nhr_level,check_targets (scripts/check_targets nhr_level),func,,,,,,2782.3,19085,48.1,"utilization 48.1% missed (50 within 1), skew 83.7 ps missed (80; 226.0 to 309.7 ps); SLVT 8.4%, hold buffers 5.00%, insertion 309.7 ps, B0 forecast 0.99%, latency 9 pass"
+level_route_10,nhr_level,final (make abstract-nhr_level THREADS=4),func,5.6,0.0,8.3,,0,2826.7,19643,49.3,"at 4916669 from the floorplan with the level's smallest outline (65.826 x 354.240 um, 23,318 um2; committed in 4ae702a): repair round 1 411 changes from -13.9 ps, round 2 10 resized from -29.0 ps; 0 router violations"
+level_route_10,nhr_level,check_targets (scripts/check_targets nhr_level),func,,,,,,2826.7,19643,49.3,"skew 87.3 ps missed (80; 241.7 to 329.0 ps); utilization 49.3%, SLVT 7.9%, hold buffers 6.49%, insertion 329.0 ps, B0 forecast 0.94%, latency 9 pass"
+level_route_10,nhr_level,scan shift (make scan-shift),func,,,,,,,,,"nhr_level: PASS every chain shifts (5 chains, 3,374 flip-flops, scan_chains_cts.json); nhr_adjacency and wewak_nhr FAIL: no final database in the present tree"
+adjacency_route_15,nhr_adjacency,detailed routing (make abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=14; stopped after),func,,,,,6,,,,"from synthesis at bb1eeb4, whose nhr_pkg predates the hash change; synthesis and floorplan run again on the present tree gave byte-identical synth.v and 2_1_floorplan.odb (sha256), so the later stamps stand; detailed routing ended with 6 violations after its clearing (about 3 h 50 min, with the level's runs beside it); the make was stopped once its stamp was written, before the repair after routing"
+level_route_10,nhr_level,signoff whole run,func,5.8,,8.2,,0,2826.7,19643,49.3,"level_signoff_18 (signoff run signoff/nhr_level.toml -j 4 --record, the first run on the new RTL and outline): SIGNOFF PASS; setup +5.8 SS / +120.3 FF, hold +28.5 SS / +8.2 FF, shift setup +2,954.7 / +3,186.8; IR 0.480%, DRC 0, port skew 35.3 ps, power 51.7 mW; check_targets misses skew, so the level is not signed off"
