@@ -13,105 +13,63 @@ a top.
 
 ## Status
 
-The locked limits fix each partition's outline (level 23,300 to
-24,300 um2, adjacency 15,600 to 16,300 um2, top at most 164,000 um2), and
-every block is built on them by the project's own stages
-(`make route-BLOCK`, `THREADS=6` by default, the count of every recorded
-partition run; `TOP_THREADS` sets the top's stages after synthesis apart,
-so that the top can take the machine once the partitions are built
-without changing their stamps).
+No block is signed off on the present RTL as a whole design. The level
+hash changed at cd920a7, so that two levels with different seeds choose
+their members independently (specification, section Level hash). The
+change reaches the level partition's logic only: the level lost about
+2,400 placed cells and now takes the smallest outline that the locked limits allow
+(65.826 x 354.240 um, 23,318 um2, in place of 23,796 um2). The adjacency's
+and the top's RTL are unchanged, but neither has a database built from the
+present tree, and the top must be built again on the new level's views.
 
-- `nhr_level` is signed off on its outline (23,796 um2): SIGNOFF PASS.
-  Its latest build, level_route_8 (detailed routing onward at 08afab9,
-  `make abstract-nhr_level THREADS=6`), gave level_signoff_15 with every
-  figure equal to level_signoff_10's, 13's and 14's, and level_signoff_16
-  the same on its GDS as its final stage wrote it again; a four-thread rebuild
-  from synthesis gave a byte-identical DEF (`runs/nhr_level_route.rst`).
-  `scripts/check_targets` passed every project target on level_route_6
-  (not run again on the later builds, whose sign-off figures are equal).
-  Its routed picture is `runs/nhr_level_routed.png`.
-- `nhr_adjacency` is signed off on its outline (16,240 um2): SIGNOFF
-  PASS (adj_signoff_9). Its build, adjacency_route_14 (`make
-  abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=14`, detailed routing
-  from 5e5c10a, second repair round at 202846b, fill at 45606de), has
-  setup +8.0 ps at SS and hold +6.6 ps at FF, port skew inside its
-  window, no pin over 180 ps, DRC, LVS and IR passing (19,645 cells,
-  55.1%). What closed the timing: both repair rounds slow the worst
-  capture clocks by flavour on the routed tree (useful skew), the second
-  round repairs setup by data-path flavour swaps that keep every wire, and
-  its result is extracted again and repaired by flavour alone after its
-  last route. The last router violation, a scan net 3 nm from the M3 pad
-  of a strap via stack in the liveness column, is cleared by the fill
-  stage, which takes out such a stack where its rail keeps other stacks
-  (`flow/scripts/supply_trim.tcl`; one of ten on that rail, IR unchanged
-  at 0.266%). check_targets on it misses insertion (421.2 ps against
-  350 ps) and utilization (55.1% against 54% within one point) and passes
-  skew (77.9 ps), SLVT (15.3%), hold buffers (2.94%) and the B0 forecast
-  (2.08%) (`runs/nhr_adjacency_route.rst`). Its routed picture is
-  `runs/nhr_adjacency_routed.png`.
-- `wewak_nhr` is signed off on its outline (157,329 um2): SIGNOFF PASS
-  (top_signoff_7). Its build, top_route_4, is top_route_3 (`make
-  route-wewak_nhr THREADS=6 TOP_THREADS=12` on the views of
-  adjacency_route_14 and level_route_8, flow at 678a419) with its fill and
-  final stages run again at 899208f: the fill stage now keeps at each
-  partition input the hold slack that the partitions' timing views leave
-  out (5% of the partition's clock tree path, by threshold flavour, no
-  cell added; `flow/scripts/partition_hold.tcl`), which took one flavour
-  swap. Routed without overflow or violations: setup +23.9 ps at SS, hold
-  +9.9 ps at FF, IR 0.944%, DRC 0, 16,375 cells. Flat timing of the whole
-  chip (`scripts/flat_timing`) passes: setup +21.1 ps at SS and +273.5 ps
-  at FF, hold +9.9 ps at SS and +4.2 ps at FF in both modes (top_route_3:
-  -0.3 ps at FF on the service level's chain input chain1_in[59], now
-  +6.9 ps). check_targets on top_route_4 misses the clock insertion from
-  the top's source (642.6 ps against 595 ps), and passes the skew across the hierarchy (87.3 ps),
-  SLVT (10.2%), hold buffers (9.99%) and the B0 forecast (2.32%)
-  (`runs/wewak_nhr_route.rst`, `runs/flat_timing.rst`).
-- B0: the ECO stage (`make b0-BLOCK`) runs three rounds on the level,
-  the later two on the previous round's extraction, sizing drivers and
-  splitting the nets whose drivers are already the largest of their
-  family. The level's B0 is signed off: level_b0_signoff_11 on b0_level_12
-  (on level_route_8, DEF byte-identical to b0_level_9's to 11's), SIGNOFF
-  PASS with the figures of level_b0_signoff_6 to 10: 772 instances changed
-  (3.50% by `scripts/check_eco_count`, 3.66% by sign-off's count, no new
-  flip-flop), setup +6.7 ps at SS, hold +5.0 ps at FF and no pin over
-  120 ps. The adjacency and the top, whose first sizing round routes every
-  signal net again, take a round by flavour alone on the A0 database, a
-  sizing round that sizes drivers before it splits nets, and a round by
-  flavour alone on the last extraction (`flow/scripts/b0_flavour.tcl`);
-  the top sizes twice more in between, routed incrementally. The
-  adjacency's B0, b0_adjacency_3, changed 523 instances (2.66%, no new
-  flip-flop), routed with 0 violations and passes setup (+10.5 ps at SS),
-  hold (+3.8 ps at FF), the frozen check and equivalence, but 130 pins
-  stay over 120 ps at SS (worst 162.7 ps): adj_b0_signoff_2 is SIGNOFF
-  OPEN on electrical. The pins were left at 90 to 120 ps by the sizing
-  round and taken over by its whole route, which moves each net's
-  resistance by -22% to +25%; its sizing round now keeps the wires of
-  untouched nets near the limit through that route
-  (`flow/scripts/b0_held_route.tcl`), which no run has yet taken to its
-  end (b0_adjacency_4 was stopped). The top's B0, b0_top_4 (on top_route_4
-  and the B0 views of b0_level_12 and b0_adjacency_3), changed 447
-  instances (2.73%, no new flip-flop), routed clean, and has setup
-  +33.2 ps at SS and hold +5.4 ps at FF by the flow's final timing, with
-  3 pins over 120 ps (worst 182.5 ps, a net split by its last sizing
-  round); top_b0_signoff_1 is SIGNOFF OPEN on those pins (electrical)
-  and on the adjacency's B0 (levels), with setup +33.2 ps at SS, hold
-  +5.4 ps at FF, IR 0.945%, the frozen check and equivalence passing.
-  Flat timing of the B0 blocks with the B0 hold uncertainty passes
-  (setup +12.2 ps at SS, hold +0.2 ps at FF) (`runs/b0_eco.rst`,
-  `runs/flat_timing.rst`; routed pictures
-  `runs/nhr_adjacency_b0_routed.png`, `runs/wewak_nhr_b0_routed.png`).
-  Release 1.0 is not recorded.
+- `nhr_level` A0 is built on the present tree (level_route_10, `make
+  abstract-nhr_level THREADS=4` at 4916669 with the smaller outline):
+  routed without violations, setup +5.6 ps at SS and hold +8.3 ps at FF by
+  the flow's final timing, 19,643 cells, 49.3%. level_signoff_18 (`signoff
+  run signoff/nhr_level.toml -j 4 --record`) is SIGNOFF PASS: setup +5.8 ps
+  at SS and +120.3 ps at FF, hold +28.5 ps at SS and +8.2 ps at FF, IR
+  0.480%, DRC 0. `make scan-shift` shifts every chain of its final
+  netlist.
+  `scripts/check_targets` passes utilization (49.3%), SLVT (7.9%), hold
+  buffers (6.49%), insertion (329.0 ps), the B0 forecast (0.94%) and
+  latency (9 cycles), and misses the clock skew with the SRAM clock pins:
+  87.3 ps against 80 ps (241.7 to 329.0 ps). The register spread grew from
+  46.8 ps at the clock tree stage to 68.9 ps after routing, where the
+  previous outline kept it at 43.8 ps (`runs/level_hash.rst`). So the level
+  is not signed off.
+- `nhr_level` B0: the ECO on level_route_10 (b0_level_13, `make
+  b0-nhr_level THREADS=4 B0_AFTER_A0=0`) has not reached its end: its
+  first round added 582 cells and resized 38 (3.16% of the A0 instances),
+  leaving 61 pins over the B0 transition limit (worst 133.8 ps) for its
+  later rounds. The B0 figures below are of b0_level_12, on the previous
+  level.
+- `nhr_adjacency`: its last build, adjacency_route_14, passed sign-off
+  (adj_signoff_9: setup +8.0 ps at SS, hold +6.6 ps at FF, IR 0.266%) and
+  misses check_targets' insertion (421.2 ps against 350 ps) and utilization
+  (55.1% against 54% within one point). Its databases are not in the
+  present build tree. A build from the present tree (`make
+  abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=14`) was stopped after
+  its detailed routing, so the adjacency is not signed off on the present
+  tree. Its B0, b0_adjacency_3, is SIGNOFF OPEN on 130 pins over the B0
+  transition limit (adj_b0_signoff_2).
+- `wewak_nhr`: its last build, top_route_4, stands on the previous level
+  (hash before cd920a7) and passed sign-off (top_signoff_7) and flat
+  timing, with check_targets missing the insertion from the top's source
+  (642.6 ps against 595 ps). It must be built again on the new level,
+  whose outline is 1.35 um narrower, so the top is not signed off on the
+  present RTL. Its B0, b0_top_4, is SIGNOFF OPEN on 3 transition pins and
+  on the adjacency's B0 (top_b0_signoff_1).
+- Release 1.0 is not recorded: `signoff run --release` allows nothing
+  open. `signoff/pending` lists every open item with its figure and cause.
 
 The stamps of the build stages carry the thread count, so a build at
-another count runs the stages again. The present stamps: the level's
-stages from synthesis through its repair carry `THREADS=4` (its
-four-thread rebuild, whose DEF was byte-identical to the six-thread
-build's), its fill and views `THREADS=6`; the adjacency's `THREADS=6`,
-with `ROUTE_THREADS=14` for its detailed route and both repair rounds;
-the top's synthesis `THREADS=6` and its later stages `TOP_THREADS=12`.
-So no single `make route-wewak_nhr` rebuilds nothing: top_route_4's fill
-and final ran by the stage commands that `make -n` prints. The B0 stages take `THREADS_BLOCK` for one block
-(`THREADS_nhr_level=4`, the adjacency's B0 at 12, the top's at 12).
+another count runs the stages again. The present tree's stamps: the
+level's stages at `THREADS=4`, the adjacency's at `THREADS=6` through
+global routing and `ROUTE_THREADS=14` for its detailed route, and the
+level's B0 at `THREADS=4`. Earlier builds ran the adjacency's repair and
+second repair round at `ROUTE_THREADS=14` and the top at `TOP_THREADS=12`
+after a `THREADS=6` synthesis; the B0 stages take `THREADS_BLOCK` for one
+block (`THREADS_nhr_level=4`, the adjacency's B0 and the top's at 12).
 
 Recent flow changes, each with its record: the stages after the clock
 tree read their constraints after their parasitics, so that the port
@@ -146,15 +104,17 @@ wire where its rail keeps other stacks (`flow/scripts/supply_trim.tcl`);
 the adjacency's B0 runs a round by flavour alone before and after one
 sizing round (`flow/scripts/b0_flavour.tcl`, `runs/b0_eco.rst`).
 
-RTL freeze: the RTL was frozen at commit 382129f. Two changes followed, both
-in the adjacency, each named with the report that called for it
-(`runs/rtl_freeze.rst`): a register stage for table reads (commit 8d257c9,
-sign-off's -62.3 ps on the table read path) and a register stage for each
-lane's table command (commit 9539923, global routing's -88.2 ps on
-the table write path). A third, ungated liveness select registers
-(8103d95, 1c2fb88, f19e6e6, for sign-off's -2.2 ps on the select gate's
-enable), missed at global routing and was reverted (01be3d6), so the RTL
-stands as at 9539923. The level and the top RTL are unchanged.
+RTL freeze: the RTL was frozen at commit 382129f. Three changes followed,
+each named with the report or test that called for it
+(`runs/rtl_freeze.rst`, `runs/level_hash.rst`): a register stage for the
+adjacency's table reads (commit 8d257c9, sign-off's -62.3 ps on the table
+read path), a register stage for each adjacency lane's table command
+(commit 9539923, global routing's -88.2 ps on the table write path), and
+the level hash (cd920a7; on the earlier hash the distribution run fails 15
+of its 36 pairs of levels, two levels of two members each splitting 1508,
+527, 473 and 1523 flows). Ungated liveness select registers (8103d95,
+1c2fb88, f19e6e6) missed at global routing and were reverted (01be3d6).
+The top's RTL is unchanged.
 
 ## Targets and results
 
@@ -163,39 +123,33 @@ Figures come from the runs named in `runs/runs.csv` and the records in
 5% derates and 25 ps (setup) and 5 ps (hold) of uncertainty. The SRAM
 macros have typical-only timing, power and no layout, so every timing,
 power and IR figure here is an estimate. The level's A0 figures come from
-the flow as committed at 6f3ba6c (level_route_6; its rerun there gave
-byte-identical databases, and its rebuild from the repair stage at
-bdc2a02 and at c21ee77 gave the same sign-off figures, level_signoff_11
-and level_signoff_12, as did level_route_7 and level_route_8 from
-detailed routing at af4bf7f and 08afab9, level_signoff_14 and 15), its B0
-figures from 4b01b7b (b0_level_5; rebuilt at c21ee77 as b0_level_6 and
-on level_route_8 as b0_level_9 with the same figures, level_b0_signoff_7
-and 10), and the
-adjacency's from adjacency_route_14 (detailed routing from 5e5c10a, the
-second repair round at 202846b and fill with the supply trim at 45606de),
-and the top's from
-the flow at 678a419 on those partitions' views (top_route_3,
-`TOP_THREADS=12`) with its fill and final stages run again at 899208f
-(top_route_4, whose check_targets run gave top_route_3's figures).
+level_route_10 on the present tree (`make abstract-nhr_level THREADS=4` at
+4916669 with the outline of 4ae702a) and level_signoff_18. The adjacency's
+come from adjacency_route_14 (detailed routing from 5e5c10a, the second
+repair round at 202846b and fill with the supply trim at 45606de) and the
+top's from top_route_4 (the flow at 678a419 on the views of
+adjacency_route_14 and the previous level, level_route_8, with its fill
+and final stages run again at 899208f); neither is built from the present
+tree.
 
-| target | limit | `nhr_level` (level_signoff_10, equal in level_signoff_16) | `nhr_adjacency` (adj_signoff_9, adjacency_route_14) | `wewak_nhr` (top_signoff_7, top_route_4; flat figures from `scripts/flat_timing`) |
+| target | limit | `nhr_level` (level_signoff_18, level_route_10) | `nhr_adjacency` (adj_signoff_9, adjacency_route_14; previous tree) | `wewak_nhr` (top_signoff_7, top_route_4 on the previous level; flat figures from `scripts/flat_timing`) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS (top_signoff_7) |
-| setup WNS, function, SS / FF | at least 0 | +10.4 / +105.7 ps | +8.0 / +88.7 ps | +23.9 / +267.4 ps (flat +21.1 / +273.5 ps) |
-| hold WNS, function, SS / FF | at least 0 | +29.5 / +8.0 ps | +9.9 / +6.6 ps | +25.6 / +9.9 ps (flat +9.9 / +4.2 ps) |
-| setup WNS, shift, SS / FF | at least 0 | +2,962.7 / +3,187.9 ps | +3,040.5 / +3,234.5 ps | +235.4 / +480.1 ps (flat +231.1 / +460.2 ps) |
-| hold WNS, shift, SS / FF | at least 0 | +29.5 / +8.0 ps | +9.9 / +6.6 ps | +25.6 / +9.9 ps (flat +9.9 / +4.2 ps) |
+| sign-off verdict | SIGNOFF PASS | PASS (the project's skew check misses) | PASS | PASS (top_signoff_7) |
+| setup WNS, function, SS / FF | at least 0 | +5.8 / +120.3 ps | +8.0 / +88.7 ps | +23.9 / +267.4 ps (flat +21.1 / +273.5 ps) |
+| hold WNS, function, SS / FF | at least 0 | +28.5 / +8.2 ps | +9.9 / +6.6 ps | +25.6 / +9.9 ps (flat +9.9 / +4.2 ps) |
+| setup WNS, shift, SS / FF | at least 0 | +2,954.7 / +3,186.8 ps | +3,040.5 / +3,234.5 ps | +235.4 / +480.1 ps (flat +231.1 / +460.2 ps) |
+| hold WNS, shift, SS / FF | at least 0 | +28.5 / +8.2 ps | +9.9 / +6.6 ps | +25.6 / +9.9 ps (flat +9.9 / +4.2 ps) |
 | DRC (deck) / router violations | 0 | 0 / 0 | 0 / 0 | 0 / 0 |
-| static IR drop | 0.75% (partitions), 2.25% (top) | 0.589% | 0.266% | 0.944% |
-| insertion delay, SS | 350 ps (partition), 595 ps (top) | 343.9 ps | 421.2 ps (missed) | 642.6 ps (flat, missed) |
-| skew with SRAM clock pins, SS | 80 ps (partition), 100 ps (hierarchy) | 79.8 ps | 77.9 ps | 87.3 ps (flat) |
-| clock-pin transition, TT | at most 60 ps | 34.6 ps | 45.3 ps | 38.5 ps |
-| die area | level 23,300 to 24,300, adjacency 15,600 to 16,300, top at most 164,000 um2 | 23,796 um2 | 16,240 um2 | 157,329 um2 |
+| static IR drop | 0.75% (partitions), 2.25% (top) | 0.480% | 0.266% | 0.944% |
+| insertion delay, SS | 350 ps (partition), 595 ps (top) | 329.0 ps | 421.2 ps (missed) | 642.6 ps (flat, missed) |
+| skew with SRAM clock pins, SS | 80 ps (partition), 100 ps (hierarchy) | 87.3 ps (missed) | 77.9 ps | 87.3 ps (flat) |
+| clock-pin transition, TT | at most 60 ps | 37.1 ps | 45.3 ps | 38.5 ps |
+| die area | level 23,300 to 24,300, adjacency 15,600 to 16,300, top at most 164,000 um2 | 23,318 um2 | 16,240 um2 | 157,329 um2 |
 | utilization | 50% / 54% within one point | 49.3% | 55.1% (missed by 0.1 point) | 73.4% (partitions as macros) |
-| cells | about 110,000 in all | 22,027 | 19,645 | 16,375 (124,128 with four levels and the adjacency) |
-| SLVT share | at most 25% | 9.3% | 15.3% | 10.2% |
-| hold-buffer area | under 10% of cell area | 6.64% | 2.94% | 9.99% |
-| B0 forecast | at most 4% of instances | 1.05% | 2.08% | 2.32% |
+| cells | about 110,000 in all | 19,643 | 19,645 | 16,375 (114,592 with four levels of level_route_10 and the adjacency) |
+| SLVT share | at most 25% | 7.9% | 15.3% | 10.2% |
+| hold-buffer area | under 10% of cell area | 6.49% | 2.94% | 9.99% |
+| B0 forecast | at most 4% of instances | 0.94% | 2.08% | 2.32% |
 | latency per level | at most 10 cycles | 9 | | |
 | throughput / latency | 2 lookups a cycle / 48 cycles | | | 2.0 / 45 (bench) |
 
@@ -207,58 +161,62 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
 
 | B0 figure | limit | `nhr_level` | `nhr_adjacency` | `wewak_nhr` |
 |---|---|---|---|---|
-| run | | b0_level_5, level_b0_signoff_6 (equal in level_b0_signoff_10 on b0_level_9 and level_b0_signoff_11 on b0_level_12; b0_level_11 and 12 byte-identical) | b0_adjacency_3, adj_b0_signoff_1 and 2 | b0_top_4, top_b0_signoff_1 |
+| run | | b0_level_12 on the previous level (level_route_8), level_b0_signoff_11, with the figures of level_b0_signoff_6 to 10 | b0_adjacency_3, adj_b0_signoff_1 and 2 (previous tree) | b0_top_4, top_b0_signoff_1 (previous level) |
 | sign-off verdict | SIGNOFF PASS | PASS | OPEN on electrical (adj_b0_signoff_2) | OPEN on electrical and levels |
 | setup WNS, SS / FF | at least 0 (25 ps uncertainty) | +6.7 / +107.1 ps | +10.5 / +91.9 ps | +33.2 / +262.4 ps (flat +12.2 / +275.1 ps) |
 | hold WNS, SS / FF | at least 0 (10 ps uncertainty) | +24.4 / +5.0 ps | +8.5 / +3.8 ps | +19.4 / +5.4 ps (flat +8.6 / +0.2 ps) |
 | worst data transition | 120 ps | no pin over at SS (119.9 ps in the flow's final timing) | 162.7 ps, 130 pins over at SS (missed) | 182.5 ps, 3 pins over at SS (missed) |
 | instances changed against A0 | at most 4%, no new flip-flop | 772 (3.50%; 3.66% by sign-off), 0 new flip-flops | 523 (2.66%), 0 new flip-flops | 447 (2.73%; 3.61% by sign-off, which counts 144 moved), 0 new flip-flops |
 | static IR drop | 0.75% (partitions), 2.25% (top) | 0.589% | 0.267% | 0.945% |
+| insertion delay, SS | 350 ps (partition), 595 ps (top) | not measured (`make checks-b0`) | not measured (`make checks-b0`) | not measured (`make checks-b0`, flat) |
+| skew with SRAM clock pins, SS | 80 ps (partition), 100 ps (hierarchy) | not measured (`make checks-b0`) | not measured (`make checks-b0`) | not measured (`make checks-b0`, flat) |
+| utilization | 50% / 54% within one point | not measured (`make checks-b0`) | not measured (`make checks-b0`) | no target |
+| SLVT share | at most 25% | not measured (`make checks-b0`) | not measured (`make checks-b0`) | not measured (`make checks-b0`) |
+| hold-buffer area | under 10% of cell area | not measured (`make checks-b0`) | not measured (`make checks-b0`) | not measured (`make checks-b0`) |
 
 ## Open items
 
+- `nhr_level`: the clock skew with the SRAM clock pins misses on
+  level_route_10 (87.3 ps against 80 ps). The tree is balanced on placement
+  estimates that take every clock wire on M5, and the router lays 95% of
+  it on M2 and M3, so the register spread grows from 46.8 ps at the clock
+  stage to 68.9 ps routed. A scratch global route with the clock nets held
+  to M5 and M6 read 76.5 ps; it has not been routed in detail, and it would
+  take the level again from global routing, with its sign-off and B0
+  (`runs/level_hash.rst`).
+- The adjacency and the top are to be built from the present tree (`make
+  signoff` does so). The adjacency's stamps stand through its detailed
+  routing; its repairs after routing take about four hours at
+  `ROUTE_THREADS=14`. The top then needs the new level's and the
+  adjacency's views, and every B0 after them.
 - `nhr_adjacency`: check_targets on adjacency_route_14 misses insertion
   (421.2 ps against 350 ps; the flavour balance and the useful skew both
-  slow subtrees) and utilization (55.1%, 0.1 point over the band, from
-  the repairs' buffers after routing). Both need the block built again
-  from its clock tree (about five hours). No incremental route of the
-  adjacency has converged (126 violations after the second round's try
-  on 3 upsized buffers' nets), so the second round routes every signal
-  net again after any sizing (about 85 minutes at 14 threads)
+  slow subtrees) and utilization (55.1%, 0.1 point over the band, from the
+  repairs' buffers after routing). Both need the block built again from
+  its clock tree. No incremental route of the adjacency has converged, so
+  its second repair round routes every signal net again after any sizing
   (`runs/nhr_adjacency_route.rst`).
-- `wewak_nhr`: the clock from the top's source misses insertion (642.6 ps
-  against 595 ps) in flat timing of top_route_3; the skew across the
-  hierarchy now passes (87.3 ps). The adjacency's own tree takes 421.2 ps
-  of it, so the top's feeds would have to reach its pin in 174 ps, where
-  they take about 220 ps. Giving each feed only the stages its own length
-  needs was tried (d7ab6f0, reverted in 00be35e): in a scratch build of
-  the top through its clock tree on adjacency_route_13's round-1 views
-  (top_cts_13), the adjacency's feed (334.9 um) needs six stages by its
-  own length, as many as the longest feed, so its pin came no earlier
-  (250.9 ps at SS) and its late insertion estimate stood at 639.2 ps.
-  What would shorten it is a clock port and root nearer the adjacency,
-  longer and stronger stages, or a shorter tree inside the adjacency; not
-  tried. Flat hold, which missed by 0.3 ps at FF on top_route_3, passes on
-  top_route_4 (+4.2 ps) by the fill stage's partition input hold step;
-  that step keeps a margin for the partitions' views, not for the flat
-  paths themselves (`runs/wewak_nhr_route.rst`).
-- B0: the adjacency's B0 (b0_adjacency_3) misses the 120 ps transition
-  limit on 130 pins at SS (worst 162.7 ps). Three attempts before
-  (repair_design, 6.6% of the instances; sizing first, whose whole route
-  stalled; flavour rounds around one sizing round) and an incremental
-  route of an end-round repair (stopped at 7,927 violations after its
-  first pass) did not close it. A margin does not fit the budget (813 nets
-  over 108 ps on A0's wires, 263 changes left), so the sizing round's
-  whole route now keeps the wires of untouched near-limit nets; its one
-  run (b0_adjacency_4) converged to 4 violations and was stopped when its
-  clearing began a second whole route, since mended; not run again. The
-  top's B0 (b0_top_4, top_b0_signoff_1 OPEN) leaves 3 pins over 120 ps
-  (worst 182.5 ps) on nets that its last sizing round split or moved; a
-  scratch fourth round that sized their drivers three steps left them at
-  168.1 ps and under 124 ps, so the held-back segment needs another split,
-  or each round should check its new segments before it ends. The top's B0 stands on the adjacency's
-  b0_adjacency_3 views and must run again once the adjacency's B0 does.
-  The level's worst B0 transition stands at 119.9 ps, with no margin.
+- `wewak_nhr`: the clock from the top's source missed insertion (642.6 ps
+  against 595 ps) in flat timing of top_route_4. The adjacency's own tree
+  takes 421.2 ps of it, so the top's feeds would have to reach its pin in
+  174 ps, where they take about 220 ps. Giving each feed only the stages
+  its own length needs did not bring the adjacency's pin earlier (a
+  scratch build, top_cts_13). What would shorten it is a clock port and
+  root nearer the adjacency, longer and stronger stages, or a shorter tree
+  inside the adjacency; not tried (`runs/wewak_nhr_route.rst`).
+- B0 of the adjacency (b0_adjacency_3) misses the 120 ps transition limit
+  on 130 pins at SS (worst 162.7 ps). The sizing round's whole route now
+  keeps the wires of untouched near-limit nets
+  (`flow/scripts/b0_held_route.tcl`); no run has taken it to its end. The
+  top's B0 (b0_top_4) leaves 3 pins over 120 ps (worst 182.5 ps) on nets
+  that its last sizing round split or moved; the held-back segment needs
+  another split, or each round should check its new segments before it
+  ends (`runs/b0_eco.rst`).
+- The project's checks of the B0 databases (`make checks-b0`: flat timing
+  and check_targets) and the scan shift of the final netlists (`make
+  scan-shift`, `make scan-shift-b0`) have run only where a block has a
+  database in the present tree (the level's A0 final netlist shifts every chain; no B0 database of the
+  present tree has been checked).
 - Macro enables: sign-off's design check rejects a bench that reaches
   inside the design, so the sign-off mutants that enable an unused SRAM
   read still survive its bench. The project's macro enable check
@@ -268,10 +226,7 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
   mutants; it does not run on netlists (`doc/verification.rst`).
 - The hand-off target (`make handoff`) is written and fails, as it must,
   while a revision's views or sign-off reports are missing; it has not
-  collected a complete set, since the adjacency's B0 is not signed off,
-  and a `make` of every block's views at one thread count would build
-  again the blocks whose stamps carry another. Release 1.0 is not
-  recorded: `signoff run --release` allows nothing open.
+  collected a complete set.
 - The SRAMs have typical-only timing and no layout, so all timing, power
   and IR figures are estimates.
 
@@ -306,3 +261,9 @@ make ci
 for the top and both partitions, its early constraint check on every level,
 the level partition through placement, and the project's floorplan, scan,
 shift and macro enable checks. `.ci/run` installs what it needs and calls it.
+
+`make signoff` rebuilds every block of A0 and B0, runs the sign-off command
+on each and then the project's own checks. Among them, `make scan-shift`
+and `make scan-shift-b0` shift a pattern through every scan chain of each
+block's final netlist (the top's with its partitions' netlists) in the order
+that the flow recorded, and fail when one chain does not shift.
