@@ -195,3 +195,5 @@ It was not routed in detail: the access of 3,374 register clock pins from
 M5, the router's violations and the extracted skew are unchecked. Balancing
 again on the global-route estimate would not serve, since each register's
 shift there correlates only 0.35 with its shift on the detailed routes.
+
+The routed picture ``runs/nhr_level_routed.png`` is level_route_10's.
