@@ -197,3 +197,32 @@ again on the global-route estimate would not serve, since each register's
 shift there correlates only 0.35 with its shift on the detailed routes.
 
 The routed picture ``runs/nhr_level_routed.png`` is level_route_10's.
+
+B0 on level_route_10
+--------------------
+
+b0_level_13 (``make b0-nhr_level THREADS=4 B0_AFTER_A0=0``, on
+level_route_10 and level_signoff_18's parasitics) failed in its second
+round. Round 1 found 450 pins over the B0 transition limit (worst
+149.5 ps) and 6 hold endpoints under 5 ps at FF, added 582 cells and
+resized 38 (3.16% of the A0 instances, no new flip-flop), and routed clean
+(6,415 violations after the first iteration, 0 at the end), leaving 61 pins
+over 120 ps (worst 133.8 ps). Round 2 upsized 7 drivers and split 4 nets:
+
+.. code-block:: text
+
+   Net split: _07290_ from _18589_, 2 late loads
+   Net split: _08369_ from _19908_, 1 late loads
+   [WARNING RSZ-0069] -net argument is ignored if there is only one load pin.
+   Net split: lane0_group_wdata\[35\] from _13868_, 1 late loads
+   [WARNING RSZ-0069] -net argument is ignored if there is only one load pin.
+   Net split: _03708_ from _18653_, 1 late loads
+   After transition repair, slow corner: setup WNS -58.6 ps, TNS -148.4 ps, hold WNS 22.8 ps, TNS 0.0 ps
+   [ERROR ODB-0440] Attempt to connect iterm hold8062/A to a null net
+   Error: b0_eco.tcl, 306 ODB-0440
+
+The earlier level B0 runs never split a net with a single late load. Not
+yet traced: how the split with one load reaches setup (-58.6 ps) and which
+net the short-branch step found missing. The split must treat a single
+late load on its own, and the run must be taken again on the level that
+the skew fix gives.

@@ -38,11 +38,15 @@ present tree, and the top must be built again on the new level's views.
   previous outline kept it at 43.8 ps (`runs/level_hash.rst`). So the level
   is not signed off.
 - `nhr_level` B0: the ECO on level_route_10 (b0_level_13, `make
-  b0-nhr_level THREADS=4 B0_AFTER_A0=0`) has not reached its end: its
-  first round added 582 cells and resized 38 (3.16% of the A0 instances),
-  leaving 61 pins over the B0 transition limit (worst 133.8 ps) for its
-  later rounds. The B0 figures below are of b0_level_12, on the previous
-  level.
+  b0-nhr_level THREADS=4 B0_AFTER_A0=0`) stopped in its second round. Its
+  first round added 582 cells and resized 38 (3.16% of the A0 instances)
+  and routed clean, leaving 61 pins over the B0 transition limit (worst
+  133.8 ps). The second round split four nets, three of them with a single
+  late load, for which `insert_buffer` ignores its `-net` argument
+  (RSZ-0069); setup fell to -58.6 ps at SS, and the short-branch hold step
+  then stopped on ODB-0440 (an inserted cell's input left without a net).
+  Earlier level B0 runs never split a net with one late load. The B0
+  figures below are of b0_level_12, on the previous level.
 - `nhr_adjacency`: its last build, adjacency_route_14, passed sign-off
   (adj_signoff_9: setup +8.0 ps at SS, hold +6.6 ps at FF, IR 0.266%) and
   misses check_targets' insertion (421.2 ps against 350 ps) and utilization
