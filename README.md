@@ -188,6 +188,10 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
   to M5 and M6 read 76.5 ps; it has not been routed in detail, and it would
   take the level again from global routing, with its sign-off and B0
   (`runs/level_hash.rst`).
+- `nhr_level` B0: b0_level_13 stopped in its second round on a net split
+  with a single late load (RSZ-0069, then ODB-0440); the split must handle
+  one load on its own before the level's B0 runs again
+  (`runs/level_hash.rst`).
 - The adjacency and the top are to be built from the present tree (`make
   signoff` does so). The adjacency's stamps stand through its detailed
   routing; its repairs after routing take about four hours at
