@@ -128,5 +128,4 @@ signoff-b0:
 	done; \
 	$(MAKE) --no-print-directory eco-count || status=1; \
 	$(MAKE) --no-print-directory checks-b0 || status=1; \
-	$(MAKE) --no-print-directory scan-shift-b0 || status=1; \
 	exit $$status

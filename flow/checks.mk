@@ -7,15 +7,18 @@ BLOCK ?= nhr_level
   check-targets-bad fourstate fourstate-bad macro-enables macro-enables-bad \
   scan-shift scan-shift-b0 scan-shift-bad
 
-# Run every check on the newest databases, reporting each before failing
+# Run a list of checks, reporting each before failing: name, targets
+RUN_CHECKS = status=0; \
+  for check in $(2); do \
+    echo "$(1): $$check"; \
+    $(MAKE) --no-print-directory $$check || status=1; \
+  done; \
+  exit $$status
+
+# Run every check on the newest databases
 CHECKS := flat-timing check-targets-all fourstate macro-enables scan-shift
 checks:
-	@status=0; \
-	for check in $(CHECKS); do \
-	  echo "checks: $$check"; \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	exit $$status
+	@$(call RUN_CHECKS,checks,$(CHECKS))
 
 # Show each check failing on its bad input
 checks-bad: flat-timing-bad check-targets-bad fourstate-bad macro-enables-bad eco-count-bad \
@@ -35,12 +38,15 @@ flat-timing-bad:
 check-targets:
 	scripts/check_targets $(BLOCK) --jobs $(CHECK_JOBS)
 
+# Check the targets of every block, reporting each before failing: extra arguments
+CHECK_TARGETS_ALL = status=0; \
+  for block in nhr_level nhr_adjacency wewak_nhr; do \
+    scripts/check_targets $$block $(1) --jobs $(CHECK_JOBS) || status=1; \
+  done; \
+  exit $$status
+
 check-targets-all:
-	status=0; \
-	for block in nhr_level nhr_adjacency wewak_nhr; do \
-	  scripts/check_targets $$block --jobs $(CHECK_JOBS) || status=1; \
-	done; \
-	exit $$status
+	$(call CHECK_TARGETS_ALL,)
 
 check-targets-bad:
 	scripts/check_targets nhr_level --only latency \
@@ -70,22 +76,16 @@ macro-enables-bad:
 
 # Check every block's B0 database
 # Flat timing of the B0 blocks goes first, because the top's clock figures
-# come from it. Every verdict is reported before the target fails.
+# come from it.
+CHECKS_B0 := flat-timing-b0 check-targets-b0 scan-shift-b0
 checks-b0:
-	@status=0; \
-	$(MAKE) --no-print-directory flat-timing-b0 || status=1; \
-	$(MAKE) --no-print-directory check-targets-b0 || status=1; \
-	exit $$status
+	@$(call RUN_CHECKS,checks-b0,$(CHECKS_B0))
 
 flat-timing-b0:
 	scripts/flat_timing --build $(B0_DIR) --source final --b0 --jobs $(CHECK_JOBS)
 
 check-targets-b0:
-	status=0; \
-	for block in nhr_level nhr_adjacency wewak_nhr; do \
-	  scripts/check_targets $$block --revision b0 --build $(B0_DIR) --jobs $(CHECK_JOBS) || status=1; \
-	done; \
-	exit $$status
+	$(call CHECK_TARGETS_ALL,--revision b0 --build $(B0_DIR))
 
 # Swap the level's RVT cells to SLVT in a copy of its B0 database
 checks-bad: check-targets-b0-bad
