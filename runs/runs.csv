@@ -135,3 +135,4 @@ level_route_10,nhr_level,scan shift (make scan-shift),func,,,,,,,,,"nhr_level: P
 adjacency_route_15,nhr_adjacency,detailed routing (make abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=14; stopped after),func,,,,,6,,,,"from synthesis at bb1eeb4, whose nhr_pkg predates the hash change; synthesis and floorplan run again on the present tree gave byte-identical synth.v and 2_1_floorplan.odb (sha256), so the later stamps stand; detailed routing ended with 6 violations after its clearing (about 3 h 50 min, with the level's runs beside it); the make was stopped once its stamp was written, before the repair after routing"
 level_route_10,nhr_level,signoff whole run,func,5.8,,8.2,,0,2826.7,19643,49.3,"level_signoff_18 (signoff run signoff/nhr_level.toml -j 4 --record, the first run on the new RTL and outline): SIGNOFF PASS; setup +5.8 SS / +120.3 FF, hold +28.5 SS / +8.2 FF, shift setup +2,954.7 / +3,186.8; IR 0.480%, DRC 0, port skew 35.3 ps, power 51.7 mW; check_targets misses skew, so the level is not signed off"
 b0_level_13,nhr_level,B0 ECO (make b0-nhr_level THREADS=4 B0_AFTER_A0=0; failed),func,5.6,0.0,5.0,,0,,,,"on level_route_10 and level_signoff_18's parasitics: round 1 582 added, 38 resized (3.16%), 450 to 61 pins over 120 ps (worst 133.8 ps), routed clean; round 2 upsized 7 drivers and split 4 nets, 3 with one late load (RSZ-0069: insert_buffer ignores -net), setup fell to -58.6 ps at SS; the short-branch hold step stopped on ODB-0440 (hold8062/A to a null net, b0_eco.tcl); stage failed after 2,034 s"
+level_route_10,nhr_level,signoff whole run (unintended),func,5.8,,8.2,,0,2826.7,19643,49.3,"level_signoff_19: a make -n signoff-b0, meant as a dry run, ran the signoff-a0 recipe's sign-off commands, since make runs every recipe line that holds $(MAKE); SIGNOFF PASS with level_signoff_18's figures (not recorded); the adjacency's run failed for want of a database and the top's was stopped"
