@@ -7,7 +7,7 @@ B0_SDC = $(B0_DIR)/constraints/$(1)_func.sdc $(B0_DIR)/constraints/$(1)_shift.sd
 B0_PARASITICS = $(abspath $(BUILD))/signoff/$(1)/parasitics
 B0_ABSTRACTS := $(foreach block,$(PARTITIONS),$(B0_DIR)/$(block)/$(block).lef $(foreach corner,slow typical fast,$(B0_DIR)/$(block)/$(block)_$(corner).lib))
 B0_PARTITION_GDS := $(foreach block,$(PARTITIONS),$(B0_DIR)/$(block)/final.gds)
-ECO_SCRIPTS := flow/scripts/eco_route.tcl $(ROUTE_SETUP)
+ECO_SCRIPTS := flow/scripts/eco_route.tcl flow/scripts/b0_cells.tcl $(ROUTE_SETUP)
 
 # Each ECO first brings its A0 block up to date. B0_AFTER_A0=0 takes the A0
 # databases in the build tree as they are, for a trial on older databases.
@@ -45,13 +45,14 @@ b0-constraints:
 	  patch -p1 --no-backup-if-mismatch -d $(B0_DIR) -i $(CURDIR)/$(B0_PATCH)
 
 # B0 stages: name, block, script, previous targets, input database, output,
-# extra inputs, a second command if any, and settings of the first command
+# extra inputs, a second command if any, and settings of the first command,
+# which the stamp records, so that a change of settings reruns the stage
 define b0_stage_rule
 .PHONY: $(1)-$(2)-b0
 $(1)-$(2)-b0: $(4)
 	$$(STAGE) --name $(1)-$(2)-b0 --stamp $(B0_DIR)/$(2)/$(1).stamp \
 	  $$(addprefix --input ,flow/scripts/$(3).tcl $$(SETUP_SCRIPTS) $$(call B0_SDC,$(2)) $(5) $(7)) \
-	  --var THREADS=$$(call B0_THREADS,$(2)) \
+	  --var THREADS=$$(call B0_THREADS,$(2)) $(if $(strip $(9)),--var SETTINGS='$(strip $(9))') \
 	  --output $(B0_DIR)/$(2)/$(6) --log $(B0_DIR)/$(2)/logs/$(1).log -- \
 	  $$(call B0_ENV,$(2)) $(9) $$(call B0_OPENROAD,$(2)) flow/scripts/$(3).tcl $(8)
 endef
@@ -71,13 +72,17 @@ B0_RESIZE := wewak_nhr
 # Blocks whose sizing round routes every signal net again with the wires of
 # untouched nets near the transition limit kept (flow/scripts/b0_held_route.tcl)
 B0_HELD := nhr_adjacency
+# Blocks whose first round sizes drivers and splits nets in place of
+# repair_design (ECO_UPSIZE_FIRST in flow/scripts/b0_eco.tcl says why); the
+# blocks in B0_FLAVOUR size first in their sizing round anyway
+B0_UPSIZE_FIRST := nhr_level
 # The level's later rounds, and the top's two rounds after its first
 B0_LATER_ROUNDS = :: $$(call B0_ENV,$(1)) ECO_ROUND=2 ECO_START=$(B0_DIR)/$(1)/5_3_route_repair.odb $$(call B0_OPENROAD,$(1)) flow/scripts/b0_eco.tcl :: $$(call B0_ENV,$(1)) REPAIR_ROUND=2 $$(call B0_OPENROAD,$(1)) flow/scripts/route_extract.tcl :: $$(call B0_ENV,$(1)) ECO_ROUND=3 ECO_START=$(B0_DIR)/$(1)/5_3_route_repair.odb $$(call B0_OPENROAD,$(1)) flow/scripts/b0_eco.tcl
 B0_RESIZE_ROUNDS = $(B0_LATER_ROUNDS) :: $$(call B0_ENV,$(1)) REPAIR_ROUND=2 $$(call B0_OPENROAD,$(1)) flow/scripts/route_extract.tcl
 B0_SIZING_ROUNDS = :: $$(call B0_ENV,$(1)) REPAIR_ROUND=2 $$(call B0_OPENROAD,$(1)) flow/scripts/route_extract.tcl $(B0_LATER_ROUNDS)
 B0_FLAVOUR_ROUNDS = :: $$(call B0_ENV,$(1)) $(if $(filter $(1),$(B0_HELD)),B0_HELD_ROUTE=1) ECO_UPSIZE_FIRST=1 ECO_START=$(B0_DIR)/$(1)/5_3_route_repair.odb ECO_PARASITICS=$(call B0_PARASITICS,$(1)) $$(call B0_OPENROAD,$(1)) flow/scripts/b0_eco.tcl :: $$(call B0_ENV,$(1)) REPAIR_ROUND=2 $$(call B0_OPENROAD,$(1)) flow/scripts/route_extract.tcl $(if $(filter $(1),$(B0_RESIZE)),$(B0_RESIZE_ROUNDS)) :: $$(call B0_ENV,$(1)) B0_FLAVOUR_STEP=end $$(call B0_OPENROAD,$(1)) flow/scripts/b0_flavour.tcl
 define b0_block_stages
-$(eval $(call b0_stage_rule,eco,$(1),$(if $(filter $(1),$(B0_FLAVOUR)),b0_flavour,b0_eco),b0-constraints $(2),$(BUILD)/$(1)/final.odb,5_3_route_repair.odb,$(ECO_SCRIPTS) $(call REPAIR_ADDITIONS,$(1)) flow/scripts/route_extract.tcl $(call B0_PARASITICS,$(1))/SS.spef $(call B0_PARASITICS,$(1))/FF.spef $(if $(filter $(1),$(B0_FLAVOUR)),flow/scripts/b0_eco.tcl flow/scripts/route_repair2.tcl) $(if $(filter $(1),$(B0_HELD)),flow/scripts/b0_held_route.tcl) $(3),$(if $(filter $(1),$(B0_FLAVOUR)),$(B0_FLAVOUR_ROUNDS),$(B0_SIZING_ROUNDS)),ECO_START=$(abspath $(BUILD))/$(1)/final.odb ECO_PARASITICS=$(call B0_PARASITICS,$(1)) $(if $(filter $(1),$(B0_FLAVOUR)),B0_FLAVOUR_STEP=start)))
+$(eval $(call b0_stage_rule,eco,$(1),$(if $(filter $(1),$(B0_FLAVOUR)),b0_flavour,b0_eco),b0-constraints $(2),$(BUILD)/$(1)/final.odb,5_3_route_repair.odb,$(ECO_SCRIPTS) $(call REPAIR_ADDITIONS,$(1)) flow/scripts/route_extract.tcl $(call B0_PARASITICS,$(1))/SS.spef $(call B0_PARASITICS,$(1))/FF.spef $(if $(filter $(1),$(B0_FLAVOUR)),flow/scripts/b0_eco.tcl flow/scripts/route_repair2.tcl) $(if $(filter $(1),$(B0_HELD)),flow/scripts/b0_held_route.tcl) $(3),$(if $(filter $(1),$(B0_FLAVOUR)),$(B0_FLAVOUR_ROUNDS),$(B0_SIZING_ROUNDS)),ECO_START=$(abspath $(BUILD))/$(1)/final.odb ECO_PARASITICS=$(call B0_PARASITICS,$(1)) $(if $(filter $(1),$(B0_FLAVOUR)),B0_FLAVOUR_STEP=start) $(if $(filter $(1),$(B0_UPSIZE_FIRST)),ECO_UPSIZE_FIRST=1)))
 $(eval $(call b0_stage_rule,fill,$(1),fill,eco-$(1)-b0,$(B0_DIR)/$(1)/5_3_route_repair.odb,5_4_fill.odb,$(ROUTE_SETUP) $(if $(filter $(1),$(SUPPLY_TRIM)),flow/scripts/supply_trim.tcl) $(if $(filter $(1),$(PARTITION_HOLD)),flow/scripts/partition_hold.tcl $(3)),$(if $(filter $(1),$(SUPPLY_TRIM)),:: $$(call B0_ENV,$(1)) $$(call B0_OPENROAD,$(1)) flow/scripts/supply_trim.tcl :: $$(call B0_ENV,$(1)) TRIM_STEP=check $$(call B0_OPENROAD,$(1)) flow/scripts/supply_trim.tcl)$(if $(filter $(1),$(PARTITION_HOLD)),:: $$(call B0_ENV,$(1)) $$(call B0_OPENROAD,$(1)) flow/scripts/partition_hold.tcl)))
 $(eval $(call b0_stage_rule,final,$(1),final,fill-$(1)-b0,$(B0_DIR)/$(1)/5_4_fill.odb,final.gds,$(ROUTE_SETUP) flow/scripts/save_image.tcl flow/scripts/stream_gds.py $(4),:: $$(call B0_ENV,$(1)) $$(KLAYOUT_STREAM)))
 $(eval $(call b0_stage_rule,report,$(1),b0_report,final-$(1)-b0,$(B0_DIR)/$(1)/final.odb,reports/b0_report.txt,$(ROUTE_SETUP) $(B0_DIR)/$(1)/reports/b0_eco_endpoints.tsv))

@@ -3,6 +3,7 @@
 CI_OUT := $(BUILD)/ci
 CI_CONFIGS := wewak_nhr nhr_level nhr_adjacency
 CI_THREADS := 4
+COMMA := ,
 
 .PHONY: ci ci-function ci-place ci-early ci-checks
 
@@ -66,3 +67,19 @@ ci-shift: $(BUILD)/nhr_level/3_3_place.v
 
 # The SRAM macro enable rule, shown failing on its bad cases
 ci-checks: macro-enables macro-enables-bad
+
+# Delay cells of two B0 rounds on the placed level, and the bad case of one
+# round twice, whose second cell's name is taken
+ci-checks: b0-cells b0-cells-bad
+
+.PHONY: b0-cells b0-cells-bad
+B0_CELLS_CHECK = $(call STAGE_ENV,nhr_level) CHECK_DB=$(CURDIR)/$(BUILD)/nhr_level/3_3_place.odb \
+  CHECK_ROUNDS=$(1) $(call RUN_OPENROAD,nhr_level) tests/b0_cells/names.tcl
+b0-cells: place-nhr_level
+	@mkdir -p $(CI_OUT)
+	$(call B0_CELLS_CHECK,1$(COMMA)2) > $(CI_OUT)/b0_cells.log 2>&1 || { tail -20 $(CI_OUT)/b0_cells.log; exit 1; }
+	grep "^B0 delay cells" $(CI_OUT)/b0_cells.log
+b0-cells-bad: place-nhr_level
+	@mkdir -p $(CI_OUT)
+	! $(call B0_CELLS_CHECK,1$(COMMA)1) > $(CI_OUT)/b0_cells_bad.log 2>&1
+	grep "FLW-0813" $(CI_OUT)/b0_cells_bad.log

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] flow_setup.tcl]
 source $script_dir/route_setup.tcl
 source $script_dir/eco_route.tcl
+source $script_dir/b0_cells.tcl
 
 # Add the block's own routing of repairs
 # The B0 tree is the project root here, so the addition is found beside
@@ -135,6 +136,7 @@ proc split_place { iterm } {
 # parasitics, and took the level's ECO to 874 changed cells of the 4%
 # allowed. Returns the number of buffers.
 proc split_slew_nets {} {
+  global round
   set late_loads [dict create]
   foreach name [slew_violator_pins] {
     set pin [timing_pin $name]
@@ -174,7 +176,7 @@ proc split_slew_nets {} {
     incr buffers
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets -of_objects [lindex $load_pins 0]] -load_pins $load_pins \
       -location [list [ord::dbu_to_microns $middle_x] [ord::dbu_to_microns $middle_y]] \
-      -buffer_name b0_split_$buffers -net_name b0_split_net_$buffers
+      -buffer_name b0_split_r${round}_$buffers -net_name b0_split_net_r${round}_$buffers
     puts "Net split: [$net getName] from [$driver getName], $count late loads"
   }
   return $buffers
@@ -196,7 +198,13 @@ proc split_slew_nets {} {
 # of the instances; after 495 drivers were sized, it still inserted 867
 # buffers in 680 nets at its 10% margin on its own wire estimates, where
 # the extracted parasitics left 108 pins over the limit (probes on
-# adjacency_route_14's final database).
+# adjacency_route_14's final database). On the level, repair_design's 582
+# buffers read +5.6 ps of setup at SS, since their new nets have no
+# parasitics, and -58.6 ps once routed and extracted: two buffers behind a
+# table register and two long-wire buffers on one path to an SRAM write
+# data pin (b0_level_13, on level_route_10). On the same database, sizing
+# 141 drivers and splitting 56 nets read -2.4 ps on placement estimates
+# where repair_design's result read -19.2 ps (probes, not committed).
 global_route -start_incremental
 if { $round == 1 && ![info exists ::env(ECO_UPSIZE_FIRST)] } {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
@@ -239,33 +247,6 @@ proc short_branches { margin_ps } {
     }
   }
   return [lsort -unique $loads]
-}
-
-# Put a delay cell in front of one load pin, and return it
-proc insert_delay_cell { pin master_name index } {
-  set block [ord::get_db_block]
-  set iterm [db_pin_of $pin]
-  set net [$iterm getNet]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] hold_branch_$index]
-  set branch [odb::dbNet_create $block hold_branch_net_$index]
-  $iterm disconnect
-  $iterm connect $branch
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $branch
-  $inst setLocation {*}[[$iterm getInst] getLocation]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-# Take a delay cell out again
-proc remove_delay_cell { pin inst } {
-  set iterm [db_pin_of $pin]
-  set branch [$iterm getNet]
-  set net [[$inst findITerm A] getNet]
-  $iterm disconnect
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $branch
-  $iterm connect $net
 }
 
 # Delay the short branch of each hold miss that repair_timing left
