@@ -9,55 +9,42 @@
 set_routing_layers -signal M2-M6 -clock M5-M6
 puts "Clock routing layers: M5-M6"
 
-# Bring each SRAM clock pin within 4 ps of its target
-# The shared loop stops at 10 ps, and the level's skew limit counts the
-# SRAM clock pins: with the clock on M5 and M6, the routed registers spread
-# over 61.6 ps and the earliest SRAM pin sat 13 ps ahead of its target,
-# which alone took the skew to 81.4 ps. Each pass feeds the pins still out
-# of the window again with the measured correction, and a pin goes back to
-# the best feed seen if the last one is worse.
+# Slow the early SRAM clock pins by threshold flavour
+# The shared loop leaves each SRAM pin within 10 ps of its target, mean
+# less 35 ps, and the level's skew limit counts the SRAM pins: with the
+# clock on M5 and M6 the routed registers spread over 61.6 ps and the
+# earliest SRAM pin sat 13 ps ahead of its target, which alone made the
+# skew 81.4 ps. Feeding such pins again from other tree nets missed the
+# target by up to 25 ps either way, and its extra loads slowed the
+# registers. A chain buffer's flavour moves the pin by a few ps and
+# changes no wire, so each early pin has its chain's buffers slowed, the
+# last one first, SLVT to LVT and then RVT, while it stays under the
+# target plus the window.
 set sram_window 4.0
-for { set pass 0 } { $pass < 5 } { incr pass } {
-  set target [expr { [mean_clock_arrival clk slow] - 35.0 }]
-  set moves 0
-  set entries {}
-  foreach entry $sram_entries {
-    lassign $entry iterm root_name chain feed stages predicted correction best
-    set name [[$iterm getInst] getName]
-    set arrival [clock_arrival_ps [get_pins $name/clk] clk slow]
-    set error [expr { abs($arrival - $target) }]
-    if { [lindex $best 0] eq "" || $error < [lindex $best 0] } {
-      set best [list $error $feed $stages $predicted $correction]
-    }
-    if { $error <= $sram_window || $pass == 4 && $error <= [lindex $best 0] + 1.0 } {
-      lappend entries [list $iterm $root_name $chain $feed $stages $predicted $correction $best]
-      continue
-    }
-    unhang_sram $iterm $chain
-    if { $pass == 4 } {
-      lassign $best - feed stages predicted correction
-    } else {
-      set correction [expr { $correction + $arrival - $predicted }]
-      lassign [choose_sram_feed $iterm $root_name $target $correction] feed stages predicted
-    }
-    set chain [hang_sram $iterm $feed $stages]
-    puts [format "SRAM clock: %s at %.1f ps against %.1f ps, fed from %s through %d stages" \
-      $name $arrival $target [$feed getName] $stages]
-    lappend entries [list $iterm $root_name $chain $feed $stages $predicted $correction $best]
-    incr moves
-  }
-  set sram_entries $entries
-  if { $moves == 0 } {
-    break
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
-
-# Report the SRAM clock pins
 set target [expr { [mean_clock_arrival clk slow] - 35.0 }]
+set slower {BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R}
 foreach entry $sram_entries {
-  set name [[[lindex $entry 0] getInst] getName]
-  puts [format "SRAM clock: %s at %.1f ps against %.1f ps" $name \
-    [clock_arrival_ps [get_pins $name/clk] clk slow] $target]
+  lassign $entry iterm root_name chain
+  set name [[$iterm getInst] getName]
+  set pin [get_pins $name/clk]
+  set arrival [clock_arrival_ps $pin clk slow]
+  set start $arrival
+  foreach buffer [lreverse $chain] {
+    while { $arrival < $target - $sram_window } {
+      set master [[$buffer getMaster] getName]
+      if { ![dict exists $slower $master] } {
+        break
+      }
+      $buffer swapMaster [[ord::get_db] findMaster [dict get $slower $master]]
+      set before $arrival
+      set arrival [clock_arrival_ps $pin clk slow]
+      if { $arrival > $target + $sram_window } {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        set arrival $before
+        break
+      }
+    }
+  }
+  puts [format "SRAM clock: %s from %.1f to %.1f ps against a target of %.1f ps" \
+    $name $start $arrival $target]
 }
