@@ -18,11 +18,16 @@ puts "Clock routing layers: M5-M6"
 # target by up to 25 ps either way, and its extra loads slowed the
 # registers. A chain buffer's flavour moves the pin by a few ps and
 # changes no wire, so each early pin has its chain's buffers slowed, the
-# last one first, SLVT to LVT and then RVT, while it stays under the
-# target plus the window.
+# last one first, SLVT to LVT and then RVT, and then to BUFx8 and BUFx6f
+# (a chain of one buffer under a high tree net gained 1.9 ps from its
+# flavours alone), while it stays under the target plus the window.
 set sram_window 4.0
+sta::worst_slack_cmd max
 set target [expr { [mean_clock_arrival clk slow] - 35.0 }]
-set slower {BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R}
+set slower {
+  BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R
+  BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+}
 foreach entry $sram_entries {
   lassign $entry iterm root_name chain
   set name [[$iterm getInst] getName]
@@ -37,6 +42,7 @@ foreach entry $sram_entries {
       }
       $buffer swapMaster [[ord::get_db] findMaster [dict get $slower $master]]
       set before $arrival
+      sta::worst_slack_cmd max
       set arrival [clock_arrival_ps $pin clk slow]
       if { $arrival > $target + $sram_window } {
         $buffer swapMaster [[ord::get_db] findMaster $master]
