@@ -1,20 +1,19 @@
 # Level clock routing layers
-# The clock stage estimates every clock wire on M5 (set_wire_rc -clock
-# -layer M5). With the clock nets free on M2 to M6, the router laid most
-# clock wire on M2 and M3, and the level's register skew grew from the
-# clock stage's estimate to the routed database. Holding the clock nets to
-# M5 and M6 keeps the routes on the layer that the tree was balanced for.
-# The setting is stored in the database and read by global routing; the
-# leaf pins are reached by vias.
+# The range reaches only nets that global routing knows as clock nets that
+# feed no register clock pin. The level's global route reads its
+# constraints after the first route, finds no clock net (GRT-0019) and
+# routes the whole tree as signal nets: level_route_11's clock wire lies
+# 36% on M2, 45% on M3 and 10% on M5 and M6. The range is kept so that the
+# tree stage's database stays the one that the level was built from.
 set_routing_layers -signal M2-M6 -clock M5-M6
 puts "Clock routing layers: M5-M6"
 
 # Slow the early SRAM clock pins by threshold flavour
 # The shared loop leaves each SRAM pin within 10 ps of its target, mean
-# less 35 ps, and the level's skew limit counts the SRAM pins: with the
-# clock on M5 and M6 the routed registers spread over 61.6 ps and the
-# earliest SRAM pin sat 13 ps ahead of its target, which alone made the
-# skew 81.4 ps. Feeding such pins again from other tree nets missed the
+# less 35 ps, and the level's skew limit counts the SRAM pins. On
+# level_route_11 the routed registers spread over 61.6 ps and the earliest
+# SRAM pin sat 13 ps ahead of its target, which alone made the skew
+# 81.4 ps. Feeding such pins again from other tree nets missed the
 # target by up to 25 ps either way, and its extra loads slowed the
 # registers. A chain buffer's flavour moves the pin by a few ps and
 # changes no wire, so each early pin has its chain's buffers slowed, the
