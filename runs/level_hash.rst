@@ -221,8 +221,94 @@ over 120 ps (worst 133.8 ps). Round 2 upsized 7 drivers and split 4 nets:
    [ERROR ODB-0440] Attempt to connect iterm hold8062/A to a null net
    Error: b0_eco.tcl, 306 ODB-0440
 
-The earlier level B0 runs never split a net with a single late load. Not
-yet traced: how the split with one load reaches setup (-58.6 ps) and which
-net the short-branch step found missing. The split must treat a single
-late load on its own, and the run must be taken again on the level that
-the skew fix gives.
+Traced on round 1's saved database (scratch sessions, not committed):
+
+- The split with a single load is not the fault. ``insert_buffer`` with one
+  load pin places its buffer where it is told and appends a number to the
+  name; only its ``-net`` argument is ignored.
+- The -58.6 ps was there before round 2 changed anything: it is round 1's
+  routed result. On ``u_table.command_slot`` to the write data of
+  ``u_lane0_slot_bank0``, repair_design had put two buffers behind the
+  register and two long-wire buffers on the path. Its new nets have no
+  parasitics, so round 1 read +51.1 ps on that path where the routed
+  extraction reads -58.6 ps (the last wire into the SRAM pin alone takes
+  39.7 ps and 108 ps of transition).
+- The stop was a name clash. Round 2 numbered its delay cells from 1, as
+  round 1 had, and ``dbNet_create`` returned NULL for the taken name
+  ``hold_branch_net_1``, to which the pin was then connected.
+
+The names now carry the round, and a taken name stops the run (FLW-0813);
+``make b0-cells`` in CI places cells of two rounds on the placed level and
+fails with the old names. On level_route_10's database, sizing drivers and
+splitting nets in the first round (141 drivers, 56 nets) read -2.4 ps on
+placement estimates against -19.2 ps for repair_design's result, so the
+level's first round now sizes before it splits (``B0_UPSIZE_FIRST``).
+
+Clock layers and SRAM pins (level_route_11 and 12)
+--------------------------------------------------
+
+level_route_11 (``make abstract-nhr_level THREADS=4`` at 58d1b84, from the
+clock stage) held the clock nets to M5 and M6 by ``set_routing_layers
+-clock``. The range did not act: the level's global route reads its
+constraints after the first route and reports ``GRT-0019 Found 0 clock
+nets``, and the routed clock wire lies 36% on M2, 45% on M3 and 10% on M5
+and M6 (final DEF). The range reaches only clock nets that feed no
+register pin, once the router knows the clocks. The change of skew
+against level_route_10 is therefore not the range's.
+
+level_route_11 routed without violations; the repair's first round changed
+254 cells and the second found nothing to repair. level_signoff_20
+(``signoff run signoff/nhr_level.toml -j 4``, not recorded) is SIGNOFF PASS:
+setup +13.8 ps at SS and +99.5 ps at FF, hold +28.0 ps at SS and +8.4 ps at
+FF, IR 0.475%, 18,993 cells, 49.1%. check_targets passes all but the skew:
+
+.. code-block:: text
+
+   pass clock: slow, func, from the clock pin clk: insertion delay 307.3 ps at the latest of 3382 sinks (8 macro clock pins) (at most 350 ps)
+   FAIL clock: slow, func, from the clock pin clk: skew 81.4 ps, 225.9 to 307.3 ps (at most 80 ps)
+
+The registers spread from 245.7 to 307.3 ps (61.6 ps), and the earliest
+sink is the SRAM clock pin of ``u_lane0_slot_bank0`` at 225.9 ps, 13 ps
+ahead of its target (register mean less 35 ps). The shared clock stage
+leaves each SRAM pin within 10 ps of the target. The level's clock-stage
+addition now slows each early SRAM pin's chain, last buffer first, by
+flavour (SLVT to LVT to RVT) and then by size (BUFx8, BUFx6f), while the
+pin stays under the target plus 4 ps. At the clock stage every SRAM pin
+then lies at or after 242.1 ps against a target of 246.1 ps (earliest
+before: 234.2 ps), with register skew 46.6 ps. A first attempt, feeding
+the early pins again from other tree nets, missed by up to 25 ps either
+way and slowed the registers (49.3 ps), and was dropped.
+
+level_route_12 (``make abstract-nhr_level THREADS=4`` in a clone of the tree
+with its own build folder, from level_route_11's placement) routed without
+violations (repair round 1 from -14.6 ps at SS, 384 cells; round 2 from
+-1.6 ps, 21 cells). Its routes moved single SRAM pins by 10 to 15 ps against
+the registers, and check_targets read 82.3 ps (228.7 to 311.0 ps, with
+``u_lane0_slot_bank1`` earliest). The level's fill stage now ends with
+``flow/scripts/sram_clock_flavour.tcl``, which slows early SRAM chains by
+flavour on the repair's extraction and keeps every wire:
+
+.. code-block:: text
+
+   SRAM clock flavour: u_lane0_slot_bank1.u_macro from 215.0 to 220.5 ps against a target of 220.2 ps
+   SRAM clock flavour: 1 swaps
+
+With it (fill and later stages run again at beb9830), check_targets passes
+every item, skew 78.0 ps (233.0 to 311.0 ps) and insertion 311.0 ps.
+level_signoff_21 (``signoff run signoff/nhr_level.toml -j 4 --record`` in
+the clone, where the lock and record checks do not apply) is SIGNOFF PASS:
+setup +10.7 ps at SS and +122.2 ps at FF, hold +28.3 ps at SS and +8.6 ps at
+FF, IR 0.462%, DRC 0, 19,133 cells, 49.1%. ``make scan-shift`` shifts every
+chain of its final netlist (5 chains). The build folder was then copied
+into the project tree, where ``make abstract-nhr_level THREADS=4`` finds
+every stage up to date.
+
+b0_level_14 (``make b0-nhr_level THREADS=4 B0_AFTER_A0=0`` on
+level_route_11 and level_signoff_20's parasitics) is a trial of the mended
+ECO on a level that is not delivered. It ran its three rounds: round 1
+resized 130 drivers and added 67 cells (50 pins left over 120 ps on its
+blind estimate), round 2 changed 38 cells and round 3 three, each routed
+clean. The flow's final timing reads setup +10.4 ps at SS, hold +5.0 ps at
+FF and no pin over the transition limit (worst 120.0 ps). No B0 sign-off
+was run on it, and no B0 has run on level_route_12.
+

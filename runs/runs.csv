@@ -136,3 +136,12 @@ adjacency_route_15,nhr_adjacency,detailed routing (make abstract-nhr_adjacency T
 level_route_10,nhr_level,signoff whole run,func,5.8,,8.2,,0,2826.7,19643,49.3,"level_signoff_18 (signoff run signoff/nhr_level.toml -j 4 --record, the first run on the new RTL and outline): SIGNOFF PASS; setup +5.8 SS / +120.3 FF, hold +28.5 SS / +8.2 FF, shift setup +2,954.7 / +3,186.8; IR 0.480%, DRC 0, port skew 35.3 ps, power 51.7 mW; check_targets misses skew, so the level is not signed off"
 b0_level_13,nhr_level,B0 ECO (make b0-nhr_level THREADS=4 B0_AFTER_A0=0; failed),func,5.6,0.0,5.0,,0,,,,"on level_route_10 and level_signoff_18's parasitics: round 1 582 added, 38 resized (3.16%), 450 to 61 pins over 120 ps (worst 133.8 ps), routed clean; round 2 upsized 7 drivers and split 4 nets, 3 with one late load (RSZ-0069: insert_buffer ignores -net), setup fell to -58.6 ps at SS; the short-branch hold step stopped on ODB-0440 (hold8062/A to a null net, b0_eco.tcl); stage failed after 2,034 s"
 level_route_10,nhr_level,signoff whole run (unintended),func,5.8,,8.2,,0,2826.7,19643,49.3,"level_signoff_19: a make -n signoff-b0, meant as a dry run, ran the signoff-a0 recipe's sign-off commands, since make runs every recipe line that holds $(MAKE); SIGNOFF PASS with level_signoff_18's figures (not recorded); the adjacency's run failed for want of a database and the top's was stopped"
+level_route_11,nhr_level,abstract (make abstract-nhr_level THREADS=4),func,13.8,0.0,7.9,0,0,2778.9,18993,49.1,"at 58d1b84 (clock nets held to M5-M6 by the level's clock-stage addition), from the clock stage of level_route_10's placement; global route 0 overflow, setup -16.3 ps SS before and -1.1 ps after its repair; detailed route 0 violations; repair round 1 from -3.4 ps SS / -7.6 ps FF hold (254 cells), round 2 nothing to repair; check_targets (SS, final.spef): insertion 307.3 ps pass, skew 81.4 ps FAIL (225.9 to 307.3 ps; registers 245.7 to 307.3 ps, 61.6 ps; earliest SRAM pin u_lane0_slot_bank0 at 225.9 ps), B0 forecast 1.03%, latency 9"
+level_route_11,nhr_level,signoff whole run,func,13.8,,8.4,,0,2778.9,18993,49.1,"level_signoff_20 (signoff run signoff/nhr_level.toml -j 4, not recorded): SIGNOFF PASS; setup +13.8 SS / +68.2 TT / +99.5 FF, hold +28.0 SS / +8.4 FF, shift setup +2,932.9 / +3,168.3; IR 0.475%, DRC 0, port skew 32.8 ps, clock slew 35.6 ps, power 51.6 mW; its parasitics feed the B0 trial b0_level_14"
+level_cts_12a,nhr_level,"clock stage (scratch clone, make cts-nhr_level THREADS=4)",func,,,,,,,,,"at 1658ac0: SRAM pins outside 4 ps fed again from other tree nets, five passes; predictions missed by up to 25 ps either way, ended on feeds 7 to 10 ps off; register skew 49.3 ps against 46.8 ps (moved loads); dropped"
+level_cts_12b,nhr_level,"clock stage (scratch clone, make cts-nhr_level THREADS=4)",func,,,,,,,,,"at 732d0da: early SRAM chains slowed by flavour; the arrival was read without a timing update, so every chain buffer went to RVT; replaced"
+level_route_12,nhr_level,"abstract (make abstract-nhr_level THREADS=4, in a clone of the tree with its own build folder; then the fill stage again at beb9830)",func,11.2,0.0,8.6,0,0,2789.2,19133,49.1,"clock stage at a2a55bf (early SRAM chains slowed by flavour: every SRAM pin at or after 242.1 ps against 246.1 ps, register skew 46.6 ps), the clock stage run again at 8aafa99 (comments only) gave a byte-identical 4_1_cts.odb (sha256); global route 0 overflow, -0.8 ps SS after its repair; detailed route 0 violations; repair round 1 from -14.6 ps SS / -8.8 ps FF hold (384 cells), round 2 from -1.6 ps (21 cells); before the fill stage's SRAM flavour step check_targets read skew 82.3 ps (228.7 to 311.0 ps, u_lane0_slot_bank1 earliest) FAIL; the fill stage's sram_clock_flavour.tcl swapped 1 chain buffer (u_lane0_slot_bank1, 215.0 to 220.5 ps flow measure); check_targets then passes every item: utilization 49.1%, SLVT 8.2%, hold buffers 5.26%, insertion 311.0 ps, skew 78.0 ps (233.0 to 311.0 ps), B0 forecast 1.02%, latency 9"
+adjacency_route_15,nhr_adjacency,"repair after routing, round 1 (rrepair); second round (rrepair2) stopped",func,,,,,5,,,,"make abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=14 from the detailed route; its figures repeat adjacency_route_14's (round 1 from -30.0 ps SS, TNS -528.6 ps after the routed skew; 181 changes; 5 router violations after the pad gaps); the droute stamp was written again by stage.py with the command true on unchanged inputs after a restart at ROUTE_THREADS=10 had removed it and overwritten its log; rrepair2 stopped after about 1.5 h to free the machine for the level's sign-off, since the adjacency is to be built again from its clock stage (runs/nhr_adjacency_insertion.rst)"
+adjacency_gr_g,nhr_adjacency,"global routing (scratch clone, make groute-nhr_adjacency THREADS=4)",func,4.2,,7.0,,,,,,"runs/nhr_adjacency_insertion_trial.patch on 58d1b84 (delay buffers taken out, clock range M5-M6, roots beside the clk pin): insertion 324.3 ps SS, skew with SRAM pins 86.1 ps (registers 74.5 ps), hold +17.9 SS / +7.0 FF; a second build from identical inputs (G2) read 322.6 ps, skew 71.8 ps, setup -34.8 ps SS on u_lane1.a4_liveness_word[12]/D; not routed in detail"
+b0_level_14,nhr_level,"B0 ECO trial (make b0-nhr_level THREADS=4 B0_AFTER_A0=0; on level_route_11, not the delivered A0)",func,10.4,0.0,5.0,,0,,,,"on level_route_11 and level_signoff_20's parasitics, at beb9830's B0 scripts (round 1 sizes before it splits): round 1 130 drivers resized and 67 cells added, 450 to 50 pins over 120 ps blind, routed clean; round 2 20 added, 18 resized; round 3 2 added, 1 resized; B0 final (flow timing): setup +10.4 SS / +105.3 FF, hold +22.8 SS / +5.0 FF, 0 pins over the transition limit (worst 120.0 ps); about 238 changed instances (1.25%), no new flip-flop; no B0 sign-off, checks-b0 or scan shift run on it"
+level_route_12,nhr_level,signoff whole run (in the clone; lock and record not applicable there),func,10.7,,8.6,,0,2789.2,19133,49.1,"level_signoff_21 (signoff run signoff/nhr_level.toml -j 4 --record): SIGNOFF PASS; setup +10.7 SS / +88.7 TT / +122.2 FF, hold +28.3 SS / +8.6 FF, shift setup +2,949.9 / +3,179.3; IR 0.462%, DRC 0, port skew 36.6 ps, clock slew 39.6 ps, power 51.6 mW; check_targets passes every item; make scan-shift: nhr_level PASS (5 chains), nhr_adjacency and wewak_nhr FAIL (no final database)"

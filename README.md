@@ -22,39 +22,36 @@ change reaches the level partition's logic only: the level lost about
 and the top's RTL are unchanged, but neither has a database built from the
 present tree, and the top must be built again on the new level's views.
 
-- `nhr_level` A0 is built on the present tree (level_route_10, `make
-  abstract-nhr_level THREADS=4` at 4916669 with the smaller outline):
-  routed without violations, setup +5.6 ps at SS and hold +8.3 ps at FF by
-  the flow's final timing, 19,643 cells, 49.3%. level_signoff_18 (`signoff
-  run signoff/nhr_level.toml -j 4 --record`) is SIGNOFF PASS: setup +5.8 ps
-  at SS and +120.3 ps at FF, hold +28.5 ps at SS and +8.2 ps at FF, IR
-  0.480%, DRC 0. `make scan-shift` shifts every chain of its final
-  netlist.
-  `scripts/check_targets` passes utilization (49.3%), SLVT (7.9%), hold
-  buffers (6.49%), insertion (329.0 ps), the B0 forecast (0.94%) and
-  latency (9 cycles), and misses the clock skew with the SRAM clock pins:
-  87.3 ps against 80 ps (241.7 to 329.0 ps). The register spread grew from
-  46.8 ps at the clock tree stage to 68.9 ps after routing, where the
-  previous outline kept it at 43.8 ps (`runs/level_hash.rst`). So the level
-  is not signed off.
-- `nhr_level` B0: the ECO on level_route_10 (b0_level_13, `make
-  b0-nhr_level THREADS=4 B0_AFTER_A0=0`) stopped in its second round. Its
-  first round added 582 cells and resized 38 (3.16% of the A0 instances)
-  and routed clean, leaving 61 pins over the B0 transition limit (worst
-  133.8 ps). The second round split four nets, three of them with a single
-  late load, for which `insert_buffer` ignores its `-net` argument
-  (RSZ-0069); setup fell to -58.6 ps at SS, and the short-branch hold step
-  then stopped on ODB-0440 (an inserted cell's input left without a net).
-  Earlier level B0 runs never split a net with one late load. The B0
-  figures below are of b0_level_12, on the previous level.
+- `nhr_level` A0 is built on the present tree (level_route_12, `make
+  abstract-nhr_level THREADS=4` at beb9830): routed without violations,
+  19,133 cells, 49.1%. level_signoff_21 (`signoff run
+  signoff/nhr_level.toml -j 4 --record`, run in a clone of beb9830 with
+  its own build folder, where the lock and record checks do not apply) is
+  SIGNOFF PASS: setup +10.7 ps at SS and +122.2 ps at FF, hold +28.3 ps at
+  SS and +8.6 ps at FF, IR 0.462%, DRC 0. `scripts/check_targets` passes
+  every target: utilization 49.1%, SLVT 8.2%, hold buffers 5.26%,
+  insertion 311.0 ps, skew with the SRAM clock pins 78.0 ps, B0 forecast
+  1.02%, latency 9 cycles. `make scan-shift` shifts every chain of its
+  final netlist. The skew is met because the fill stage slows early SRAM
+  clock pins by flavour on the routed tree (`runs/level_hash.rst`). The
+  sign-off has yet to be run in the project tree itself, with its lock
+  and record checks.
+- `nhr_level` B0: no B0 database of level_route_12 exists. The faults that
+  stopped b0_level_13 are mended (delay-cell names of later rounds, and
+  repair_design's blind buffers in the first round), and the trial
+  b0_level_14 on level_route_11 ran its three rounds to a final database
+  with no pin over the B0 transition limit, setup +10.4 ps at SS and hold
+  +5.0 ps at FF by the flow's timing. The B0 figures below are of
+  b0_level_12, on an earlier level.
 - `nhr_adjacency`: its last build, adjacency_route_14, passed sign-off
   (adj_signoff_9: setup +8.0 ps at SS, hold +6.6 ps at FF, IR 0.266%) and
   misses check_targets' insertion (421.2 ps against 350 ps) and utilization
   (55.1% against 54% within one point). Its databases are not in the
-  present build tree. A build from the present tree (`make
-  abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=14`) was stopped after
-  its detailed routing, so the adjacency is not signed off on the present
-  tree. Its B0, b0_adjacency_3, is SIGNOFF OPEN on 130 pins over the B0
+  present build tree. A build from the present tree (adjacency_route_15)
+  repeats adjacency_route_14 and was stopped in its second repair round,
+  since the adjacency is to be built again from its clock stage for its
+  insertion (`runs/nhr_adjacency_insertion.rst`), so the adjacency is not
+  signed off on the present tree. Its B0, b0_adjacency_3, is SIGNOFF OPEN on 130 pins over the B0
   transition limit (adj_b0_signoff_2).
 - `wewak_nhr`: its last build, top_route_4, stands on the previous level
   (hash before cd920a7) and passed sign-off (top_signoff_7) and flat
@@ -127,8 +124,8 @@ Figures come from the runs named in `runs/runs.csv` and the records in
 5% derates and 25 ps (setup) and 5 ps (hold) of uncertainty. The SRAM
 macros have typical-only timing, power and no layout, so every timing,
 power and IR figure here is an estimate. The level's A0 figures come from
-level_route_10 on the present tree (`make abstract-nhr_level THREADS=4` at
-4916669 with the outline of 4ae702a) and level_signoff_18. The adjacency's
+level_route_12 on the present tree (`make abstract-nhr_level THREADS=4` at
+beb9830) and level_signoff_21. The adjacency's
 come from adjacency_route_14 (detailed routing from 5e5c10a, the second
 repair round at 202846b and fill with the supply trim at 45606de) and the
 top's from top_route_4 (the flow at 678a419 on the views of
@@ -136,24 +133,24 @@ adjacency_route_14 and the previous level, level_route_8, with its fill
 and final stages run again at 899208f); neither is built from the present
 tree.
 
-| target | limit | `nhr_level` (level_signoff_18, level_route_10) | `nhr_adjacency` (adj_signoff_9, adjacency_route_14; previous tree) | `wewak_nhr` (top_signoff_7, top_route_4 on the previous level; flat figures from `scripts/flat_timing`) |
+| target | limit | `nhr_level` (level_signoff_21, level_route_12) | `nhr_adjacency` (adj_signoff_9, adjacency_route_14; previous tree) | `wewak_nhr` (top_signoff_7, top_route_4 on the previous level; flat figures from `scripts/flat_timing`) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (the project's skew check misses) | PASS | PASS (top_signoff_7) |
-| setup WNS, function, SS / FF | at least 0 | +5.8 / +120.3 ps | +8.0 / +88.7 ps | +23.9 / +267.4 ps (flat +21.1 / +273.5 ps) |
-| hold WNS, function, SS / FF | at least 0 | +28.5 / +8.2 ps | +9.9 / +6.6 ps | +25.6 / +9.9 ps (flat +9.9 / +4.2 ps) |
-| setup WNS, shift, SS / FF | at least 0 | +2,954.7 / +3,186.8 ps | +3,040.5 / +3,234.5 ps | +235.4 / +480.1 ps (flat +231.1 / +460.2 ps) |
-| hold WNS, shift, SS / FF | at least 0 | +28.5 / +8.2 ps | +9.9 / +6.6 ps | +25.6 / +9.9 ps (flat +9.9 / +4.2 ps) |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS (top_signoff_7) |
+| setup WNS, function, SS / FF | at least 0 | +10.7 / +122.2 ps | +8.0 / +88.7 ps | +23.9 / +267.4 ps (flat +21.1 / +273.5 ps) |
+| hold WNS, function, SS / FF | at least 0 | +28.3 / +8.6 ps | +9.9 / +6.6 ps | +25.6 / +9.9 ps (flat +9.9 / +4.2 ps) |
+| setup WNS, shift, SS / FF | at least 0 | +2,949.9 / +3,179.3 ps | +3,040.5 / +3,234.5 ps | +235.4 / +480.1 ps (flat +231.1 / +460.2 ps) |
+| hold WNS, shift, SS / FF | at least 0 | +28.3 / +8.6 ps | +9.9 / +6.6 ps | +25.6 / +9.9 ps (flat +9.9 / +4.2 ps) |
 | DRC (deck) / router violations | 0 | 0 / 0 | 0 / 0 | 0 / 0 |
-| static IR drop | 0.75% (partitions), 2.25% (top) | 0.480% | 0.266% | 0.944% |
-| insertion delay, SS | 350 ps (partition), 595 ps (top) | 329.0 ps | 421.2 ps (missed) | 642.6 ps (flat, missed) |
-| skew with SRAM clock pins, SS | 80 ps (partition), 100 ps (hierarchy) | 87.3 ps (missed) | 77.9 ps | 87.3 ps (flat) |
-| clock-pin transition, TT | at most 60 ps | 37.1 ps | 45.3 ps | 38.5 ps |
+| static IR drop | 0.75% (partitions), 2.25% (top) | 0.462% | 0.266% | 0.944% |
+| insertion delay, SS | 350 ps (partition), 595 ps (top) | 311.0 ps | 421.2 ps (missed) | 642.6 ps (flat, missed) |
+| skew with SRAM clock pins, SS | 80 ps (partition), 100 ps (hierarchy) | 78.0 ps | 77.9 ps | 87.3 ps (flat) |
+| clock-pin transition, TT | at most 60 ps | 39.6 ps | 45.3 ps | 38.5 ps |
 | die area | level 23,300 to 24,300, adjacency 15,600 to 16,300, top at most 164,000 um2 | 23,318 um2 | 16,240 um2 | 157,329 um2 |
-| utilization | 50% / 54% within one point | 49.3% | 55.1% (missed by 0.1 point) | 73.4% (partitions as macros) |
-| cells | about 110,000 in all | 19,643 | 19,645 | 16,375 (114,592 with four levels of level_route_10 and the adjacency) |
-| SLVT share | at most 25% | 7.9% | 15.3% | 10.2% |
-| hold-buffer area | under 10% of cell area | 6.49% | 2.94% | 9.99% |
-| B0 forecast | at most 4% of instances | 0.94% | 2.08% | 2.32% |
+| utilization | 50% / 54% within one point | 49.1% | 55.1% (missed by 0.1 point) | 73.4% (partitions as macros) |
+| cells | about 110,000 in all | 19,133 | 19,645 | 16,375 (114,592 with four levels of level_route_10 and the adjacency) |
+| SLVT share | at most 25% | 8.2% | 15.3% | 10.2% |
+| hold-buffer area | under 10% of cell area | 5.26% | 2.94% | 9.99% |
+| B0 forecast | at most 4% of instances | 1.02% | 2.08% | 2.32% |
 | latency per level | at most 10 cycles | 9 | | |
 | throughput / latency | 2 lookups a cycle / 48 cycles | | | 2.0 / 45 (bench) |
 
@@ -180,26 +177,18 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
 
 ## Open items
 
-- `nhr_level`: the clock skew with the SRAM clock pins misses on
-  level_route_10 (87.3 ps against 80 ps). The tree is balanced on placement
-  estimates that take every clock wire on M5, and the router lays 95% of
-  it on M2 and M3, so the register spread grows from 46.8 ps at the clock
-  stage to 68.9 ps routed. A scratch global route with the clock nets held
-  to M5 and M6 read 76.5 ps; it has not been routed in detail, and it would
-  take the level again from global routing, with its sign-off and B0
-  (`runs/level_hash.rst`).
-- `nhr_level` B0: b0_level_13 stopped in its second round on a net split
-  with a single late load (RSZ-0069, then ODB-0440); the split must handle
-  one load on its own before the level's B0 runs again
-  (`runs/level_hash.rst`).
+- `nhr_level` B0: no B0 run on level_route_12 yet, so the level's B0
+  sign-off, B0 check_targets and B0 scan shift are open. The level's
+  sign-off must also be run in the project tree (lock and record).
 - The adjacency and the top are to be built from the present tree (`make
   signoff` does so). The adjacency's stamps stand through its detailed
   routing; its repairs after routing take about four hours at
   `ROUTE_THREADS=14`. The top then needs the new level's and the
   adjacency's views, and every B0 after them.
 - `nhr_adjacency`: check_targets on adjacency_route_14 misses insertion
-  (421.2 ps against 350 ps; the flavour balance and the useful skew both
-  slow subtrees) and utilization (55.1%, 0.1 point over the band, from the
+  (421.2 ps against 350 ps; the tree builder's delay buffers, the port's
+  wire to the roots, the flavour balance and the useful skew; trial builds
+  to global routing read about 323 ps, `runs/nhr_adjacency_insertion.rst`) and utilization (55.1%, 0.1 point over the band, from the
   repairs' buffers after routing). Both need the block built again from
   its clock tree. No incremental route of the adjacency has converged, so
   its second repair round routes every signal net again after any sizing
@@ -268,7 +257,8 @@ make ci
 `make ci` runs the sign-off command's lock, design, bench and mutant checks
 for the top and both partitions, its early constraint check on every level,
 the level partition through placement, and the project's floorplan, scan,
-shift and macro enable checks. `.ci/run` installs what it needs and calls it.
+shift and macro enable checks, and the B0 delay-cell check (`make
+b0-cells`, with its bad case). `.ci/run` installs what it needs and calls it.
 
 `make signoff` rebuilds every block of A0 and B0, runs the sign-off command
 on each and then the project's own checks. Among them, `make scan-shift`
