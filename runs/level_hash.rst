@@ -196,7 +196,7 @@ M5, the router's violations and the extracted skew are unchecked. Balancing
 again on the global-route estimate would not serve, since each register's
 shift there correlates only 0.35 with its shift on the detailed routes.
 
-The routed picture ``runs/nhr_level_routed.png`` is level_route_10's.
+The routed picture ``runs/nhr_level_routed.png`` is now level_route_12's (below).
 
 B0 on level_route_10
 --------------------
