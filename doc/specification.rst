@@ -659,7 +659,7 @@ target.
    block             core (um)      die area (um2)    utilization macros
    ================= ============== ================= =========== ==================================
    ``nhr_level``     65.83 x 349.92 23,318            50%         group banks west, slot banks east
-   ``nhr_adjacency`` 45.85 x 349.92 16,240            54%         adjacency banks west
+   ``nhr_adjacency`` 46.01 x 349.92 16,298            54%         adjacency banks west
    ================= ============== ================= =========== ==================================
 
 In ``nhr_level`` the four 256x64 group banks stand in a column on the west

@@ -1,13 +1,3 @@
-# Level clock routing layers
-# The range reaches only nets that global routing knows as clock nets that
-# feed no register clock pin. The level's global route reads its
-# constraints after the first route, finds no clock net (GRT-0019) and
-# routes the whole tree as signal nets: level_route_11's clock wire lies
-# 36% on M2, 45% on M3 and 10% on M5 and M6. The range is kept so that the
-# tree stage's database stays the one that the level was built from.
-set_routing_layers -signal M2-M6 -clock M5-M6
-puts "Clock routing layers: M5-M6"
-
 # Slow the early SRAM clock pins by threshold flavour
 # The shared loop leaves each SRAM pin within 10 ps of its target, mean
 # less 35 ps, and the level's skew limit counts the SRAM pins. On

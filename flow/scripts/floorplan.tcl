@@ -46,7 +46,7 @@ if { $block ne "wewak_nhr" } {
   # the limits allow, which is still a little large for its 50% target.
   # The height holds 1296 rows (349.92 um) and stacks four 256x128 macros
   # (336 um) with room for halos.
-  array set partition_die_area {nhr_level 23300 nhr_adjacency 16240}
+  array set partition_die_area {nhr_level 23300 nhr_adjacency 16290}
   set row_count 1296
   set core_height [expr { $row_count * $row_height }]
   set core_margin 2.16
