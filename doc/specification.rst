@@ -167,20 +167,43 @@ into a 32-bit hash *H*. Indices below wrap modulo the word width.
    x\ :sup:`32` + x\ :sup:`7` + x\ :sup:`3` + x\ :sup:`2` + 1. Bit *k* of
    a word is the coefficient of x\ :sup:`k`, so the product is the
    carry-less product of the two words reduced by ``0x1_0000_008D``.
-3. ``H[i] = L[i] ^ (~L[i+1] & L[i+2])`` for *i* from 0 to 31.
+3. Two Feistel rounds on the halves of *L* give the hash. With
+   ``A = L[31:16]`` and ``B = L[15:0]``, ``H[15:0] = B ^ F(A)`` and
+   ``H[31:16] = A ^ F(H[15:0])``. The round function works on 16-bit words,
+   with ``x<<<r`` the left rotation by *r* bits::
+
+      F(x) = ((x<<<1 & x<<<5) | (x<<<3 & x<<<10) | (x<<<6 & x<<<13)) ^ x<<<7
 
 For example, ``T = 0x0123456789ABCDEF`` with seed 0 gives
-``H = 0x22E9916F``, and ``T = 0xDEADBEEFCAFEF00D`` with seed ``0x5A5A5A``
-gives ``H = 0xEDD65BA9``.
+``L = 0x68E1B467`` and ``H = 0xBFE2F9C8``, and ``T = 0xDEADBEEFCAFEF00D``
+with seed ``0x5A5A5A`` gives ``L = 0xE4C6C98B`` and ``H = 0x57133066``.
 
 The multiplier is never zero, and the multipliers of two different seeds
 differ by a non-zero field element. The map from *T* to the linear hashes
-of two levels with different seeds is therefore one-to-one on all 64 bits,
-so for flows whose mixed signatures are spread evenly the two hashes are
+of two levels with different seeds is therefore one-to-one on all 64 bits.
+Step 3 is a permutation of *L*, so for flows whose mixed signatures are
+spread evenly the hashes of two levels with different seeds are exactly
 independent, and two levels in series choose members with the product of
-their shares at every slot count. Two groups on one path that share a seed
-choose alike, and software gives each group of a path its own seed. The
-hash is not a linear function of the signature.
+their shares at every slot count.
+
+Three or more levels need step 3. The linear hashes of any three seeds are
+tied by ``(a1 ^ a2) * L3 = (a1 ^ a3) * L2 ^ (a2 ^ a3) * L1``, since all
+of them are drawn from the same 64 bits of *T*. Where the seeds differ in
+a few low bits, as consecutive seeds do, the factors are short
+polynomials, and the upper bits of the third level's *L*, which choose its
+member, follow from those of the first two. For four seeds whose XOR is
+zero (0, 1, 2 and 3, for example) the four *L* words XOR to zero. The
+round function is not linear, so these ties do not carry over to *H*. This independence of three and four levels is not
+proven. It rests on measurement: with 33.5 million random signatures a
+case, the joint member choices of three and four levels in series with
+seeds 0, 1, 2, 3 and other patterned and random sets, at 2 to 255 members,
+stayed within 2.2 standard deviations of the chi-square of independent
+choices, except four levels of four members with seeds 0, 1, 2 and 3,
+whose chi-square lay 6.1 standard deviations above it (a departure of about
+0.2% of a cell's share). The testbench judges three and four levels with
+about 12,000 flows (the verification plan, section Distribution run).
+Two groups on one path that share a seed choose alike, and software gives each group of a path its own seed. The hash is
+not a linear function of the signature.
 
 Member selection
 ----------------

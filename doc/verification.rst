@@ -19,7 +19,8 @@ code and the walk through the four levels and the adjacency with every drop
 cause, the stage field, the status bits and the stack packing. Its code is its
 own: the signature is a sum of precomputed powers of x modulo the polynomial,
 the level hash forms the whole carry-less product of the multiplier and the
-upper half before it reduces it, highest term first, and the check bits come
+upper half before it reduces it, highest term first, and takes each bit of
+the Feistel round function from its own bit positions, and the check bits come
 from masks built out of the Hamming positions. It shares no function with
 ``nhr_pkg``. When the model is built it computes the two examples of the
 specification (section Level hash), and a wrong value stops the run with an

@@ -214,7 +214,7 @@ module nhr_level_lane
   logic [23:0] c3_seed;
   logic c3_encap_valid;
   logic [9:0] c3_encap_index;
-  logic [63:0] c3_mixed;
+  logic [63:0] c3_prepared;
 
   nhr_clock_gate u_gate_c3 (
     .clk         (clk),
@@ -230,7 +230,7 @@ module nhr_level_lane
     c3_seed <= group_entry[GRP_SEED_LSB +: 24];
     c3_encap_valid <= group_entry[GRP_ENCAP_VALID];
     c3_encap_index <= group_entry[GRP_ENCAP_LSB +: 10];
-    c3_mixed <= hash_premix(c2_chain[CH_SIG_LSB +: 64]);
+    c3_prepared <= hash_prepare(hash_premix(c2_chain[CH_SIG_LSB +: 64]));
   end
 
   // Hash with the seed, upper half only (C4)
@@ -241,7 +241,7 @@ module nhr_level_lane
   logic c4_encap_valid;
   logic [9:0] c4_encap_index;
 
-  assign hash_high = 16'(hash_seeded(c3_mixed, c3_seed) >> 16);
+  assign hash_high = 16'(hash_seeded(c3_prepared, c3_seed) >> 16);
 
   nhr_clock_gate u_gate_c4 (
     .clk         (clk),

@@ -103,24 +103,48 @@ package nhr_pkg;
     return signature ^ (~{signature[0], signature[63:1]} & {signature[1:0], signature[63:2]});
   endfunction
 
-  // seeded hash of the mixed signature
-  // The seed sets a multiplier in GF(2^32) modulo x^32 + x^7 + x^3 + x^2 + 1.
-  // Two seeds differ by a non-zero field element, so two levels with
-  // different seeds hash one signature independently.
-  function automatic logic [31:0] hash_seeded(input logic [63:0] mixed, input logic [23:0] seed);
-    logic [31:0] multiplier;
+  // carry-less product in GF(2^32) modulo x^32 + x^7 + x^3 + x^2 + 1
+  function automatic logic [31:0] field_multiply(input logic [31:0] multiplier, input logic [31:0] multiplicand);
     logic [31:0] term;
     logic [31:0] product;
-    logic [31:0] linear;
-    multiplier = HASH_SEED_CONST ^ {8'd0, seed};
-    term = mixed[63:32];
+    term = multiplicand;
     product = '0;
     for (int k = 0; k < 32; k++) begin
       product = product ^ (term & {32{multiplier[k]}});
       term = {term[30:0], 1'b0} ^ (term[31] ? HASH_FIELD_POLY : 32'd0);
     end
-    linear = mixed[31:0] ^ product;
-    return linear ^ (~{linear[0], linear[31:1]} & {linear[1:0], linear[31:2]});
+    return product;
+  endfunction
+
+  // seed-free part of the linear hash
+  // The constant's share of the product goes into C3, so that C4 multiplies
+  // by the 24-bit seed alone.
+  function automatic logic [63:0] hash_prepare(input logic [63:0] mixed);
+    return {mixed[63:32], mixed[31:0] ^ field_multiply(HASH_SEED_CONST, mixed[63:32])};
+  endfunction
+
+  // round function of the hash's Feistel rounds
+  function automatic logic [15:0] hash_round(input logic [15:0] x);
+    logic [15:0] r1, r3, r5, r6, r7, r10, r13;
+    r1 = {x[14:0], x[15]};
+    r3 = {x[12:0], x[15:13]};
+    r5 = {x[10:0], x[15:11]};
+    r6 = {x[9:0], x[15:10]};
+    r7 = {x[8:0], x[15:9]};
+    r10 = {x[5:0], x[15:6]};
+    r13 = {x[2:0], x[15:3]};
+    return ((r1 & r5) | (r3 & r10) | (r6 & r13)) ^ r7;
+  endfunction
+
+  // seeded hash of the prepared signature
+  function automatic logic [31:0] hash_seeded(input logic [63:0] prepared, input logic [23:0] seed);
+    logic [31:0] linear;
+    logic [15:0] low;
+    logic [15:0] high;
+    linear = prepared[31:0] ^ field_multiply({8'd0, seed}, prepared[63:32]);
+    low = linear[15:0] ^ hash_round(linear[31:16]);
+    high = linear[31:16] ^ hash_round(low);
+    return {high, low};
   endfunction
 
   // Hamming positions of the data bits: every position that is not a power of two

@@ -266,11 +266,21 @@ package nhr_model;
         end
       end
 
+      // two Feistel rounds on the halves of the linear hash
       linear = mixed[31:0] ^ product[31:0];
-      for (int i = 0; i < hash_width; i++) begin
-        hash[i] = linear[i] ^ (~linear[(i + 1) % hash_width] & linear[(i + 2) % hash_width]);
-      end
+      hash[15:0] = linear[15:0] ^ feistel_round(linear[31:16]);
+      hash[31:16] = linear[31:16] ^ feistel_round(hash[15:0]);
       return hash;
+    endfunction
+
+    // Feistel round function, bit i from bits i-1, i-3, i-5, i-6, i-7, i-10 and i-13
+    static function logic [15:0] feistel_round(logic [15:0] x);
+      logic [15:0] result;
+      for (int i = 0; i < 16; i++) begin
+        result[i] = ((x[(i + 15) % 16] & x[(i + 11) % 16]) | (x[(i + 13) % 16] & x[(i + 6) % 16]) |
+                     (x[(i + 10) % 16] & x[(i + 3) % 16])) ^ x[(i + 9) % 16];
+      end
+      return result;
     endfunction
 
     // level hash of a signature
@@ -341,8 +351,8 @@ package nhr_model;
       core_reset();
 
       // check the hash examples
-      if (seeded_hash(64'h0123456789ABCDEF, 24'h000000) !== 32'h22E9916F ||
-          seeded_hash(64'hDEADBEEFCAFEF00D, 24'h5A5A5A) !== 32'hEDD65BA9) begin
+      if (seeded_hash(64'h0123456789ABCDEF, 24'h000000) !== 32'hBFE2F9C8 ||
+          seeded_hash(64'hDEADBEEFCAFEF00D, 24'h5A5A5A) !== 32'h57133066) begin
         $error("level hash examples do not hold: %h %h", seeded_hash(64'h0123456789ABCDEF, 24'h000000),
                seeded_hash(64'hDEADBEEFCAFEF00D, 24'h5A5A5A));
       end
