@@ -213,48 +213,61 @@ Runs
        registers, counters, liveness and both lane copies.
      - R3
    * - ``+test=distribution``
-     - Six paths of four levels with patterned and random seeds, at two,
-       three, 64 and 255 members a level, and about 4,000 flows with random
-       keys on each path. Every pair of levels of a path must choose its
-       members with the product of the two levels' member shares (section
-       Distribution run).
+     - Ten paths of four levels with patterned and random seeds, at two to
+       four, 16, 64 and 255 members a level, and about 12,000 flows with
+       random keys on each path. Every pair of levels of a path must choose
+       its members with the product of the two levels' member shares, and
+       every three and all four levels of a path must choose independently
+       as well (section Distribution run).
      - D2
 
 The runs draw their tables, keys and timing from the seed, so no test input
 files are kept. In the sign-off command's bench check the ten runs together
-take 10 to 13 s of simulation on the RTL, 2 to 3 s of it in the ``ecc`` run
-and 1.3 to 2 s in the ``distribution`` run.
+take 14 to 15 s of simulation on the RTL, about 3 s of it in the ``ecc`` run
+and about 4 s in the ``distribution`` run.
 
 Distribution run
 ~~~~~~~~~~~~~~~~
 
-The distribution run checks that two levels in series choose their members
-independently. For a correct hash the flows that take index *i* of the first
-level and index *j* of the second are a share *p*\ :sub:`i` *q*\ :sub:`j`
-of all flows, where the share of an index is the fraction of the 65,536
-values of ``H[31:16]`` that the member selection maps to it.
+The distribution run checks that levels in series choose their members
+independently. For a correct hash the flows that take index *i* of one level
+and index *j* of another are a share *p*\ :sub:`i` *q*\ :sub:`j` of all
+flows, where the share of an index is the fraction of the 65,536 values of
+``H[31:16]`` that the member selection maps to it. Three or four levels
+take the product of all their shares in the same way. Pairs alone cannot
+show a hash that makes one level a function of two others, because every
+pair of the three is then independent while the flows that took given
+members of two levels do not spread over the third by its shares. The run
+therefore judges pairs and series of three and four levels.
 
 Each path has one root group and, on each later level, one group for each of
 up to four members of the level above. The groups of a level share one seed
 and one slot range, so the member that a flow takes on a level depends on its
 hash alone. Their encap indices and the eight adjacency entries under the LAG
 slots make the member choices visible in the results, which are checked
-against the model as in every run. The flows go to the six paths at random.
+against the model as in every run. Paths with the same LAG member count share
+one LAG slot range, since its slots lead to the same entries. The flows go to
+the ten paths at random, about 12,000 to each, and the run fails when a
+path counts fewer than 9,000.
 
 .. table:: Paths of the distribution run
 
    ==== ============== ===========================================================
    path members        seeds, service to LAG
    ==== ============== ===========================================================
-   0    2, 2, 2, 2     0x000000, 0xFFFFFF, 0x555555, 0xAAAAAA
-   1    2, 2, 3, 3     0xA5A5A5, 0x5A5A5A, 0x000000, 0xFFFFFF
-   2    2, 3, 2, 3     0x123456, 0xEDCBA9, two random seeds
-   3    255 a level    0x000000, 0x050505, 0xAAAAAA, 0x555555
-   4    2, 3, 3, 2     four random seeds
-   5    64 a level     four random seeds
+   0    4 a level      0x000000, 0x000001, 0x000002, 0x000003
+   1    4 a level      0x000000, 0xFFFFFF, 0x555555, 0xAAAAAA
+   2    2 a level      0x000001, 0x000002, 0x000003, 0x000004
+   3    16 a level     0x000010, 0x000020, 0x000030, 0x000040
+   4    64 a level     0x000001, 0x000002, 0x000003, 0x000004
+   5    255 a level    0x000000, 0xFFFFFF, 0x555555, 0xAAAAAA
+   6    2, 3, 4, 3     four random seeds
+   7    16 a level     four random seeds
+   8    64 a level     four random seeds
+   9    255 a level    four random seeds
    ==== ============== ===========================================================
 
-All six pairs of levels of every path are judged, 36 pairs in all. The tests
+All six pairs of levels of every path are judged, 60 pairs in all. The tests
 depend on the member counts of the pair.
 
 .. list-table:: Tests of one pair of levels
@@ -267,28 +280,88 @@ depend on the member counts of the pair.
    * - up to 4
      - every joint count against its expected count, *N p*\ :sub:`i`
        *q*\ :sub:`j` for *N* flows on the path
-     - 4.5 standard deviations of the binomial spread
+     - 4.75 standard deviations of the binomial spread
    * - more than 4, equal counts
      - chi-square of an 8 by 8 grid of index ranges
-     - 127.1 (63 degrees of freedom)
+     - 131.7 (63 degrees of freedom)
    * - more than 4, equal counts
      - chi-square of the index difference modulo the member count
-     - 368.7 for 255 members, 127.1 for 64
+     - 375.9 for 255 members, 131.7 for 64, 57.3 for 16
    * - more than 4, equal counts
      - flows with the same index on both levels
-     - 4.5 standard deviations of the binomial spread
+     - 4.75 standard deviations of the binomial spread
 
-Each chi-square limit is the point that a chi-square of its degrees of
-freedom exceeds as rarely as a normal variable exceeds 4.5 standard
-deviations (about 3.4 in a million), by the approximation of Wilson and
-Hilferty. With about 4,000 flows a path, a correct hash exceeds the bound of
-a joint count or a chi-square with a chance of 3 to 8 in a million. The
-same-index count has a small expected count (16 flows at 255 members, 61 at
-64), which skews it, so its chance is 4 and 2 in 100,000. Over the 171 tests
-of a run (135 joint counts and 36 projections) a correct hash fails with a
-chance of about 0.14%. The run also fails when a path counts fewer than
-3,000 flows. The random seeds follow ``+seed``, so you can repeat the run
-with other random pairs by giving another seed.
+Every path is also judged on its four sets of three levels and on all four
+levels, 50 sets in all. For each choice of the earlier levels of a set, the
+flows must split over the last level by that level's shares. The chi-square
+of a set sums these splits over every earlier choice, with ``P * (K - 1)``
+degrees of freedom for *P* earlier choices and *K* choices on the last
+level. Levels of up to four members are judged by member. Larger levels are
+judged by four index ranges of equal width, each with the sum of its
+members' shares. On the paths of 16 to 255 members every set is judged by
+index difference as well. The difference between the indices of each two
+successive levels of the set, modulo the member count, is taken in four
+ranges, and the last difference must split for each choice of the earlier
+ones as independent levels make it. Its expected shares are summed from the
+member shares over every index of every level.
+
+.. list-table:: Tests of three and four levels
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Set
+     - Judged by
+     - Degrees of freedom
+     - Limit
+   * - three levels of up to 4 members
+     - member
+     - 4 to 48
+     - 35.2 to 110.0
+   * - four levels of up to 4 members
+     - member
+     - 8 to 192
+     - 43.9 to 300.0
+   * - three levels of 16 to 255 members
+     - index range, index difference
+     - 48, 12
+     - 110.0, 51.8
+   * - four levels of 16 to 255 members
+     - index range, index difference
+     - 192, 48
+     - 300.0, 110.0
+
+A run prints one line for each pair and set, with the path, levels, seeds,
+members, and the counts or the statistic against its limit. A set's line
+also gives the earlier choice whose split deviates most, with its counts and
+expected counts.
+
+Every test allows 4.75 standard deviations, which a normal variable exceeds
+on one side about once in a million. A joint count and a same-index count
+must lie within 4.75 standard deviations of the binomial spread around their
+expected count. A chi-square limit for *f* degrees of freedom is the point
+that a chi-square exceeds as rarely, by the approximation of Wilson and
+Hilferty::
+
+   limit = f * (1 - 2 / (9 f) + 4.75 * sqrt(2 / (9 f)))^3
+
+For 48 degrees of freedom this gives 110.0, and for 192 it gives 300.0. A
+split sum behaves as a chi-square only while every cell expects enough
+flows, so the run stops with a bench error when a cell would expect fewer
+than 10 flows. The smallest expectation in the run is about 47 flows, in the
+sets of four levels. A multinomial simulation of split sums of 8,000 and
+12,000 flows, with 400,000 draws each at 4, 48 and 192 degrees of freedom,
+exceeded the limits for 3 to 4 standard deviations at 0.6 to 1.4 times the
+rate of the normal tail.
+
+With about 12,000 flows a path, a correct hash exceeds the bound of a joint
+count with a chance of 2.0 to 2.5 in a million and that of a chi-square with
+a chance of 1.0 in a million. A same-index count has a small expected count
+at many members (750, 188 and 47 flows at 16, 64 and 255 members), which
+skews it, so its chance is 2.5, 2.8 and 7.4 in a million. Over the 457
+tests of a run (269 joint counts, 108 tests of large pairs and 80 of sets) a
+correct hash fails with a chance of about 0.1%. The random seeds follow
+``+seed``, so you can repeat the run with other random paths by giving
+another seed.
 
 Mutants
 -------

@@ -11,9 +11,10 @@ module wewak_nhr_tb;
   localparam int APB_WAIT_LIMIT = 40;
   localparam int BUSY_POLL_LIMIT = 400;
 
-  // Each distribution test allows 4.5 standard deviations, so a correct hash
-  // fails one of the 171 tests of that run with a chance of about 0.14%.
-  localparam real DISTRIBUTION_SIGMAS = 4.5;
+  // Each distribution test allows 4.75 standard deviations, so a correct hash
+  // fails one of the 457 tests of that run with a chance of about 0.1%.
+  localparam real DISTRIBUTION_SIGMAS = 4.75;
+  localparam int DISTRIBUTION_PATHS = 10;
 
   // rst_n acts at this clk edge after it falls, and requests are taken from
   // this edge after it rises.
@@ -156,9 +157,12 @@ module wewak_nhr_tb;
   int latency_max;
   bit count_paths;
   int path_of_root [int];
-  int path_flows [8][$];
-  int path_counts [8][4];
-  logic [23:0] path_seeds [8][4];
+  // Size the path arrays to a power of two. Verilator pushes onto a temporary
+  // copy of a queue whose array index needs a range check, and loses the flow.
+  int path_flows [16][$];
+  int path_counts [16][4];
+  logic [23:0] path_seeds [16][4];
+  int lag_slot_base [int];
 
   // traffic settings
   bit traffic_on [2];
@@ -2726,7 +2730,7 @@ module wewak_nhr_tb;
     endtask
 
     // ------------------------------------------------------------------
-    // run: joint member choice of two levels
+    // run: joint member choice of levels in series
 
     // share of the upper hash halves that select one member index
     function automatic real member_share(int index, int count);
@@ -2766,7 +2770,8 @@ module wewak_nhr_tb;
     // of up to four members above. The groups of a level share one seed and
     // one slot range, so the member that a flow takes on a level depends on
     // its hash alone, and their encap indices show which member above led
-    // there.
+    // there. Paths with the same LAG member count share their LAG slot range
+    // to save table writes, since its slots point at the same eight entries.
     function automatic void add_path(int path, int counts [4], logic [23:0] seeds [4], int entries [$]);
       int groups [4][$];
       int width;
@@ -2778,12 +2783,23 @@ module wewak_nhr_tb;
         if (level > 0) begin
           width = counts[level - 1] < 4 ? counts[level - 1] : 4;
         end
-        base = free_slots(level, counts[level]);
-        for (int s = 0; s < counts[level]; s++) begin
-          target = level == 3 ? entries[s % entries.size()] : groups[level + 1][s % groups[level + 1].size()];
-          slot_image[level][base + s] = slot_data(1, target);
-          note_slot_word(level, (base + s) / 4);
+
+        // fill the level's slot range
+        if (level == 3 && lag_slot_base.exists(counts[level])) begin
+          base = lag_slot_base[counts[level]];
+        end else begin
+          base = free_slots(level, counts[level]);
+          for (int s = 0; s < counts[level]; s++) begin
+            target = level == 3 ? entries[s % entries.size()] : groups[level + 1][s % groups[level + 1].size()];
+            slot_image[level][base + s] = slot_data(1, target);
+            note_slot_word(level, (base + s) / 4);
+          end
         end
+        if (level == 3) begin
+          lag_slot_base[counts[level]] = base;
+        end
+
+        // add the level's groups
         for (int d = 0; d < width; d++) begin
           group = free_group(level);
           group_image[level][group] = group_data(1, base, counts[level], seeds[level], level > 0,
@@ -2967,15 +2983,229 @@ module wewak_nhr_tb;
       return passed;
     endfunction
 
+    // shares of the index ranges of a group, at most four ranges
+    function automatic void range_shares(int count, ref real shares []);
+      int ranges;
+      ranges = count < 4 ? count : 4;
+      shares = new[ranges];
+      for (int i = 0; i < count; i++) begin
+        shares[i * ranges / count] += member_share(i, count);
+      end
+    endfunction
+
+    // Joint shares of the successive index differences of independent
+    // levels, each difference in four ranges, the earliest difference first.
+    function automatic void difference_shares(int count, int steps, ref real joint []);
+      real share [];
+      real state [];
+      real next_state [];
+      int cells;
+      int range;
+      share = new[count];
+      state = new[count];
+      for (int i = 0; i < count; i++) begin
+        share[i] = member_share(i, count);
+        state[i] = share[i];
+      end
+      cells = 1;
+      for (int step = 0; step < steps; step++) begin
+        next_state = new[count * cells * 4];
+        for (int i = 0; i < count; i++) begin
+          for (int j = 0; j < count; j++) begin
+            range = ((j - i + count) % count) * 4 / count;
+            for (int c = 0; c < cells; c++) begin
+              next_state[(j * cells + c) * 4 + range] += state[i * cells + c] * share[j];
+            end
+          end
+        end
+        state = next_state;
+        cells = cells * 4;
+      end
+      joint = new[cells];
+      for (int j = 0; j < count; j++) begin
+        for (int c = 0; c < cells; c++) begin
+          joint[c] += state[j * cells + c];
+        end
+      end
+    endfunction
+
+    function automatic string number_list(int values [$], bit hexadecimal);
+      string text;
+      text = "";
+      foreach (values[n]) begin
+        text = {text, n > 0 ? "," : "", hexadecimal ? $sformatf("%06h", values[n]) : $sformatf("%0d", values[n])};
+      end
+      return text;
+    endfunction
+
+    // Three or four levels in series. For each choice of the earlier levels,
+    // the flows must split over the last level by its own shares, so the
+    // chi-square sums the splits of all earlier choices. Members are taken in
+    // at most four index ranges a level. The difference view takes the
+    // successive index differences in four ranges instead, whose last one
+    // must split as independent levels make it.
+    function automatic bit check_series(int path, int levels [$], bit differences);
+      int count;
+      int total;
+      int ranges [$];
+      int last;
+      int prefixes;
+      int index;
+      int previous;
+      int position;
+      int tally [];
+      real joint [];
+      real shares [];
+      real product [];
+      int flows;
+      real prefix_share;
+      real expected;
+      real contribution;
+      real chi_square;
+      real limit;
+      int freedom;
+      real worst;
+      int worst_prefix;
+      int choice [$];
+      int worst_counts [$];
+      string worst_expected;
+      string view;
+      int members [$];
+      int seeds [$];
+      bit passed;
+      total = path_flows[path].size();
+      count = path_counts[path][levels[0]];
+      passed = 1;
+      foreach (levels[t]) begin
+        members.push_back(path_counts[path][levels[t]]);
+        seeds.push_back(int'(path_seeds[path][levels[t]]));
+      end
+
+      // compute the cell shares of independent levels
+      if (differences) begin
+        view = "by index difference";
+        foreach (levels[t]) begin
+          if (path_counts[path][levels[t]] != count || count <= 4) begin
+            fail($sformatf("bench error: difference view of path %0d with members %s", path,
+                           number_list(members, 0)));
+            return 0;
+          end
+        end
+        for (int t = 1; t < levels.size(); t++) begin
+          ranges.push_back(4);
+        end
+        difference_shares(count, levels.size() - 1, joint);
+      end else begin
+        view = "by member";
+        joint = new[1];
+        joint[0] = 1.0;
+        foreach (levels[t]) begin
+          range_shares(path_counts[path][levels[t]], shares);
+          ranges.push_back(shares.size());
+          if (path_counts[path][levels[t]] > 4) begin
+            view = "by index range";
+          end
+          product = new[joint.size() * shares.size()];
+          foreach (product[c]) begin
+            product[c] = joint[c / shares.size()] * shares[c % shares.size()];
+          end
+          joint = product;
+        end
+      end
+      last = ranges[ranges.size() - 1];
+      prefixes = joint.size() / last;
+
+      // count the flows of every cell
+      tally = new[joint.size()];
+      foreach (path_flows[path][n]) begin
+        position = 0;
+        previous = 0;
+        foreach (levels[t]) begin
+          index = (path_flows[path][n] >> (8 * levels[t])) & 255;
+          if (!differences) begin
+            position = position * ranges[t] + index * ranges[t] / path_counts[path][levels[t]];
+          end else if (t > 0) begin
+            position = position * 4 + ((index - previous + count) % count) * 4 / count;
+          end
+          previous = index;
+        end
+        tally[position]++;
+      end
+
+      // sum the splits of the last level over the earlier choices
+      chi_square = 0.0;
+      worst = -1.0;
+      worst_prefix = 0;
+      for (int p = 0; p < prefixes; p++) begin
+        flows = 0;
+        prefix_share = 0.0;
+        for (int k = 0; k < last; k++) begin
+          flows += tally[p * last + k];
+          prefix_share += joint[p * last + k];
+        end
+        contribution = 0.0;
+        for (int k = 0; k < last; k++) begin
+          if (real'(total) * joint[p * last + k] < 10.0) begin
+            fail($sformatf("bench error: path %0d levels %s %s cell %0d expects only %.1f flows", path,
+                           number_list(levels, 0), view, p * last + k, real'(total) * joint[p * last + k]));
+            return 0;
+          end
+          expected = real'(flows) * joint[p * last + k] / prefix_share;
+          contribution += (real'(tally[p * last + k]) - expected) * (real'(tally[p * last + k]) - expected) / expected;
+        end
+        chi_square += contribution;
+        if (contribution > worst) begin
+          worst = contribution;
+          worst_prefix = p;
+        end
+      end
+      freedom = prefixes * (last - 1);
+      limit = chi_square_limit(freedom);
+
+      // describe the worst earlier choice
+      position = worst_prefix;
+      for (int t = ranges.size() - 2; t >= 0; t--) begin
+        choice.push_front(position % ranges[t]);
+        position = position / ranges[t];
+      end
+      flows = 0;
+      prefix_share = 0.0;
+      for (int k = 0; k < last; k++) begin
+        worst_counts.push_back(tally[worst_prefix * last + k]);
+        flows += tally[worst_prefix * last + k];
+        prefix_share += joint[worst_prefix * last + k];
+      end
+      worst_expected = "";
+      for (int k = 0; k < last; k++) begin
+        worst_expected = {worst_expected, k > 0 ? "," : "",
+                          $sformatf("%.1f", real'(flows) * joint[worst_prefix * last + k] / prefix_share)};
+      end
+
+      $display("progress: path %0d levels %s seeds %s, members %s, %s: chi-square %.1f (limit %.1f, %0d degrees %s",
+               path, number_list(levels, 0), number_list(seeds, 1), number_list(members, 0), view, chi_square,
+               limit, freedom, $sformatf("of freedom), worst earlier choice %s splits %s against %s",
+                                         number_list(choice, 0), number_list(worst_counts, 0), worst_expected));
+      if (chi_square > limit) begin
+        fail($sformatf("path %0d levels %s %s: chi-square %.1f over the limit %.1f, %s", path,
+                       number_list(levels, 0), view, chi_square, limit,
+                       $sformatf("earlier choice %s splits %s against %s", number_list(choice, 0),
+                                 number_list(worst_counts, 0), worst_expected)));
+        passed = 0;
+      end
+      return passed;
+    endfunction
+
     task automatic run_distribution();
       int entries [$];
       int counts [4];
       logic [23:0] seeds [4];
+      int levels [$];
       int checked;
       int failed;
       start_up(0);
       clear_graph();
       path_of_root.delete();
+      lag_slot_base.delete();
 
       // add eight entries under every LAG slot
       for (int n = 0; n < 8; n++) begin
@@ -2984,45 +3214,54 @@ module wewak_nhr_tb;
       end
 
       // add the paths with patterned seeds
-      counts = '{2, 2, 2, 2};
-      seeds = '{24'h000000, 24'hFFFFFF, 24'h555555, 24'hAAAAAA};
+      counts = '{4, 4, 4, 4};
+      seeds = '{24'h000000, 24'h000001, 24'h000002, 24'h000003};
       add_path(0, counts, seeds, entries);
-      counts = '{2, 2, 3, 3};
-      seeds = '{24'hA5A5A5, 24'h5A5A5A, 24'h000000, 24'hFFFFFF};
+      seeds = '{24'h000000, 24'hFFFFFF, 24'h555555, 24'hAAAAAA};
       add_path(1, counts, seeds, entries);
-      counts = '{2, 3, 2, 3};
-      random_seeds(seeds);
-      seeds[0] = 24'h123456;
-      seeds[1] = 24'hEDCBA9;
+      counts = '{2, 2, 2, 2};
+      seeds = '{24'h000001, 24'h000002, 24'h000003, 24'h000004};
       add_path(2, counts, seeds, entries);
-      counts = '{255, 255, 255, 255};
-      seeds = '{24'h000000, 24'h050505, 24'hAAAAAA, 24'h555555};
+      counts = '{16, 16, 16, 16};
+      seeds = '{24'h000010, 24'h000020, 24'h000030, 24'h000040};
       add_path(3, counts, seeds, entries);
+      counts = '{64, 64, 64, 64};
+      seeds = '{24'h000001, 24'h000002, 24'h000003, 24'h000004};
+      add_path(4, counts, seeds, entries);
+      counts = '{255, 255, 255, 255};
+      seeds = '{24'h000000, 24'hFFFFFF, 24'h555555, 24'hAAAAAA};
+      add_path(5, counts, seeds, entries);
 
       // add the paths with random seeds
-      counts = '{2, 3, 3, 2};
+      counts = '{2, 3, 4, 3};
       random_seeds(seeds);
-      add_path(4, counts, seeds, entries);
+      add_path(6, counts, seeds, entries);
+      counts = '{16, 16, 16, 16};
+      random_seeds(seeds);
+      add_path(7, counts, seeds, entries);
       counts = '{64, 64, 64, 64};
       random_seeds(seeds);
-      add_path(5, counts, seeds, entries);
+      add_path(8, counts, seeds, entries);
+      counts = '{255, 255, 255, 255};
+      random_seeds(seeds);
+      add_path(9, counts, seeds, entries);
       write_graph();
 
-      // send random flows over the six paths
+      // send random flows over the paths
       count_paths = 1;
       start_traffic(0, 100);
       for (int block = 1; block <= 4; block++) begin
-        wait_cycles(3000);
+        wait_cycles(15000);
         $display("progress: %0.1f ns %0d flows sent", $realtime, flows_sent[0] + flows_sent[1]);
       end
       drain();
       count_paths = 0;
 
-      // judge every pair of levels of every path
+      // judge every pair of levels, then three and four levels in series
       checked = 0;
       failed = 0;
-      for (int path = 0; path < 6; path++) begin
-        if (path_flows[path].size() < 3000) begin
+      for (int path = 0; path < DISTRIBUTION_PATHS; path++) begin
+        if (path_flows[path].size() < 9000) begin
           fail($sformatf("only %0d flows counted on path %0d", path_flows[path].size(), path));
         end
         for (int first = 0; first < 4; first++) begin
@@ -3033,8 +3272,29 @@ module wewak_nhr_tb;
             end
           end
         end
+
+        // judge each set of three levels, then all four, where no level is skipped
+        for (int skipped = 0; skipped <= 4; skipped++) begin
+          levels.delete();
+          for (int level = 0; level < 4; level++) begin
+            if (level != skipped) begin
+              levels.push_back(level);
+            end
+          end
+          checked++;
+          if (!check_series(path, levels, 0)) begin
+            failed++;
+          end
+          if (path_counts[path][0] > 4) begin
+            checked++;
+            if (!check_series(path, levels, 1)) begin
+              failed++;
+            end
+          end
+        end
       end
-      $display("progress: %0d level pairs on 6 paths checked, %0d outside the tolerance", checked, failed);
+      $display("progress: %0d sets of levels on %0d paths judged, %0d outside the tolerance", checked,
+               DISTRIBUTION_PATHS, failed);
     endtask
 
   endclass
