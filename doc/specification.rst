@@ -167,16 +167,16 @@ into a 32-bit hash *H*. Indices below wrap modulo the word width.
    x\ :sup:`32` + x\ :sup:`7` + x\ :sup:`3` + x\ :sup:`2` + 1. Bit *k* of
    a word is the coefficient of x\ :sup:`k`, so the product is the
    carry-less product of the two words reduced by ``0x1_0000_008D``.
-3. Two Feistel rounds on the halves of *L* give the hash. With
-   ``A = L[31:16]`` and ``B = L[15:0]``, ``H[15:0] = B ^ F(A)`` and
-   ``H[31:16] = A ^ F(H[15:0])``. The round function works on 16-bit words,
-   with ``x<<<r`` the left rotation by *r* bits::
+3. Three Feistel rounds on the halves of *L* give the hash. With
+   ``X0 = L[15:0]`` and ``X1 = L[31:16]``, ``X(i+2) = X(i) ^ F(X(i+1))``
+   for *i* from 0 to 2, and ``H = {X4, X3}``. The round function works on
+   16-bit words, with ``x<<<r`` the left rotation by *r* bits::
 
       F(x) = ((x<<<1 & x<<<5) | (x<<<3 & x<<<10) | (x<<<6 & x<<<13)) ^ x<<<7
 
 For example, ``T = 0x0123456789ABCDEF`` with seed 0 gives
-``L = 0x68E1B467`` and ``H = 0xBFE2F9C8``, and ``T = 0xDEADBEEFCAFEF00D``
-with seed ``0x5A5A5A`` gives ``L = 0xE4C6C98B`` and ``H = 0x57133066``.
+``L = 0x68E1B467`` and ``H = 0xF66ABFE2``, and ``T = 0xDEADBEEFCAFEF00D``
+with seed ``0x5A5A5A`` gives ``L = 0xE4C6C98B`` and ``H = 0x53375713``.
 
 The multiplier is never zero, and the multipliers of two different seeds
 differ by a non-zero field element. The map from *T* to the linear hashes
@@ -193,17 +193,18 @@ a few low bits, as consecutive seeds do, the factors are short
 polynomials, and the upper bits of the third level's *L*, which choose its
 member, follow from those of the first two. For four seeds whose XOR is
 zero (0, 1, 2 and 3, for example) the four *L* words XOR to zero. The
-round function is not linear, so these ties do not carry over to *H*. This independence of three and four levels is not
-proven. It rests on measurement: with 33.5 million random signatures a
-case, the joint member choices of three and four levels in series with
-seeds 0, 1, 2, 3 and other patterned and random sets, at 2 to 255 members,
-stayed within 2.2 standard deviations of the chi-square of independent
-choices, except four levels of four members with seeds 0, 1, 2 and 3,
-whose chi-square lay 6.1 standard deviations above it (a departure of about
-0.2% of a cell's share). The testbench judges three and four levels with
-about 12,000 flows (the verification plan, section Distribution run).
-Two groups on one path that share a seed choose alike, and software gives each group of a path its own seed. The hash is
-not a linear function of the signature.
+round function is not linear, so these ties do not carry over to *H*.
+That three and four levels then choose independently is not proven. It
+rests on measurement: with 33.5 million random signatures a case, the
+joint member choices of three and four levels in series with seeds
+0, 1, 2, 3 and other patterned and random sets, at 2 to 255 members, stayed
+within 2.5 standard deviations of the chi-square of independent choices.
+With two rounds, four levels of four members with seeds 0, 1, 2 and 3 lay
+6.1 standard deviations above it, so the third round is needed.
+
+Two groups on one path that share a seed choose alike, and software gives
+each group of a path its own seed. The hash is not a linear function of the
+signature.
 
 Member selection
 ----------------

@@ -139,12 +139,14 @@ package nhr_pkg;
   // seeded hash of the prepared signature
   function automatic logic [31:0] hash_seeded(input logic [63:0] prepared, input logic [23:0] seed);
     logic [31:0] linear;
-    logic [15:0] low;
-    logic [15:0] high;
+    logic [15:0] first;
+    logic [15:0] second;
+    logic [15:0] third;
     linear = prepared[31:0] ^ field_multiply({8'd0, seed}, prepared[63:32]);
-    low = linear[15:0] ^ hash_round(linear[31:16]);
-    high = linear[31:16] ^ hash_round(low);
-    return {high, low};
+    first = linear[15:0] ^ hash_round(linear[31:16]);
+    second = linear[31:16] ^ hash_round(first);
+    third = first ^ hash_round(second);
+    return {third, second};
   endfunction
 
   // Hamming positions of the data bits: every position that is not a power of two

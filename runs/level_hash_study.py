@@ -3,7 +3,7 @@
 
 """Joint member choices of levels in series, old and new level hash.
 
-Usage: level_hash_study.py [old|new] [flows] [seed]
+Usage: level_hash_study.py [old|new|two-round] [flows] [seed]
 
 Each case draws random mixed signatures T, hashes them on every level with
 that level's seed, reduces H[31:16] to the member count as the level does,
@@ -51,12 +51,12 @@ def hash_old(mixed, seed):
     return linear ^ (~rotate(linear, 31, 32) & rotate(linear, 30, 32) & MASK32)
 
 
-def hash_new(mixed, seed):
+def hash_new(mixed, seed, rounds=3):
     linear = linear_hash(mixed, seed)
-    high = linear >> np.uint64(16)
-    low = (linear & MASK16) ^ round_function(high)
-    high = high ^ round_function(low)
-    return (high << np.uint64(16)) | low
+    halves = [linear & MASK16, linear >> np.uint64(16)]
+    for i in range(rounds):
+        halves.append(halves[i] ^ round_function(halves[i + 1]))
+    return (halves[-1] << np.uint64(16)) | halves[-2]
 
 
 def member_index(hash_value, count):
@@ -86,7 +86,11 @@ def main():
     name = sys.argv[1] if len(sys.argv) > 1 else "new"
     flows = int(sys.argv[2]) if len(sys.argv) > 2 else 1 << 22
     rng = np.random.default_rng(int(sys.argv[3]) if len(sys.argv) > 3 else 1)
-    hash_function = {"old": hash_old, "new": hash_new}[name]
+    hash_function = {
+        "old": hash_old,
+        "new": hash_new,
+        "two-round": lambda mixed, seed: hash_new(mixed, seed, rounds=2),
+    }[name]
     random_seeds = [int(x) for x in rng.integers(0, 1 << 24, size=4)]
     cases = [
         ((0, 1, 2), (4, 4, 4)),

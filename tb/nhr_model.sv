@@ -249,6 +249,7 @@ package nhr_model;
       logic [63:0] product;
       logic [31:0] linear;
       logic [31:0] hash;
+      logic [15:0] half [5];
       multiplier = {32'h0, MULTIPLIER_CONSTANT ^ {8'h0, seed}};
 
       // multiply the upper half without carries
@@ -266,10 +267,14 @@ package nhr_model;
         end
       end
 
-      // two Feistel rounds on the halves of the linear hash
+      // three Feistel rounds on the halves of the linear hash
       linear = mixed[31:0] ^ product[31:0];
-      hash[15:0] = linear[15:0] ^ feistel_round(linear[31:16]);
-      hash[31:16] = linear[31:16] ^ feistel_round(hash[15:0]);
+      half[0] = linear[15:0];
+      half[1] = linear[31:16];
+      for (int i = 2; i < 5; i++) begin
+        half[i] = half[i - 2] ^ feistel_round(half[i - 1]);
+      end
+      hash = {half[4], half[3]};
       return hash;
     endfunction
 
@@ -351,8 +356,8 @@ package nhr_model;
       core_reset();
 
       // check the hash examples
-      if (seeded_hash(64'h0123456789ABCDEF, 24'h000000) !== 32'hBFE2F9C8 ||
-          seeded_hash(64'hDEADBEEFCAFEF00D, 24'h5A5A5A) !== 32'h57133066) begin
+      if (seeded_hash(64'h0123456789ABCDEF, 24'h000000) !== 32'hF66ABFE2 ||
+          seeded_hash(64'hDEADBEEFCAFEF00D, 24'h5A5A5A) !== 32'h53375713) begin
         $error("level hash examples do not hold: %h %h", seeded_hash(64'h0123456789ABCDEF, 24'h000000),
                seeded_hash(64'hDEADBEEFCAFEF00D, 24'h5A5A5A));
       end
