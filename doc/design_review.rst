@@ -129,6 +129,9 @@ from a second reading of the plan against the requirements.
      - The seed sets a multiplier of the upper half of the mixed signature
        in GF(2^32), and two seeds differ by a non-zero field element, so
        the hashes of two levels with different seeds are independent.
-     - Bench run ``distribution``: the joint choice of every pair of levels
-       on six paths with patterned and random seeds is checked against the
-       product of the two levels' member shares.
+       Three Feistel rounds follow the product, since the products of any
+       three seeds are linearly tied and a third level would otherwise
+       follow the first two.
+     - Bench run ``distribution``: the joint choice of every pair, every
+       three and all four levels on ten paths with patterned and random
+       seeds is checked against the product of the levels' member shares.
