@@ -198,9 +198,10 @@ That three and four levels then choose independently is not proven. It
 rests on measurement: with 33.5 million random signatures a case, the
 joint member choices of three and four levels in series with seeds
 0, 1, 2, 3 and other patterned and random sets, at 2 to 255 members, stayed
-within 2.5 standard deviations of the chi-square of independent choices.
-With two rounds, four levels of four members with seeds 0, 1, 2 and 3 lay
-6.1 standard deviations above it, so the third round is needed.
+within 2.7 standard deviations of the chi-square of independent choices.
+With two rounds the same cases read up to 4.9 standard deviations above it
+(four levels of four members, seeds 0x000000, 0xFFFFFF, 0x555555 and
+0xAAAAAA), so the third round is needed.
 
 Two groups on one path that share a seed choose alike, and software gives
 each group of a path its own seed. The hash is not a linear function of the
