@@ -75,7 +75,7 @@ rounds and 6.1 for two (four levels of four members, seeds 0, 1, 2, 3).
 Two rounds leave a departure of about 0.2% of a cell's share there, which
 the bench's 12,000 flows a path cannot see, and the third round removes it
 as far as 33.5 million flows can tell. Round functions with a single AND,
-an AND3 or a majority, and any one-round variant, failed the same cases by
+an AND3 or a majority, and four one-round variants, failed the same cases by
 far. That three and four levels choose independently is a measured result,
 not a proof.
 
