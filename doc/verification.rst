@@ -371,12 +371,12 @@ all modules and 20 from control logic, each a single bit of an operator,
 condition, constant or register inverted or stuck, or a lost reset, and
 counts a mutant as caught when a run fails or hangs. The bars are 26 of 30
 and 14 of 20. Each configuration draws its own mutants, and the partitions
-are mutated where they stand in the top. The runs below are on the RTL of
-commit 8d257c9, each started from the project root as::
+are mutated where they stand in the top. The runs below are on the RTL and
+testbench of commit 8589aef, each started from the project root as::
 
-   signoff run signoff/CONFIG.toml --only mutants -j 2 --out OUT
+   signoff run signoff/CONFIG.toml --only lock,design,bench,coverage,mutants -j 2 --out OUT
 
-.. list-table:: Mutant runs on 8d257c9
+.. list-table:: Mutant runs on 8589aef
    :header-rows: 1
    :widths: 22 18 30 30
 
@@ -385,24 +385,21 @@ commit 8d257c9, each started from the project root as::
      - All modules
      - Control logic
    * - ``nhr_adjacency``
-     - mut_adj
-     - 27 of 30
-     - 19 of 20
+     - mut_adj_2
+     - 28 of 30 (1 judged equivalent and redrawn)
+     - 19 of 20 (1 judged equivalent and redrawn)
    * - ``nhr_level``
-     - mut_level
+     - mut_level_2
      - 29 of 30 (1 set aside and redrawn)
-     - 16 of 20
+     - 17 of 20
    * - ``wewak_nhr``
-     - mut_top
+     - mut_top_2
      - 30 of 30
      - 18 of 20
 
 The command sets a mutant aside without proof, and draws another, when all
 it changes is a macro's idle pins, reads that no output uses, the order of
-words or scan mode. The same command on the RTL of commit 8ffcc87, before
-the adjacency's table read register was added (runs before_nhr_adjacency,
-before_nhr_level and before_wewak_nhr), gave the same counts and the same
-survivors.
+words or scan mode, and it redraws a mutant that it proves equivalent.
 
 Every survivor changes a macro enable or a register load whose result no
 port shows. They stay listed as misses of the testbench.
@@ -415,58 +412,51 @@ port shows. They stay listed as misses of the testbench.
      - Mutant
      - Change
      - Why no port shows it
-   * - mut_adj
-     - 10
-     - ``a1_valid & ~a1_status[ST_DROP]`` stuck at 1 in ``lookup_read`` of
-       lane 1
-     - Lane 1 enables a bank whenever its A1 pointer is below 1,024, with or
-       without a lookup. A2 loads the entry only for a valid lookup that was
-       not dropped.
-   * - mut_adj
-     - 17
+   * - mut_adj_2
+     - 18
      - ``a1_pointer[9]`` stuck at 1 in ``bank1_enable`` of lane 0
      - Every lookup read of lane 0 also enables bank 1. The bank select
        after the macros takes the bank that the pointer names.
-   * - mut_adj
-     - 18
+   * - mut_adj_2
+     - 19
      - ``command_write`` stuck at 0 in ``u_table.liveness_read``
      - A liveness write also loads the liveness read register and raises
        ``tbl_done`` one cycle later. The command engine takes read data from
        a read only, and the extra cycle falls inside the command's busy time.
-   * - mut_adj
-     - 104 (control)
+   * - mut_adj_2
+     - 105 (control)
      - ``a1_status[0]`` (drop) stuck at 0 in ``lookup_read`` of lane 1
      - A lookup that arrives dropped enables a bank. A2 checks the drop bit
        again and does not load the word.
-   * - mut_level
-     - 30, 103 (control)
+   * - mut_level_2
+     - 29
      - ``c5_chain[132]`` (drop) stuck at 0 in ``c5_read`` of lane 1
      - A lookup dropped before C5 enables a slot bank. C6 loads the slot
        word only for a lookup that was not dropped.
-   * - mut_level
+   * - mut_level_2
      - 91 (control)
      - ``tbl_req`` inverted as the load condition of ``u_table.command_lane``
      - The register loads in every cycle but the request. The command engine
        holds ``tbl_lane`` for the whole command, so the register holds the
        right lane before the read data is selected.
-   * - mut_level
-     - 105 (control)
+   * - mut_level_2
+     - 104 (control)
      - ``m1_chain[132]`` (drop) stuck at 0 in ``m1_live`` of lane 1
      - The group word register loads for a dropped lookup. No later stage
        uses the word of a dropped lookup.
-   * - mut_level
-     - 109 (control)
+   * - mut_level_2
+     - 108 (control)
      - ``c1_chain[132]`` (drop) stuck at 0 in ``c1_read`` of lane 1
      - A lookup that arrives dropped enables a group bank. C2 checks the drop
        bit again and does not load the word.
-   * - mut_top
-     - 104 (control)
+   * - mut_top_2
+     - 103 (control)
      - ``~pointer_drop`` stuck at 1 in ``lookup_read`` of the adjacency's
        lane 0
      - A lookup whose pointer is 1,024 or more enables a bank. The pointer
        check sets its drop bit at A1, so A2 does not load the word.
-   * - mut_top
-     - 105 (control)
+   * - mut_top_2
+     - 104 (control)
      - ``~command_write`` stuck at 1 in ``fetch`` of the tunnel level's
        ``u_table``
      - A table write also loads the level's ``tbl_rdata``. The command
@@ -567,15 +557,15 @@ every case failing at its first mismatch.
    ================================= ================================ =========================== ======================================================
    case                              change                           mutant                      first mismatch
    ================================= ================================ =========================== ======================================================
-   ``level_group_read_when_dropped`` drop bit left out of ``c1_read`` mut_level 109               cycle 5131, ``u_level.u_lane0_group_bank0.ce`` 0, seen 1
-   ``level_slot_read_when_dropped``  drop bit left out of ``c5_read`` mut_level 30, 103           cycle 5135, ``u_level.u_lane0_slot_bank0.ce`` 0, seen 1
-   ``adjacency_read_when_dropped``   drop bit left out of             mut_adj 104                 cycle 5138, ``u_adjacency.u_lane1.u_bank0.ce`` 0, seen 1
+   ``level_group_read_when_dropped`` drop bit left out of ``c1_read`` mut_level_2 108             cycle 5131, ``u_level.u_lane0_group_bank0.ce`` 0, seen 1
+   ``level_slot_read_when_dropped``  drop bit left out of ``c5_read`` mut_level_2 29              cycle 5135, ``u_level.u_lane0_slot_bank0.ce`` 0, seen 1
+   ``adjacency_read_when_dropped``   drop bit left out of             mut_adj_2 105               cycle 5138, ``u_adjacency.u_lane1.u_bank0.ce`` 0, seen 1
                                      ``lookup_read``
-   ``adjacency_read_without_lookup`` ``lookup_read`` is the pointer   mut_adj 10                  cycle 0, ``u_adjacency.u_lane0.u_bank1.ce`` 0, seen 1
+   ``adjacency_read_without_lookup`` ``lookup_read`` is the pointer   mut_adj 10 (8d257c9)        cycle 0, ``u_adjacency.u_lane0.u_bank1.ce`` 0, seen 1
                                      range alone
-   ``adjacency_bank1_on_every_read`` pointer bit 9 left out of        mut_adj 17                  cycle 5130, ``u_adjacency.u_lane1.u_bank1.ce`` 0, seen 1
+   ``adjacency_bank1_on_every_read`` pointer bit 9 left out of        mut_adj_2 18                cycle 5130, ``u_adjacency.u_lane1.u_bank1.ce`` 0, seen 1
                                      ``bank1_enable``
-   ``adjacency_read_out_of_range``   pointer range left out of        mut_top 104                 cycle 5132, ``u_adjacency.u_lane0.u_bank0.ce`` 0, seen 1
+   ``adjacency_read_out_of_range``   pointer range left out of        mut_top_2 103               cycle 5132, ``u_adjacency.u_lane0.u_bank0.ce`` 0, seen 1
                                      ``lookup_read``
    ================================= ================================ =========================== ======================================================
 
@@ -588,8 +578,9 @@ lanes carry them. It does not cover the following:
   the group read, the hash or the slot sum, so it takes that bit from the
   lane. A lane that sets it wrongly and enables its slot bank to match
   passes here, and only the top-level testbench sees the result.
-* Read-data registers that load when nothing reads (mut_adj 18, mut_level
-  91 and 105, mut_top 105), and ``tbl_done`` and ``tbl_rdata``.
+* Read-data registers that load when nothing reads (mut_adj_2 19,
+  mut_level_2 91 and 104, mut_top_2 104), and ``tbl_done`` and
+  ``tbl_rdata``.
 * Resets during traffic, and ``test_mode`` and scan, which stay low.
 * The partitions inside the top, with the table port driven by the command
   engine. A run uses one seed.
