@@ -203,3 +203,38 @@ proc swap_clock_gates_to_slvt {} {
   return $swapped
 }
 puts "Clock tree: [swap_clock_gates_to_slvt] clock gates in SLVT"
+
+# Take out the tree builder's delay buffers
+# The tree builder pads its register tree and its clock gate tree against
+# each other with delay buffers, on its own estimate of the ungated tree,
+# which leaves out the repair and transition buffers added after it. On
+# adjacency_route_15 it put three at the root of the ungated registers and
+# three over the liveness words' gates, so every register sat behind about
+# 75 ps of padding. Its -no_insertion_delay builds one tree for the gates
+# and the registers alike and leaves the ungated registers 120 ps early.
+# So the stage's call keeps the builder's trees, each delay buffer is then
+# taken out with its loads moved to its input, and the branch balance that
+# follows pads only the branches that are early.
+rename clock_tree_synthesis clock_tree_synthesis_stock
+proc clock_tree_synthesis { args } {
+  clock_tree_synthesis_stock {*}$args
+  set chip_block [ord::get_db_block]
+  set removed 0
+  foreach inst [$chip_block getInsts] {
+    if { ![string match delaybuf_* [$inst getName]] } {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if { [$iterm getInst] ne $inst } {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  puts "Clock tree: $removed delay buffers of the tree builder taken out"
+}

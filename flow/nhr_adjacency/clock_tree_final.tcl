@@ -365,6 +365,30 @@ puts "Clock tree: $gates_swapped upsized clock gates in SLVT"
 detailed_placement
 estimate_parasitics -placement
 
+# Put the roots of the tree beside the clock pin
+# The clock pin stands on the west edge in the gap between the lanes'
+# macros, and the tree builder put the two roots (the gates' tree and the
+# ungated registers') about 25 um east of it, so the port's BUFx2 driver
+# reached them over that wire in 38 ps on the global routes of a trial
+# build. The roots are moved into the gap beside the pin, where the port
+# drives a short wire and the roots, which are BUFx12, drive the distance.
+set clock_pin_y 0
+foreach bpin [[$chip_block findBTerm clk] getBPins] {
+  foreach box [$bpin getBoxes] {
+    set clock_pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+}
+set root_x [ord::microns_to_dbu 1.0]
+foreach iterm [[[$chip_block findBTerm clk] getNet] getITerms] {
+  set root [$iterm getInst]
+  $root setLocation $root_x $clock_pin_y
+  $root setPlacementStatus PLACED
+  puts "Clock tree: root [$root getName] beside the clock pin"
+  set root_x [expr { $root_x + [[$root getMaster] getWidth] }]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Hang the SRAMs again
 # Each SRAM is fed as before, from the tree net and chain length that put
 # its pin nearest 35 ps ahead of the mean register arrival, and the choice
@@ -415,3 +439,13 @@ for { set pass 0 } { $pass < 5 } { incr pass } {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# Clock routing layers
+# The tree is balanced on wires estimated on M5. The global router holds
+# the clock nets that feed only tree cells (trunk, gate and split nets)
+# to M5 and M6, and routes the nets that reach register clock pins as
+# signal nets. On the global routes of a trial build this cut the latest
+# registers' lead over the mean from 70 to 50 ps before the flavour
+# balance. The setting is stored in the database for global routing.
+set_routing_layers -signal M2-M6 -clock M5-M6
+puts "Clock routing layers: M5-M6"
