@@ -215,9 +215,13 @@ puts "Clock tree: [swap_clock_gates_to_slvt] clock gates in SLVT"
 # So the stage's call keeps the builder's trees, each delay buffer is then
 # taken out with its loads moved to its input, and the branch balance that
 # follows pads only the branches that are early.
+# The builder's dummy loads are left out too. adjacency_route_15 carried
+# 275 of them (clkload*, 19.8 um2, 0.12 points of utilization) only to even
+# out its leaf loads, which the branch balance and the flavour balance at
+# global routing even out again anyway.
 rename clock_tree_synthesis clock_tree_synthesis_stock
 proc clock_tree_synthesis { args } {
-  clock_tree_synthesis_stock {*}$args
+  clock_tree_synthesis_stock {*}$args -dont_use_dummy_load
   set chip_block [ord::get_db_block]
   set removed 0
   foreach inst [$chip_block getInsts] {
