@@ -501,3 +501,47 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 estimate_parasitics -global_routing
 report_corner_slacks "After setup repair with margin"
 puts "After setup repair with margin: [sta::max_slew_violation_count] pins over the transition limit"
+
+# Close transition, setup and hold before the stage's own repair
+# The stage's repair after this addition ends with one incremental route,
+# and nothing times its changes on their routes before detailed routing.
+# In a trial build of the present clock stage it inserted ten buffers for
+# nine transition misses that the setup repair above had left on its new
+# routes, repaired setup to +1.1 ps and hold to +9.2 ps, and legalised the
+# hold buffers. One of the new buffers (wire10033, a BUFx16f) then stood at
+# the east edge of the column and drove one flip-flop 80 um away on its
+# route, u_lane1.a4_liveness_word[12]/D at 252 ps of transition, and setup
+# read -34.8 ps once routed. A second build from the same inputs met setup,
+# because its routes differed. So the repairs run here in passes, each
+# ended by its incremental route and timed on it, until a pass changes no
+# cell or three have run, and the stage's repair then finds little to do.
+
+# Cell count and masters, to tell whether a pass changed the block
+proc cell_signature {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict incr masters [[$inst getMaster] getName]
+  }
+  return [lsort -stride 2 -index 0 $masters]
+}
+
+for { set pass 1 } { $pass <= 3 } { incr pass } {
+  set before [cell_signature]
+  global_route -start_incremental
+  repair_design -slew_margin 35 -cap_margin 10
+  if { [sta::worst_slack -max] < 5 } {
+    repair_timing -setup -setup_margin 30 -repair_tns 100
+  }
+  if { [sta::worst_slack -min] < 0 } {
+    repair_timing -hold -hold_margin 10 -repair_tns 100
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_close_$pass.rpt
+  estimate_parasitics -global_routing
+  report_corner_slacks "After closing pass $pass"
+  puts "After closing pass $pass: [sta::max_slew_violation_count] pins over the transition limit"
+  if { [cell_signature] eq $before } {
+    puts "Closing pass $pass changed no cell"
+    break
+  }
+}
