@@ -315,6 +315,105 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_clock_arrivals slow
+
+# Slow the early SRAM clock pins by flavour
+# The clock stage hangs each SRAM pin 35 ps ahead of the mean register on
+# placement estimates, and the global routes move single pins by 10 ps or
+# more against the registers. In a trial build of the present clock stage
+# one pin stood 44 ps ahead of the mean after the balance above, 10 ps
+# ahead of the earliest register, and the skew with the SRAM pins read
+# 86.1 ps. The balance cannot pull such a pin in, since it only slows
+# subtrees that hold registers outside its window. So each SRAM pin that
+# is ahead of the earliest register has a buffer of its own chain slowed
+# by one flavour, the one nearest the pin first, in rounds, as long as the
+# predicted step leaves the pin at least 15 ps ahead of the mean. The swaps
+# are applied the way the balance applies its own.
+
+# Chain of buffers that feeds an SRAM clock pin, pin side first
+proc sram_clock_chain { inst } {
+  set chain {}
+  set net [[$inst findITerm clk] getNet]
+  while { 1 } {
+    set driver [net_driver $net]
+    if { $driver eq "" || ![string match sram_clock_buf_* [$driver getName]] } {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Slow SRAM chains in rounds; returns the swaps made
+proc slow_early_sram_pins { margin_ps ahead_ps max_rounds } {
+  set srams {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend srams [list [$inst getName] [cell_timing_pin [$inst getName] clk] [sram_clock_chain $inst]]
+    }
+  }
+  set registers {}
+  foreach pin [all_registers -clock_pins] {
+    if { ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
+      lappend registers $pin
+    }
+  }
+  set swaps 0
+  for { set round 1 } { $round <= $max_rounds } { incr round } {
+    set arrivals [register_arrivals $registers]
+    lassign [arrival_spread $arrivals] mean early late
+    set floor [expr { $mean - $early + $margin_ps }]
+    set ceiling [expr { $mean - $ahead_ps }]
+    set planned {}
+    foreach sram $srams {
+      lassign $sram name pin chain
+      set arrival [clock_arrival_ps $pin clk slow]
+      puts [format "SRAM clock: round %d, %s at %.1f ps, earliest register %.1f ps, mean %.1f ps" \
+        $round $name $arrival [expr { $mean - $early }] $mean]
+      if { $arrival >= $floor } {
+        continue
+      }
+      foreach buffer $chain {
+        set master [[$buffer getMaster] getName]
+        set slower [slower_flavour $master]
+        if { $slower eq "" } {
+          continue
+        }
+        set buffer_name [$buffer getName]
+        set delay [expr { [clock_arrival_ps [cell_timing_pin $buffer_name Y] clk slow] \
+          - [clock_arrival_ps [cell_timing_pin $buffer_name A] clk slow] }]
+        set ratio [expr { [string match *_SL $master] ? 0.23 : 0.30 }]
+        if { $arrival + $ratio * $delay > $ceiling } {
+          continue
+        }
+        lappend planned [list $buffer $master $slower]
+        puts [format "SRAM clock: round %d, %s %s to %s, about %.1f ps later" \
+          $round $buffer_name $master $slower [expr { $ratio * $delay }]]
+        break
+      }
+    }
+    if { [llength $planned] == 0 } {
+      break
+    }
+    repair_design -slew_margin 17 -cap_margin 10
+    foreach swap $planned {
+      lassign $swap buffer master slower
+      $buffer swapMaster [[ord::get_db] findMaster $slower]
+    }
+    estimate_parasitics -global_routing
+    incr swaps [llength $planned]
+  }
+  return $swaps
+}
+
+global_route -start_incremental
+set sram_swaps [slow_early_sram_pins 1.0 15.0 6]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "SRAM clock: $sram_swaps swaps"
+
+report_clock_arrivals slow
 report_corner_slacks "After the clock flavour balance"
 
 # Repair with margin before detailed routing, and split long nets by place
