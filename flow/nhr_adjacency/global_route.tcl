@@ -178,12 +178,29 @@ proc balance_clock_flavours { window_ps slew_limit_ps max_rounds round_swaps } {
     set predicted_mean $mean
     set predicted_excess $excess
     set planned {}
-    for { set k 0 } { $k < $round_swaps } { incr k } {
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    while { [llength $planned] < $round_swaps } {
       set best [best_flavour_swap $cells $steps $predicted $predicted_mean $predicted_excess $window_ps]
       if { $best eq "" } {
         break
       }
       set step [lindex [dict get $steps $best] 0]
+      # Keep every sink it slows 8 ps under the latest arrival of the
+      # round's start, so the balance never lengthens the insertion delay.
+      # The margin is for the repairs after the balance, whose legalisation
+      # moves registers and routes their clock nets again: on the same
+      # build they took the latest register from 315.5 to 324.2 ps.
+      set raises 0
+      foreach index [dict get [dict get $cells $best] sinks] {
+        if { [lindex $predicted $index] + $step > $latest - 8.0 } {
+          set raises 1
+          break
+        }
+      }
+      if { $raises } {
+        dict unset steps $best
+        continue
+      }
       foreach index [dict get [dict get $cells $best] sinks] {
         lset predicted $index [expr { [lindex $predicted $index] + $step }]
       }
@@ -303,14 +320,152 @@ proc window_excess { arrivals mean window_ps } {
   return $total
 }
 
-# Within 34 ps, for the routes' 6 ps against these estimates and the
-# window's 44.4 ps; a slow transition of at most 70 ps at the swapped
+# Repeat the slow clock wires
+# The tree is built and balanced on wires estimated on M5, and a trunk that
+# crosses the crowded middle of the logic column can still be routed on M3
+# and M4 there. On adjacency_route_16's first global routes the net that
+# wire8316, a BUFx16f that the tree builder's own net repair inserted, drives
+# over 85 um from y = 168 to 253 um reached its far load 79 ps after the
+# driver's output, and the registers behind it stood up to 117 ps after
+# the mean. The flavour balance below then slowed half of the tree to bring
+# the mean up to them, and the latest register read 355 ps. So before the
+# balance, each clock net whose loads sit more than 35 ps of wire behind
+# the driver has those loads fed from a new SLVT BUFx12 placed halfway to
+# them, which cuts the wire in two and moves it onto the routes of a new
+# net. Here that takes both loads of wire8316's net (79 and 40 ps). Below
+# about 35 ps the new stage costs about what it saves: at 25 ps the step
+# also repeated the root's wire to clkbuf_1_1_0_clk (25.6 ps), which lies
+# on the path to the latest registers, and with 40 ps it left the near load
+# of wire8316's net on its 40.0 ps wire, and the latest register stood
+# 8 ps later after the balance.
+# The edits are applied after a repair_design call, for the reason that
+# balance_clock_flavours gives below.
+
+# Output pin name of a clock cell, or an empty string
+proc clock_cell_output { inst } {
+  set master [[$inst getMaster] getName]
+  if { [string match BUF* $master] } {
+    return Y
+  }
+  if { [string match ICG* $master] } {
+    return GCLK
+  }
+  return ""
+}
+
+# Return a location for a buffer, moved east of a macro that covers it
+proc beside_macros { x y } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { $x >= [$box xMin] && $x < [$box xMax] + 1000 && $y > [$box yMin] && $y < [$box yMax] } {
+      set x [expr { [$box xMax] + 1000 }]
+    }
+  }
+  return [list $x $y]
+}
+
+# Feed the loads of each clock net that sit more than limit_ps of wire
+# behind its driver from a new buffer halfway to them; returns the buffers
+# added
+proc repeat_slow_clock_wires { limit_ps master } {
+  sta::worst_slack_cmd max
+  set plans {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [net_driver $net]
+    if { $driver eq "" } {
+      continue
+    }
+    set output [clock_cell_output $driver]
+    if { $output eq "" } {
+      continue
+    }
+    set start [clock_arrival_ps [cell_timing_pin [$driver getName] $output] clk slow]
+    if { $start eq "" } {
+      continue
+    }
+    set late {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set pin [cell_timing_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      set arrival [clock_arrival_ps $pin clk slow]
+      if { $arrival eq "" } {
+        continue
+      }
+      set wire [expr { $arrival - $start }]
+      if { $wire > $limit_ps } {
+        lappend late [list $iterm $pin $wire]
+        set worst [expr { max($worst, $wire) }]
+      }
+    }
+    if { [llength $late] > 0 } {
+      lappend plans [list $net $driver $late $worst]
+    }
+  }
+  set added 0
+  set chip_block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $master]
+  foreach plan $plans {
+    lassign $plan net driver late worst
+    lassign [$driver getLocation] driver_x driver_y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $late {
+      lassign [[[lindex $entry 0] getInst] getLocation] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set x [expr { int(($driver_x + $sum_x / [llength $late]) / 2) }]
+    set y [expr { int(($driver_y + $sum_y / [llength $late]) / 2) }]
+    incr added
+    set number [incr ::clock_repeat_buffers]
+    set repeater [odb::dbInst_create $chip_block $buffer_master clock_repeat_buf_$number]
+    set output [odb::dbNet_create $chip_block clock_repeat_net_$number]
+    $output setSigType CLOCK
+    $repeater setLocation {*}[beside_macros $x $y]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    foreach entry $late {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    puts [format "Clock wire repeat: %s from %s, %d loads up to %.1f ps of wire, clock_repeat_buf_%d at (%.1f, %.1f)" \
+      [$net getName] [$driver getName] [llength $late] $worst $number \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  return $added
+}
+
+global_route -start_incremental
+repair_design -slew_margin 17 -cap_margin 10
+set clock_repeats [repeat_slow_clock_wires 35.0 BUFx12_ASAP7_75t_SL]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "Clock wire repeat: $clock_repeats buffers"
+report_clock_arrivals slow
+
+# Within 31 ps, for the routes' 6 ps against these estimates and the
+# window's 44.4 ps, and for the skew target of 80 ps, which counts late
+# latencies at SS: balanced within 34 ps, the registers stood 68 to 69 ps
+# apart on these arrivals and 78.5 to 83.6 ps apart in late latency. A
+# slow transition of at most 70 ps at the swapped
 # cell's loads keeps the typical corner inside its 60 ps clock-pin limit.
 # The rounds run inside an incremental global route, as the stage's own
 # repair does, so that what their repair_design calls insert is routed;
 # the stage's repair then follows on the balanced tree.
 global_route -start_incremental
-balance_clock_flavours 34.0 70.0 12 12
+balance_clock_flavours 31.0 70.0 12 12
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
