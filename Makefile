@@ -72,7 +72,7 @@ PARTITION_HOLD := wewak_nhr
 PARTITION_HOLD_STEP = :: $$(call STAGE_ENV,$(1)) $$(call RUN_OPENROAD,$(1)) flow/scripts/partition_hold.tcl
 # Blocks whose fill stage slows early SRAM clock pins by flavour on the
 # routed tree (flow/scripts/sram_clock_flavour.tcl)
-SRAM_CLOCK_FLAVOUR := nhr_level
+SRAM_CLOCK_FLAVOUR := nhr_level nhr_adjacency
 SRAM_CLOCK_FLAVOUR_STEP = :: $$(call STAGE_ENV,$(1)) $$(call RUN_OPENROAD,$(1)) flow/scripts/sram_clock_flavour.tcl
 REPAIR_ROUND_1 = :: $$(call STAGE_ENV,$(1),rrepair) $$(call RUN_OPENROAD,$(1),rrepair) flow/scripts/route_repair.tcl :: $$(call STAGE_ENV,$(1),rrepair) REPAIR_ROUND=2 $$(call RUN_OPENROAD,$(1),rrepair) flow/scripts/route_extract.tcl
 REPAIR_ROUND_2 = :: $$(call STAGE_ENV,$(1),rrepair) REPAIR_ROUND=2 $$(call RUN_OPENROAD,$(1),rrepair) flow/scripts/route_repair.tcl
