@@ -81,3 +81,63 @@ unknown. The utilization miss (55.1% against 54% within one point) is not
 addressed; the locked outline allows 16,300 um2 against the present
 16,240 um2. The adjacency has to be built again from its clock stage (or
 its floorplan, for the outline), and the top after it.
+
+adjacency_route_16: the trial on the 852-site outline
+-----------------------------------------------------
+
+adjacency_route_16 was built from the floorplan on the 16,298 um2 outline
+with trial G of this study and the additions below (``make
+groute-nhr_adjacency THREADS=6``, then ``make abstract-nhr_adjacency
+THREADS=6 ROUTE_THREADS=8``). Synthesis was taken over from the project
+build. The clock stage, which is deterministic here, reads a latest register
+of 287.9 ps on placement estimates against 273.2 ps for trial G, on the
+gated tree of ``u_lane1.u_gate_m1``. Global routing was run six times on
+that clock stage.
+
+The first global routes put one trunk of the register tree on M3 and M4
+across the crowded middle of the logic column: ``wire8316``, a BUFx16f
+that the tree builder's net repair inserted, reached its far load at
+y = 253 um 79 ps after its own output::
+
+   Clock flavours: 3714 registers, 906 clock cells; mean 263.9 ps, 54.8 ps early to 117.1 ps late, 6552.6 ps outside 34.0 ps
+   Clock flavours: 116 swaps; mean 303.1 ps, 52.1 ps early to 77.8 ps late, 2145.4 ps outside 34.0 ps
+
+The balance then slowed half of the tree towards those registers, so the
+first build read 355.1 ps. The global-route addition now feeds the loads of
+any clock net that sit more than 35 ps of wire behind its driver from a
+BUFx12 placed halfway, before the balance. At 25 ps the same step also
+repeated the root's 25.6 ps wire, which lies on the path to the latest
+registers, and at 40 ps it left the near load of ``wire8316``'s net on its
+40.0 ps wire. The balance no longer plans a swap that would take any sink
+it slows past 8 ps under the latest arrival of its round, since the repairs
+after it move registers and route their clock nets again (+8.7 ps on the
+latest register in the fourth build), and its window is 31 ps instead of
+34 ps.
+
+With the closing passes after the margin repairs, the stage's own repair
+moved no figure in any build, and the miss of trial G2 (a repair buffer
+legalised to the east edge, -34.8 ps) did not recur. The SRAM
+flavour pass after the balance found no pin ahead of the earliest register
+on this tree. On trial G's routes it took the skew with the SRAM pins from
+80.2 to 71.2 ps (nominal arrivals).
+
+Global-route figures, late latency at SS as check_targets measures it, on
+``5_1_grt.odb`` (setup and hold after the stage's repair):
+
+===========================================  =========  ======  =============  ==============  =======
+build                                        insertion  skew    setup SS / FF  hold SS / FF    utiliz.
+===========================================  =========  ======  =============  ==============  =======
+1: trial G, closing passes, SRAM pass        355.1      90.7    +5.7 / +88.4   +12.0 / +4.6    54.43%
+2: repeat at 25 ps, balance under latest     342.4      78.5    +3.5 / +85.5   +5.6 / -20.5    54.37%
+3: repeat at 40 ps, again after the balance  353.9      83.6    +9.1 / +87.4   +11.0 / +0.7    54.35%
+4: as 2, window 31 ps                        347.8      83.9    +4.1 / +86.0   +14.6 / -12.4   54.35%
+6: repeat at 35 ps, 8 ps under the latest    339.7      73.5    +12.3 / +88.8  +12.7 / +10.0   54.35%
+===========================================  =========  ======  =============  ==============  =======
+
+Build 5 (a repeat in each closing pass) repeated nothing and matched build
+4, and was dropped. The hold misses of builds 2 and 4 are one scan shift
+path, ``u_liveness.g_word[31].word[28]/SI`` from word 25, which hold repair
+left as it was (RSZ-0064). Build 6 is the committed flow. It meets every
+global-route target but the insertion delay, which stands about 10 ps over
+the 330 ps aimed at for this stage, with the latest registers under
+``u_liveness.g_word[31]``'s gate.

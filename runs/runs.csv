@@ -145,3 +145,4 @@ adjacency_route_15,nhr_adjacency,"repair after routing, round 1 (rrepair); secon
 adjacency_gr_g,nhr_adjacency,"global routing (scratch clone, make groute-nhr_adjacency THREADS=4)",func,4.2,,7.0,,,,,,"runs/nhr_adjacency_insertion_trial.patch on 58d1b84 (delay buffers taken out, clock range M5-M6, roots beside the clk pin): insertion 324.3 ps SS, skew with SRAM pins 86.1 ps (registers 74.5 ps), hold +17.9 SS / +7.0 FF; a second build from identical inputs (G2) read 322.6 ps, skew 71.8 ps, setup -34.8 ps SS on u_lane1.a4_liveness_word[12]/D; not routed in detail"
 b0_level_14,nhr_level,"B0 ECO trial (make b0-nhr_level THREADS=4 B0_AFTER_A0=0; on level_route_11, not the delivered A0)",func,10.4,0.0,5.0,,0,,,,"on level_route_11 and level_signoff_20's parasitics, at beb9830's B0 scripts (round 1 sizes before it splits): round 1 130 drivers resized and 67 cells added, 450 to 50 pins over 120 ps blind, routed clean; round 2 20 added, 18 resized; round 3 2 added, 1 resized; B0 final (flow timing): setup +10.4 SS / +105.3 FF, hold +22.8 SS / +5.0 FF, 0 pins over the transition limit (worst 120.0 ps); about 238 changed instances (1.25%), no new flip-flop; no B0 sign-off, checks-b0 or scan shift run on it"
 level_route_12,nhr_level,signoff whole run (in the clone; lock and record not applicable there),func,10.7,,8.6,,0,2789.2,19133,49.1,"level_signoff_21 (signoff run signoff/nhr_level.toml -j 4 --record): SIGNOFF PASS; setup +10.7 SS / +88.7 TT / +122.2 FF, hold +28.3 SS / +8.6 FF, shift setup +2,949.9 / +3,179.3; IR 0.462%, DRC 0, port skew 36.6 ps, clock slew 39.6 ps, power 51.6 mW; check_targets passes every item; make scan-shift: nhr_level PASS (5 chains), nhr_adjacency and wewak_nhr FAIL (no final database)"
+adjacency_route_16,nhr_adjacency,"global routing (copy of 3debcdb with the adjacency's own flow changes, make groute-nhr_adjacency THREADS=6)",func,12.3,0.0,10.0,0,,3037.1,18626,54.35,"trial G of runs/nhr_adjacency_insertion.rst on the 852-site outline, no dummy loads, clock wires over 35 ps repeated before the balance, balance 8 ps under the latest sink and within 31 ps, SRAM flavour pass, closing passes: insertion 339.7 ps SS (about 330 aimed at), skew 73.5 ps, hold +12.7 SS / +10.0 FF, FF setup +88.8; five earlier builds of the stage on the same clock stage read 342.4 to 355.1 ps"
