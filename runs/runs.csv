@@ -146,3 +146,5 @@ adjacency_gr_g,nhr_adjacency,"global routing (scratch clone, make groute-nhr_adj
 b0_level_14,nhr_level,"B0 ECO trial (make b0-nhr_level THREADS=4 B0_AFTER_A0=0; on level_route_11, not the delivered A0)",func,10.4,0.0,5.0,,0,,,,"on level_route_11 and level_signoff_20's parasitics, at beb9830's B0 scripts (round 1 sizes before it splits): round 1 130 drivers resized and 67 cells added, 450 to 50 pins over 120 ps blind, routed clean; round 2 20 added, 18 resized; round 3 2 added, 1 resized; B0 final (flow timing): setup +10.4 SS / +105.3 FF, hold +22.8 SS / +5.0 FF, 0 pins over the transition limit (worst 120.0 ps); about 238 changed instances (1.25%), no new flip-flop; no B0 sign-off, checks-b0 or scan shift run on it"
 level_route_12,nhr_level,signoff whole run (in the clone; lock and record not applicable there),func,10.7,,8.6,,0,2789.2,19133,49.1,"level_signoff_21 (signoff run signoff/nhr_level.toml -j 4 --record): SIGNOFF PASS; setup +10.7 SS / +88.7 TT / +122.2 FF, hold +28.3 SS / +8.6 FF, shift setup +2,949.9 / +3,179.3; IR 0.462%, DRC 0, port skew 36.6 ps, clock slew 39.6 ps, power 51.6 mW; check_targets passes every item; make scan-shift: nhr_level PASS (5 chains), nhr_adjacency and wewak_nhr FAIL (no final database)"
 adjacency_route_16,nhr_adjacency,"global routing (copy of 3debcdb with the adjacency's own flow changes, make groute-nhr_adjacency THREADS=6)",func,12.3,0.0,10.0,0,,3037.1,18626,54.35,"trial G of runs/nhr_adjacency_insertion.rst on the 852-site outline, no dummy loads, clock wires over 35 ps repeated before the balance, balance 8 ps under the latest sink and within 31 ps, SRAM flavour pass, closing passes: insertion 339.7 ps SS (about 330 aimed at), skew 73.5 ps, hold +12.7 SS / +10.0 FF, FF setup +88.8; five earlier builds of the stage on the same clock stage read 342.4 to 355.1 ps"
+level_route_13,nhr_level,"abstract (make abstract-nhr_level THREADS=4 at 3f2c5d9, three-round level hash)",func,11.6,0.0,10.0,0,0,3212.2,22472,50.9,"synthesis 16,670 cells, 3,402 flip-flops (14,080 and 3,374 on the old hash); placed 49.4%, WNS +0.7 ps ideal clocks; global route after its repair -7.6 ps SS / hold +1.8 ps FF; detailed route 0 violations; repair round 1 from -3.9 ps SS / -2.2 ps FF hold (282 cells), round 2 from -8.3 ps FF hold (15 cells); fill stage's SRAM flavour step changed nothing (every SRAM pin after its target); final +11.6 ps SS / hold +10.0 ps FF; check_targets passes every item: utilization 50.9%, SLVT 12.8%, hold buffers 6.10%, insertion 338.3 ps, skew 56.8 ps (281.5 to 338.3 ps), B0 forecast 0.89%, latency 9; make scan-shift: nhr_level PASS (5 chains), nhr_adjacency and wewak_nhr FAIL (no final database)"
+level_route_13,nhr_level,signoff whole run (project tree),func,11.6,,9.9,,0,3212.2,22472,50.9,"level_signoff_22 (signoff run signoff/nhr_level.toml -j 4 --record): SIGNOFF PASS, 28 passed, frozen/antenna/rebuilt/levels/faults not applicable, record wrote 16 figures to runs/signoff.csv (first run on this RTL); setup +11.6 SS / +81.6 TT / +113.8 FF, hold +25.4 SS / +9.9 FF, shift setup +2,891.7 / +3,147.3; IR 0.529%, DRC 0, port skew 19.3 ps, clock slew 35.9 ps, power 52.0 mW"

@@ -36,18 +36,18 @@ nhr_level,bench_latency_cycles,45
 nhr_level,bench_lookups_per_cycle,2
 nhr_level,bench_window_end_ns,16503
 nhr_level,bench_window_start_ns,14725
-nhr_level,cell_area_um2,2826.65
+nhr_level,cell_area_um2,3212.19
 nhr_level,core_area_um2,23033.8
 nhr_level,die_area_um2,23318.2
 nhr_level,excepted_endpoints,0
 nhr_level,exceptions,4
-nhr_level,hold_slack_ns,0.008161
+nhr_level,hold_slack_ns,0.009893
 nhr_level,period_ns,0.888889
-nhr_level,power_mw,51.6615
-nhr_level,setup_slack_ns,0.00583
-nhr_level,synth_cells,14072
-nhr_level,timed_endpoints,16074
-nhr_level,wire_length_um,247358
+nhr_level,power_mw,52.0411
+nhr_level,setup_slack_ns,0.011593
+nhr_level,synth_cells,16662
+nhr_level,timed_endpoints,16186
+nhr_level,wire_length_um,257817
 nhr_level_b0,bench_latency_cycles,45
 nhr_level_b0,bench_lookups_per_cycle,2
 nhr_level_b0,bench_window_end_ns,16503
