@@ -14,60 +14,52 @@ a top.
 ## Status
 
 No block is signed off on the present RTL as a whole design. The level
-hash changed at cd920a7, so that two levels with different seeds choose
-their members independently (specification, section Level hash). The
-change reaches the level partition's logic only: the level lost about
-2,400 placed cells and now takes the smallest outline that the locked limits allow
-(65.826 x 354.240 um, 23,318 um2, in place of 23,796 um2). The adjacency's
-and the top's RTL are unchanged, but neither has a database built from the
-present tree, and the top must be built again on the new level's views.
+hash changed at c33436c and 3f2c5d9: three Feistel rounds now follow the
+seeded product, so that three and four levels in series with different
+seeds choose their members independently (specification, section Level
+hash; `runs/level_hash_series.rst`). The change reaches the level
+partition only. The adjacency's and the top's RTL are unchanged, but
+neither has a database built from the present tree.
 
-- `nhr_level` A0 is built on the present tree (level_route_12, `make
-  abstract-nhr_level THREADS=4` at beb9830): routed without violations,
-  19,133 cells, 49.1%. level_signoff_21 (`signoff run
-  signoff/nhr_level.toml -j 4 --record`, run in a clone of beb9830 with
-  its own build folder, where the lock and record checks do not apply) is
-  SIGNOFF PASS: setup +10.7 ps at SS and +122.2 ps at FF, hold +28.3 ps at
-  SS and +8.6 ps at FF, IR 0.462%, DRC 0. `scripts/check_targets` passes
-  every target: utilization 49.1%, SLVT 8.2%, hold buffers 5.26%,
-  insertion 311.0 ps, skew with the SRAM clock pins 78.0 ps, B0 forecast
-  1.02%, latency 9 cycles. `make scan-shift` shifts every chain of its
-  final netlist. The skew is met because the fill stage slows early SRAM
-  clock pins by flavour on the routed tree (`runs/level_hash.rst`). The
-  sign-off has yet to be run in the project tree itself, with its lock
-  and record checks.
-- `nhr_level` B0: no B0 database of level_route_12 exists. The faults that
-  stopped b0_level_13 are mended (delay-cell names of later rounds, and
-  repair_design's blind buffers in the first round), and the trial
-  b0_level_14 on level_route_11 ran its three rounds to a final database
-  with no pin over the B0 transition limit, setup +10.4 ps at SS and hold
-  +5.0 ps at FF by the flow's timing. The B0 figures below are of
-  b0_level_12, on an earlier level.
-- `nhr_adjacency`: its last build, adjacency_route_14, passed sign-off
-  (adj_signoff_9: setup +8.0 ps at SS, hold +6.6 ps at FF, IR 0.266%) and
-  misses check_targets' insertion (421.2 ps against 350 ps) and utilization
-  (55.1% against 54% within one point). Its databases are not in the
-  present build tree. A build from the present tree (adjacency_route_15)
-  repeats adjacency_route_14 and was stopped in its second repair round,
-  since the adjacency is to be built again from its clock stage for its
-  insertion (`runs/nhr_adjacency_insertion.rst`), so the adjacency is not
-  signed off on the present tree. Its B0, b0_adjacency_3, is SIGNOFF OPEN on 130 pins over the B0
-  transition limit (adj_b0_signoff_2).
-- `wewak_nhr`: its last build, top_route_4, stands on the previous level
-  (hash before cd920a7) and passed sign-off (top_signoff_7) and flat
+- `nhr_level` A0 is signed off on the present tree: level_route_13 (`make
+  abstract-nhr_level THREADS=4` at 3f2c5d9), routed without violations,
+  22,472 cells, 50.9%. level_signoff_22 (`signoff run
+  signoff/nhr_level.toml -j 4 --record`, in the project tree) is SIGNOFF
+  PASS: setup +11.6 ps at SS and +113.8 ps at FF, hold +25.4 ps at SS and
+  +9.9 ps at FF, IR 0.529%, DRC 0. `scripts/check_targets` passes every
+  target: utilization 50.9%, SLVT 12.8%, hold buffers 6.10%, insertion
+  338.3 ps, skew with the SRAM clock pins 56.8 ps, B0 forecast 0.89%,
+  latency 9 cycles. `make scan-shift` shifts all 5 chains of its final
+  netlist.
+- `nhr_level` B0: b0_level_15 on level_route_13 is not complete, so the
+  level's B0 is not signed off, and B0 check_targets and the B0 scan shift
+  have not run on it. The B0 figures below are of b0_level_12, on an
+  earlier level.
+- `nhr_adjacency`: adjacency_route_16 is being built from the present tree
+  (`make abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=8`) with a new
+  clock stage for its insertion and an outline of 16,298 um2 for its
+  utilization (`runs/nhr_adjacency_insertion.rst`). At global routing it
+  reads 339.7 ps of insertion, 73.5 ps of skew with the SRAM pins, setup
+  +12.3 ps at SS, hold +10.0 ps at FF and 54.35%. It is not routed yet, so
+  the adjacency is not signed off on the present tree. Its last complete
+  build, adjacency_route_14, passed sign-off (adj_signoff_9) and missed
+  check_targets' insertion (421.2 ps against 350 ps) and utilization
+  (55.1%). Its B0, b0_adjacency_3, is SIGNOFF OPEN on 130 pins over the
+  B0 transition limit (adj_b0_signoff_2).
+- `wewak_nhr`: its last build, top_route_4, stands on an earlier level and
+  on adjacency_route_14. It passed sign-off (top_signoff_7) and flat
   timing, with check_targets missing the insertion from the top's source
-  (642.6 ps against 595 ps). It must be built again on the new level,
-  whose outline is 1.35 um narrower, so the top is not signed off on the
-  present RTL. Its B0, b0_top_4, is SIGNOFF OPEN on 3 transition pins and
-  on the adjacency's B0 (top_b0_signoff_1).
+  (642.6 ps against 595 ps). It must be built again on the present
+  partitions' views, so the top is not signed off on the present RTL. Its
+  B0, b0_top_4, is SIGNOFF OPEN on 3 transition pins and on the
+  adjacency's B0 (top_b0_signoff_1).
 - Release 1.0 is not recorded: `signoff run --release` allows nothing
   open. `signoff/pending` lists every open item with its figure and cause.
 
 The stamps of the build stages carry the thread count, so a build at
 another count runs the stages again. The present tree's stamps: the
-level's stages at `THREADS=4`, the adjacency's at `THREADS=6` through
-global routing and `ROUTE_THREADS=14` for its detailed route, and the
-level's B0 at `THREADS=4`. Earlier builds ran the adjacency's repair and
+level's stages and its B0 at `THREADS=4`, the adjacency's at `THREADS=6`
+and `ROUTE_THREADS=8` for its detailed route and repairs. Earlier builds ran the adjacency's repair and
 second repair round at `ROUTE_THREADS=14` and the top at `TOP_THREADS=12`
 after a `THREADS=6` synthesis; the B0 stages take `THREADS_BLOCK` for one
 block (`THREADS_nhr_level=4`, the adjacency's B0 and the top's at 12).
@@ -103,18 +95,29 @@ window (`runs/nhr_adjacency_route.rst`); the adjacency's fill stage takes
 out a strap via stack that the router left in violation beside a signal
 wire where its rail keeps other stacks (`flow/scripts/supply_trim.tcl`);
 the adjacency's B0 runs a round by flavour alone before and after one
-sizing round (`flow/scripts/b0_flavour.tcl`, `runs/b0_eco.rst`).
+sizing round (`flow/scripts/b0_flavour.tcl`, `runs/b0_eco.rst`); the
+adjacency's clock stage takes out the tree builder's delay buffers and
+dummy loads, holds its clock nets to M5-M6 and puts its roots beside the
+clk pin, and its global-route stage repeats long clock wires before the
+flavour balance, repairs in passes on incremental routes and slows early
+SRAM clock pins, as its fill stage does on the routed tree
+(`runs/nhr_adjacency_insertion.rst`, whose trial patch at 58d1b84 these
+changes replace).
 
-RTL freeze: the RTL was frozen at commit 382129f. Three changes followed,
+RTL freeze: the RTL was frozen at commit 382129f. Four changes followed,
 each named with the report or test that called for it
-(`runs/rtl_freeze.rst`, `runs/level_hash.rst`): a register stage for the
+(`runs/rtl_freeze.rst`, `runs/level_hash.rst`, `runs/level_hash_series.rst`): a register stage for the
 adjacency's table reads (commit 8d257c9, sign-off's -62.3 ps on the table
 read path), a register stage for each adjacency lane's table command
-(commit 9539923, global routing's -88.2 ps on the table write path), and
-the level hash (cd920a7; on the earlier hash the distribution run fails 15
-of its 36 pairs of levels, two levels of two members each splitting 1508,
-527, 473 and 1523 flows). Ungated liveness select registers (8103d95,
-1c2fb88, f19e6e6) missed at global routing and were reverted (01be3d6).
+(commit 9539923, global routing's -88.2 ps on the table write path), the
+level hash's GF(2^32) multiplier (cd920a7; on the hash before it, the
+distribution run of that commit failed 15 of its 36 pairs of levels, two
+levels of two members each splitting 1508, 527, 473 and 1523 flows), and
+the level hash's Feistel rounds (c33436c, 3f2c5d9; on the hash before them
+the present distribution run fails 34 of its 140 sets of three and four
+levels, four levels of four members with seeds 0 to 3 reading a
+chi-square of 5519.9 against a limit of 300.0). Ungated liveness select
+registers (8103d95, 1c2fb88, f19e6e6) missed at global routing and were reverted (01be3d6).
 The top's RTL is unchanged.
 
 ## Targets and results
@@ -124,33 +127,33 @@ Figures come from the runs named in `runs/runs.csv` and the records in
 5% derates and 25 ps (setup) and 5 ps (hold) of uncertainty. The SRAM
 macros have typical-only timing, power and no layout, so every timing,
 power and IR figure here is an estimate. The level's A0 figures come from
-level_route_12 on the present tree (`make abstract-nhr_level THREADS=4` at
-beb9830) and level_signoff_21. The adjacency's
+level_route_13 on the present tree (`make abstract-nhr_level THREADS=4` at
+3f2c5d9) and level_signoff_22. The adjacency's
 come from adjacency_route_14 (detailed routing from 5e5c10a, the second
 repair round at 202846b and fill with the supply trim at 45606de) and the
 top's from top_route_4 (the flow at 678a419 on the views of
-adjacency_route_14 and the previous level, level_route_8, with its fill
+adjacency_route_14 and an earlier level, level_route_8, with its fill
 and final stages run again at 899208f); neither is built from the present
 tree.
 
-| target | limit | `nhr_level` (level_signoff_21, level_route_12) | `nhr_adjacency` (adj_signoff_9, adjacency_route_14; previous tree) | `wewak_nhr` (top_signoff_7, top_route_4 on the previous level; flat figures from `scripts/flat_timing`) |
+| target | limit | `nhr_level` (level_signoff_22, level_route_13) | `nhr_adjacency` (adj_signoff_9, adjacency_route_14; previous tree) | `wewak_nhr` (top_signoff_7, top_route_4 on the previous level; flat figures from `scripts/flat_timing`) |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS (top_signoff_7) |
-| setup WNS, function, SS / FF | at least 0 | +10.7 / +122.2 ps | +8.0 / +88.7 ps | +23.9 / +267.4 ps (flat +21.1 / +273.5 ps) |
-| hold WNS, function, SS / FF | at least 0 | +28.3 / +8.6 ps | +9.9 / +6.6 ps | +25.6 / +9.9 ps (flat +9.9 / +4.2 ps) |
-| setup WNS, shift, SS / FF | at least 0 | +2,949.9 / +3,179.3 ps | +3,040.5 / +3,234.5 ps | +235.4 / +480.1 ps (flat +231.1 / +460.2 ps) |
-| hold WNS, shift, SS / FF | at least 0 | +28.3 / +8.6 ps | +9.9 / +6.6 ps | +25.6 / +9.9 ps (flat +9.9 / +4.2 ps) |
+| setup WNS, function, SS / FF | at least 0 | +11.6 / +113.8 ps | +8.0 / +88.7 ps | +23.9 / +267.4 ps (flat +21.1 / +273.5 ps) |
+| hold WNS, function, SS / FF | at least 0 | +25.4 / +9.9 ps | +9.9 / +6.6 ps | +25.6 / +9.9 ps (flat +9.9 / +4.2 ps) |
+| setup WNS, shift, SS / FF | at least 0 | +2,891.7 / +3,147.3 ps | +3,040.5 / +3,234.5 ps | +235.4 / +480.1 ps (flat +231.1 / +460.2 ps) |
+| hold WNS, shift, SS / FF | at least 0 | +25.4 / +9.9 ps | +9.9 / +6.6 ps | +25.6 / +9.9 ps (flat +9.9 / +4.2 ps) |
 | DRC (deck) / router violations | 0 | 0 / 0 | 0 / 0 | 0 / 0 |
-| static IR drop | 0.75% (partitions), 2.25% (top) | 0.462% | 0.266% | 0.944% |
-| insertion delay, SS | 350 ps (partition), 595 ps (top) | 311.0 ps | 421.2 ps (missed) | 642.6 ps (flat, missed) |
-| skew with SRAM clock pins, SS | 80 ps (partition), 100 ps (hierarchy) | 78.0 ps | 77.9 ps | 87.3 ps (flat) |
-| clock-pin transition, TT | at most 60 ps | 39.6 ps | 45.3 ps | 38.5 ps |
+| static IR drop | 0.75% (partitions), 2.25% (top) | 0.529% | 0.266% | 0.944% |
+| insertion delay, SS | 350 ps (partition), 595 ps (top) | 338.3 ps | 421.2 ps (missed) | 642.6 ps (flat, missed) |
+| skew with SRAM clock pins, SS | 80 ps (partition), 100 ps (hierarchy) | 56.8 ps | 77.9 ps | 87.3 ps (flat) |
+| clock-pin transition, TT | at most 60 ps | 35.9 ps | 45.3 ps | 38.5 ps |
 | die area | level 23,300 to 24,300, adjacency 15,600 to 16,300, top at most 164,000 um2 | 23,318 um2 | 16,240 um2 | 157,329 um2 |
-| utilization | 50% / 54% within one point | 49.1% | 55.1% (missed by 0.1 point) | 73.4% (partitions as macros) |
-| cells | about 110,000 in all | 19,133 | 19,645 | 16,375 (114,592 with four levels of level_route_10 and the adjacency) |
-| SLVT share | at most 25% | 8.2% | 15.3% | 10.2% |
-| hold-buffer area | under 10% of cell area | 5.26% | 2.94% | 9.99% |
-| B0 forecast | at most 4% of instances | 1.02% | 2.08% | 2.32% |
+| utilization | 50% / 54% within one point | 50.9% | 55.1% (missed by 0.1 point) | 73.4% (partitions as macros) |
+| cells | about 110,000 in all | 22,472 | 19,645 | 16,375 (114,592 with four levels of level_route_10 and the adjacency) |
+| SLVT share | at most 25% | 12.8% | 15.3% | 10.2% |
+| hold-buffer area | under 10% of cell area | 6.10% | 2.94% | 9.99% |
+| B0 forecast | at most 4% of instances | 0.89% | 2.08% | 2.32% |
 | latency per level | at most 10 cycles | 9 | | |
 | throughput / latency | 2 lookups a cycle / 48 cycles | | | 2.0 / 45 (bench) |
 
@@ -177,30 +180,23 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
 
 ## Open items
 
-- `nhr_level` B0: no B0 run on level_route_12 yet, so the level's B0
-  sign-off, B0 check_targets and B0 scan shift are open. The level's
-  sign-off must also be run in the project tree (lock and record).
-- The adjacency and the top are to be built from the present tree (`make
-  signoff` does so). The adjacency's stamps stand through its detailed
-  routing; its repairs after routing take about four hours at
-  `ROUTE_THREADS=14`. The top then needs the new level's and the
-  adjacency's views, and every B0 after them.
-- `nhr_adjacency`: check_targets on adjacency_route_14 misses insertion
-  (421.2 ps against 350 ps; the tree builder's delay buffers, the port's
-  wire to the roots, the flavour balance and the useful skew; trial builds
-  to global routing read about 323 ps, `runs/nhr_adjacency_insertion.rst`) and utilization (55.1%, 0.1 point over the band, from the
-  repairs' buffers after routing). Both need the block built again from
-  its clock tree. No incremental route of the adjacency has converged, so
-  its second repair round routes every signal net again after any sizing
-  (`runs/nhr_adjacency_route.rst`).
+- `nhr_level` B0: b0_level_15 on level_route_13 has not finished, so the
+  level's B0 sign-off, B0 check_targets and B0 scan shift are open.
+- `nhr_adjacency`: adjacency_route_16 must be routed, repaired, signed off
+  and checked (check_targets, scan shift), and its B0 run. At global
+  routing its insertion (339.7 ps) leaves 10 ps to the 350 ps target, and
+  the routes of adjacency_route_14 added about 10 ps to its global-route
+  figure (`runs/nhr_adjacency_insertion.rst`). No incremental route of the
+  adjacency has converged, so its second repair round routes every signal
+  net again after any sizing (`runs/nhr_adjacency_route.rst`).
+- `wewak_nhr`: the top must be built on level_route_13's and the new
+  adjacency's views, then signed off, timed flat, checked and its 28
+  chains shifted, and its B0 run (`make signoff` does so).
 - `wewak_nhr`: the clock from the top's source missed insertion (642.6 ps
-  against 595 ps) in flat timing of top_route_4. The adjacency's own tree
-  takes 421.2 ps of it, so the top's feeds would have to reach its pin in
-  174 ps, where they take about 220 ps. Giving each feed only the stages
-  its own length needs did not bring the adjacency's pin earlier (a
-  scratch build, top_cts_13). What would shorten it is a clock port and
-  root nearer the adjacency, longer and stronger stages, or a shorter tree
-  inside the adjacency; not tried (`runs/wewak_nhr_route.rst`).
+  against 595 ps) in flat timing of top_route_4, where the adjacency's own
+  tree took 421.2 ps of it (`runs/wewak_nhr_route.rst`). The new
+  adjacency's shorter tree is the change expected to meet it; no top has
+  been built on it.
 - B0 of the adjacency (b0_adjacency_3) misses the 120 ps transition limit
   on 130 pins at SS (worst 162.7 ps). The sizing round's whole route now
   keeps the wires of untouched near-limit nets
@@ -212,8 +208,10 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
 - The project's checks of the B0 databases (`make checks-b0`: flat timing
   and check_targets) and the scan shift of the final netlists (`make
   scan-shift`, `make scan-shift-b0`) have run only where a block has a
-  database in the present tree (the level's A0 final netlist shifts every chain; no B0 database of the
-  present tree has been checked).
+  database in the present tree (the level's A0 final netlist shifts every
+  chain; no B0 database of the present tree has been checked).
+- The level hash's independence of three and four levels is measured, not
+  proven (specification, section Level hash).
 - Macro enables: sign-off's design check rejects a bench that reaches
   inside the design, so the sign-off mutants that enable an unused SRAM
   read still survive its bench. The project's macro enable check
