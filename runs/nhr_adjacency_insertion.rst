@@ -141,3 +141,46 @@ left as it was (RSZ-0064). Build 6 is the committed flow. It meets every
 global-route target but the insertion delay, which stands about 10 ps over
 the 330 ps aimed at for this stage, with the latest registers under
 ``u_liveness.g_word[31]``'s gate.
+
+adjacency_route_16, detailed routing
+------------------------------------
+
+``make abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=8`` routed build 6
+in detail in 131 minutes, with the level's rebuild on the same machine.
+The router stood at 18,310, 7,893, 7,156, 1,785 and 847 violations after
+its first five iterations, at 49 after the 13th (on M3 beside the VSS and
+VDD via stacks of the liveness column, x 27 to 36 um, y 190 to 230 um, as
+in every earlier build), and at 0 after the 34th::
+
+   Detailed route: 0 router violations left
+
+The make was stopped after this stage, so the repair rounds, fill, the
+final database and the views were not built. The routed database was
+extracted in a scratch session with the command of ``route_extract.tcl``
+and measured with ``scripts/check_targets nhr_adjacency --database
+build/nhr_adjacency/5_2_route.odb --spef slow=... --spef fast=...``::
+
+   check_targets: pass utilization: 54.3% of the core in cells, taps and macros (target 54%, within 1 points)
+   check_targets: pass slvt: 2720 of 18626 cells are SLVT, 14.6% (at most 25%)
+   check_targets: pass hold_area: 817 cells named hold*, 59.56 of 3037.13 um2, 1.96% of cell area (under 10%)
+   check_targets: pass clock: slow, func, from the clock pin clk: insertion delay 345.6 ps at the latest of 3714 sinks (4 macro clock pins) (at most 350 ps)
+   check_targets: FAIL clock: slow, func, from the clock pin clk: skew 89.5 ps, 256.1 to 345.6 ps (at most 80 ps)
+   check_targets: pass b0_forecast: 24 hold endpoints with 10 ps uncertainty and 476 nets over 120 ps, 500 instances of 18626, 2.68% (ECO budget 4%)
+
+=========================  =====================  ====================
+figure                     adjacency_route_14     adjacency_route_16
+=========================  =====================  ====================
+setup WNS SS, routed       -30.0 ps               +7.7 ps
+hold WNS SS / FF, routed   -12.7 / -11.9 ps       +3.5 / -0.9 ps
+insertion, latest sink     421.2 ps (final)       345.6 ps (routed)
+skew with SRAM pins        77.9 ps (final)        89.5 ps (routed)
+utilization                55.1% (final)          54.3% (routed)
+=========================  =====================  ====================
+
+Against the global routes, the routes moved the earliest sink 10.1 ps
+earlier (256.1 ps) and the latest 5.9 ps later. The repair rounds balance
+the routed tree by flavour within 40 ps, under the same 8 ps ceiling, so
+the skew and the insertion delay have to be judged again on the final
+database. Not run: the repair rounds, fill, the final stage, the views,
+check_targets on ``final.odb`` as ``flow/checks.mk`` runs it, and
+sign-off.
