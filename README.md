@@ -31,9 +31,10 @@ neither has a database built from the present tree.
   338.3 ps, skew with the SRAM clock pins 56.8 ps, B0 forecast 0.89%,
   latency 9 cycles. `make scan-shift` shifts all 5 chains of its final
   netlist.
-- `nhr_level` B0: b0_level_15 on level_route_13 is not complete, so the
-  level's B0 is not signed off, and B0 check_targets and the B0 scan shift
-  have not run on it. The B0 figures below are of b0_level_12, on an
+- `nhr_level` B0: b0_level_15 on level_route_13 ran its three rounds to a
+  final database (the flow's timing: setup +7.0 ps at SS, hold +5.0 ps at
+  FF, no pin over 120 ps), but no B0 sign-off, B0 check_targets or B0 scan
+  shift has run on it, so the level's B0 is not signed off. The B0 figures below are of b0_level_12, on an
   earlier level.
 - `nhr_adjacency`: adjacency_route_16 is being built from the present tree
   (`make abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=8`) with a new
@@ -180,8 +181,8 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
 
 ## Open items
 
-- `nhr_level` B0: b0_level_15 on level_route_13 has not finished, so the
-  level's B0 sign-off, B0 check_targets and B0 scan shift are open.
+- `nhr_level` B0: the level's B0 sign-off, B0 check_targets and B0 scan
+  shift on b0_level_15 are open.
 - `nhr_adjacency`: adjacency_route_16 must be routed, repaired, signed off
   and checked (check_targets, scan shift), and its B0 run. At global
   routing its insertion (339.7 ps) leaves 10 ps to the 350 ps target, and
