@@ -55,8 +55,8 @@ set window 4.0
 set slower {BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R}
 sta::worst_slack_cmd max
 set target [expr { [mean_clock_arrival clk slow] - 35.0 }]
-set setup_floor [expr { min([sta::worst_slack -max -corner slow] * 1e12, 5.0) }]
-set hold_floor [expr { min([sta::worst_slack -min -corner fast] * 1e12, 5.0) }]
+set setup_floor [expr { min([sta::worst_slack -max -corner slow], 5.0) }]
+set hold_floor [expr { min([sta::worst_slack -min -corner fast], 5.0) }]
 set swaps 0
 foreach entry $chains {
   lassign $entry name chain
@@ -73,8 +73,8 @@ foreach entry $chains {
       sta::worst_slack_cmd max
       set next [clock_arrival_ps $pin clk slow]
       if { $next > $target + $window \
-        || [sta::worst_slack -max -corner slow] * 1e12 < $setup_floor \
-        || [sta::worst_slack -min -corner fast] * 1e12 < $hold_floor } {
+        || [sta::worst_slack -max -corner slow] < $setup_floor \
+        || [sta::worst_slack -min -corner fast] < $hold_floor } {
         $buffer swapMaster [[ord::get_db] findMaster $master]
         sta::worst_slack_cmd max
         break
