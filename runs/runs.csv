@@ -150,3 +150,5 @@ level_route_13,nhr_level,"abstract (make abstract-nhr_level THREADS=4 at 3f2c5d9
 level_route_13,nhr_level,signoff whole run (project tree),func,11.6,,9.9,,0,3212.2,22472,50.9,"level_signoff_22 (signoff run signoff/nhr_level.toml -j 4 --record): SIGNOFF PASS, 28 passed, frozen/antenna/rebuilt/levels/faults not applicable, record wrote 16 figures to runs/signoff.csv (first run on this RTL); setup +11.6 SS / +81.6 TT / +113.8 FF, hold +25.4 SS / +9.9 FF, shift setup +2,891.7 / +3,147.3; IR 0.529%, DRC 0, port skew 19.3 ps, clock slew 35.9 ps, power 52.0 mW"
 adjacency_route_16,nhr_adjacency,"detailed routing (make abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=8, stopped after the stage)",func,7.7,0.0,-0.9,,0,3037.1,18626,54.3,"0 router violations after the 34th iteration (131 min); scratch extraction of 5_2_route.odb: setup +7.7 SS / +90.3 FF, hold +3.5 SS / -0.9 FF, 5 pins over the transition limit; check_targets --database 5_2_route.odb: insertion 345.6 ps pass, skew 89.5 ps FAIL, utilization 54.3%, SLVT 14.6%, hold buffers 1.96%, B0 forecast 2.68%; repair rounds, fill and views not built"
 b0_level_15,nhr_level,"B0 ECO (make b0-nhr_level THREADS=4 B0_AFTER_A0=0, on level_route_13 and level_signoff_22's parasitics)",func,7.0,0.0,5.0,,0,,,,"round 1: 227 drivers upsized, 33 nets split; round 2: 21 upsized, 4 split; round 3 routed with 0 violations; B0 final (flow timing): setup +7.0 SS / +114.2 FF, hold +19.7 SS / +5.0 FF, 0 pins over the transition limit (worst 119.9 ps); no B0 sign-off, checks-b0 or scan-shift-b0 run"
+b0_level_15,nhr_level,signoff whole run,func,7.0,,5.0,0,0,3224.8,22523,51.0,"level_b0_signoff_11 (signoff run signoff/nhr_level_b0.toml -j 4 --record, in the project tree, at 5edb242): SIGNOFF PASS, 29 checks; setup +7.0 SS / +81.3 TT / +114.2 FF, hold +19.7 SS / +10.2 TT / +5.0 FF, IR 0.538%, DRC 0, router violations 0, 1.34% changed by sign-off's count; record wrote its 17 figures to runs/signoff.csv. scripts/check_targets nhr_level --revision b0 --build build/b0: PASS (utilization 51.0%, SLVT 12.8%, hold buffers 6.11%, insertion 337.3 ps, skew 55.7 ps). make scan-shift-b0: the level shifts all 5 chains (3402 flip-flops); the adjacency and the top fail for lack of a B0 database"
+level_route_13,nhr_level,fill again (make abstract-nhr_level THREADS=4 at 5edb242),func,11.6,0.0,10.0,,,,,,"fill stage run again after the SRAM clock flavour floors were mended (sta::worst_slack read as ps): 0 swaps as before, final.odb and the views up to date by content, so level_signoff_22 and b0_level_15 stand"

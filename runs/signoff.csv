@@ -52,19 +52,19 @@ nhr_level_b0,bench_latency_cycles,45
 nhr_level_b0,bench_lookups_per_cycle,2
 nhr_level_b0,bench_window_end_ns,16503
 nhr_level_b0,bench_window_start_ns,14725
-nhr_level_b0,cell_area_um2,3133.26
-nhr_level_b0,core_area_um2,23506.2
-nhr_level_b0,die_area_um2,23796.4
-nhr_level_b0,eco_changes_pct,3.66369
+nhr_level_b0,cell_area_um2,3224.8
+nhr_level_b0,core_area_um2,23033.8
+nhr_level_b0,die_area_um2,23318.2
+nhr_level_b0,eco_changes_pct,1.33944
 nhr_level_b0,excepted_endpoints,0
 nhr_level_b0,exceptions,4
-nhr_level_b0,hold_slack_ns,0.005028
+nhr_level_b0,hold_slack_ns,0.005035
 nhr_level_b0,period_ns,0.888889
-nhr_level_b0,power_mw,51.9737
-nhr_level_b0,setup_slack_ns,0.006711
-nhr_level_b0,synth_cells,16066
+nhr_level_b0,power_mw,52.0427
+nhr_level_b0,setup_slack_ns,0.007025
+nhr_level_b0,synth_cells,16662
 nhr_level_b0,timed_endpoints,16186
-nhr_level_b0,wire_length_um,270913
+nhr_level_b0,wire_length_um,257980
 wewak_nhr,bench_latency_cycles,45
 wewak_nhr,bench_lookups_per_cycle,2
 wewak_nhr,bench_window_end_ns,16503

@@ -31,11 +31,16 @@ neither has a database built from the present tree.
   338.3 ps, skew with the SRAM clock pins 56.8 ps, B0 forecast 0.89%,
   latency 9 cycles. `make scan-shift` shifts all 5 chains of its final
   netlist.
-- `nhr_level` B0: b0_level_15 on level_route_13 ran its three rounds to a
-  final database (the flow's timing: setup +7.0 ps at SS, hold +5.0 ps at
-  FF, no pin over 120 ps), but no B0 sign-off, B0 check_targets or B0 scan
-  shift has run on it, so the level's B0 is not signed off. The B0 figures below are of b0_level_12, on an
-  earlier level.
+- `nhr_level` B0 is signed off on the present tree: b0_level_15 (`make
+  b0-nhr_level THREADS=4 B0_AFTER_A0=0`, on level_route_13 and
+  level_signoff_22's parasitics) ran its three rounds to a final database.
+  level_b0_signoff_11 (`signoff run signoff/nhr_level_b0.toml -j 4
+  --record`, at 5edb242) is SIGNOFF PASS: setup +7.0 ps at SS and +114.2 ps
+  at FF, hold +19.7 ps at SS and +5.0 ps at FF, IR 0.538%, DRC 0, 1.34% of
+  cells changed. `scripts/check_targets nhr_level --revision b0 --build
+  build/b0` passes (51.0%, SLVT 12.8%, hold buffers 6.11%, insertion
+  337.3 ps, skew 55.7 ps), and `make scan-shift-b0` shifts the level's 5
+  chains.
 - `nhr_adjacency`: adjacency_route_16 is being built from the present tree
   (`make abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=8`) with a new
   clock stage for its insertion and an outline of 16,298 um2 for its
@@ -166,23 +171,21 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
 
 | B0 figure | limit | `nhr_level` | `nhr_adjacency` | `wewak_nhr` |
 |---|---|---|---|---|
-| run | | b0_level_12 on the previous level (level_route_8), level_b0_signoff_11, with the figures of level_b0_signoff_6 to 10 | b0_adjacency_3, adj_b0_signoff_1 and 2 (previous tree) | b0_top_4, top_b0_signoff_1 (previous level) |
+| run | | b0_level_15 on level_route_13, level_b0_signoff_11 (present tree) | b0_adjacency_3, adj_b0_signoff_1 and 2 (previous tree) | b0_top_4, top_b0_signoff_1 (previous level) |
 | sign-off verdict | SIGNOFF PASS | PASS | OPEN on electrical (adj_b0_signoff_2) | OPEN on electrical and levels |
-| setup WNS, SS / FF | at least 0 (25 ps uncertainty) | +6.7 / +107.1 ps | +10.5 / +91.9 ps | +33.2 / +262.4 ps (flat +12.2 / +275.1 ps) |
-| hold WNS, SS / FF | at least 0 (10 ps uncertainty) | +24.4 / +5.0 ps | +8.5 / +3.8 ps | +19.4 / +5.4 ps (flat +8.6 / +0.2 ps) |
+| setup WNS, SS / FF | at least 0 (25 ps uncertainty) | +7.0 / +114.2 ps | +10.5 / +91.9 ps | +33.2 / +262.4 ps (flat +12.2 / +275.1 ps) |
+| hold WNS, SS / FF | at least 0 (10 ps uncertainty) | +19.7 / +5.0 ps | +8.5 / +3.8 ps | +19.4 / +5.4 ps (flat +8.6 / +0.2 ps) |
 | worst data transition | 120 ps | no pin over at SS (119.9 ps in the flow's final timing) | 162.7 ps, 130 pins over at SS (missed) | 182.5 ps, 3 pins over at SS (missed) |
-| instances changed against A0 | at most 4%, no new flip-flop | 772 (3.50%; 3.66% by sign-off), 0 new flip-flops | 523 (2.66%), 0 new flip-flops | 447 (2.73%; 3.61% by sign-off, which counts 144 moved), 0 new flip-flops |
-| static IR drop | 0.75% (partitions), 2.25% (top) | 0.589% | 0.267% | 0.945% |
-| insertion delay, SS | 350 ps (partition), 595 ps (top) | not measured (`make checks-b0`) | not measured (`make checks-b0`) | not measured (`make checks-b0`, flat) |
-| skew with SRAM clock pins, SS | 80 ps (partition), 100 ps (hierarchy) | not measured (`make checks-b0`) | not measured (`make checks-b0`) | not measured (`make checks-b0`, flat) |
-| utilization | 50% / 54% within one point | not measured (`make checks-b0`) | not measured (`make checks-b0`) | no target |
-| SLVT share | at most 25% | not measured (`make checks-b0`) | not measured (`make checks-b0`) | not measured (`make checks-b0`) |
-| hold-buffer area | under 10% of cell area | not measured (`make checks-b0`) | not measured (`make checks-b0`) | not measured (`make checks-b0`) |
+| instances changed against A0 | at most 4%, no new flip-flop | 1.34% by sign-off's count, 0 new flip-flops | 523 (2.66%), 0 new flip-flops | 447 (2.73%; 3.61% by sign-off, which counts 144 moved), 0 new flip-flops |
+| static IR drop | 0.75% (partitions), 2.25% (top) | 0.538% | 0.267% | 0.945% |
+| insertion delay, SS | 350 ps (partition), 595 ps (top) | 337.3 ps | not measured (`make checks-b0`) | not measured (`make checks-b0`, flat) |
+| skew with SRAM clock pins, SS | 80 ps (partition), 100 ps (hierarchy) | 55.7 ps | not measured (`make checks-b0`) | not measured (`make checks-b0`, flat) |
+| utilization | 50% / 54% within one point | 51.0% | not measured (`make checks-b0`) | no target |
+| SLVT share | at most 25% | 12.8% | not measured (`make checks-b0`) | not measured (`make checks-b0`) |
+| hold-buffer area | under 10% of cell area | 6.11% | not measured (`make checks-b0`) | not measured (`make checks-b0`) |
 
 ## Open items
 
-- `nhr_level` B0: the level's B0 sign-off, B0 check_targets and B0 scan
-  shift on b0_level_15 are open.
 - `nhr_adjacency`: adjacency_route_16 must be routed, repaired, signed off
   and checked (check_targets, scan shift), and its B0 run. At global
   routing its insertion (339.7 ps) leaves 10 ps to the 350 ps target, and
@@ -209,8 +212,8 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
 - The project's checks of the B0 databases (`make checks-b0`: flat timing
   and check_targets) and the scan shift of the final netlists (`make
   scan-shift`, `make scan-shift-b0`) have run only where a block has a
-  database in the present tree (the level's A0 final netlist shifts every
-  chain; no B0 database of the present tree has been checked).
+  database in the present tree: the level's A0 and B0 final netlists shift
+  every chain, and the level's B0 passes check_targets.
 - The level hash's independence of three and four levels is measured, not
   proven (specification, section Level hash).
 - Macro enables: sign-off's design check rejects a bench that reaches
