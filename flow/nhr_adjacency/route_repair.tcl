@@ -239,7 +239,12 @@ if { $block eq "nhr_adjacency" && ![info exists ::env(ECO_START)] } {
 # register subtrees, took setup at SS from
 # -16.1 ps to -1.3 ps (TNS -329.2 to -7.7 ps), with hold at +15.7 ps SS
 # and +6.2 to +6.4 ps FF.
+# An output port ends its path outside the block, with no capture clock pin
+# here to slow.
 proc capture_clock_pin { endpoint } {
+  if { [$endpoint is_top_level_port] } {
+    return ""
+  }
   set inst [$endpoint instance]
   set inst_name [get_full_name $inst]
   set pin_name CLK
