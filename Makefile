@@ -74,6 +74,11 @@ PARTITION_HOLD_STEP = :: $$(call STAGE_ENV,$(1)) $$(call RUN_OPENROAD,$(1)) flow
 # routed tree (flow/scripts/sram_clock_flavour.tcl)
 SRAM_CLOCK_FLAVOUR := nhr_level nhr_adjacency
 SRAM_CLOCK_FLAVOUR_STEP = :: $$(call STAGE_ENV,$(1)) $$(call RUN_OPENROAD,$(1)) flow/scripts/sram_clock_flavour.tcl
+# Blocks whose fill stage then narrows the spread of all clock sinks,
+# registers and SRAM pins, by flavour on the routed tree
+# (flow/scripts/clock_spread_flavour.tcl)
+CLOCK_SPREAD := nhr_adjacency
+CLOCK_SPREAD_STEP = :: $$(call STAGE_ENV,$(1)) $$(call RUN_OPENROAD,$(1)) flow/scripts/clock_spread_flavour.tcl
 REPAIR_ROUND_1 = :: $$(call STAGE_ENV,$(1),rrepair) $$(call RUN_OPENROAD,$(1),rrepair) flow/scripts/route_repair.tcl :: $$(call STAGE_ENV,$(1),rrepair) REPAIR_ROUND=2 $$(call RUN_OPENROAD,$(1),rrepair) flow/scripts/route_extract.tcl
 REPAIR_ROUND_2 = :: $$(call STAGE_ENV,$(1),rrepair) REPAIR_ROUND=2 $$(call RUN_OPENROAD,$(1),rrepair) flow/scripts/route_repair.tcl
 
@@ -138,7 +143,7 @@ $(eval $(call stage_rule,groute,$(1),global_route,postcts,4_2_repair.odb,5_1_grt
 $(eval $(call stage_rule,droute,$(1),detail_route,groute,5_1_grt.odb,5_2_route.odb,$(ROUTE_SETUP) flow/scripts/eco_route.tcl $(2)))
 $(eval $(call stage_rule,rrepair,$(1),route_extract,droute,5_2_route.odb,5_3_route_repair.odb,$(ROUTE_SETUP) flow/scripts/route_repair.tcl flow/scripts/eco_route.tcl $(call REPAIR_ADDITIONS,$(1)) $(2),$(REPAIR_ROUND_1) $(if $(filter $(1),$(SPLIT_REPAIR)),,$(REPAIR_ROUND_2))))
 $(if $(filter $(1),$(SPLIT_REPAIR)),$(eval $(call stage_rule,rrepair2,$(1),route_repair2,rrepair,5_3_route_repair.odb,5_3_route_repair2.odb,$(ROUTE_SETUP) flow/scripts/eco_route.tcl flow/scripts/route_flavour.tcl $(BUILD)/$(1)/5_3_route_repair.spef $(call REPAIR_ADDITIONS,$(1)) $(2),$(REPAIR_FLAVOUR))))
-$(eval $(call stage_rule,fill,$(1),fill,$(if $(filter $(1),$(SPLIT_REPAIR)),rrepair2,rrepair),$(if $(filter $(1),$(SPLIT_REPAIR)),5_3_route_repair2.odb,5_3_route_repair.odb),5_4_fill.odb,$(ROUTE_SETUP) $(if $(filter $(1),$(SUPPLY_TRIM)),flow/scripts/supply_trim.tcl) $(if $(filter $(1),$(PARTITION_HOLD)),flow/scripts/partition_hold.tcl) $(if $(filter $(1),$(SRAM_CLOCK_FLAVOUR)),flow/scripts/sram_clock_flavour.tcl) $(2),$(if $(filter $(1),$(SUPPLY_TRIM)),$(SUPPLY_TRIM_STEPS))$(if $(filter $(1),$(PARTITION_HOLD)),$(PARTITION_HOLD_STEP))$(if $(filter $(1),$(SRAM_CLOCK_FLAVOUR)),$(SRAM_CLOCK_FLAVOUR_STEP))))
+$(eval $(call stage_rule,fill,$(1),fill,$(if $(filter $(1),$(SPLIT_REPAIR)),rrepair2,rrepair),$(if $(filter $(1),$(SPLIT_REPAIR)),5_3_route_repair2.odb,5_3_route_repair.odb),5_4_fill.odb,$(ROUTE_SETUP) flow/scripts/fill_setup.tcl $(if $(filter $(1),$(SUPPLY_TRIM)),flow/scripts/supply_trim.tcl) $(if $(filter $(1),$(PARTITION_HOLD)),flow/scripts/partition_hold.tcl) $(if $(filter $(1),$(SRAM_CLOCK_FLAVOUR)),flow/scripts/sram_clock_flavour.tcl) $(if $(filter $(1),$(CLOCK_SPREAD)),flow/scripts/clock_spread_flavour.tcl flow/scripts/check_clock_latency.tcl) $(2),$(if $(filter $(1),$(SUPPLY_TRIM)),$(SUPPLY_TRIM_STEPS))$(if $(filter $(1),$(PARTITION_HOLD)),$(PARTITION_HOLD_STEP))$(if $(filter $(1),$(SRAM_CLOCK_FLAVOUR)),$(SRAM_CLOCK_FLAVOUR_STEP))$(if $(filter $(1),$(CLOCK_SPREAD)),$(CLOCK_SPREAD_STEP))))
 $(eval $(call stage_rule,final,$(1),final,fill,5_4_fill.odb,final.gds,$(ROUTE_SETUP) flow/scripts/save_image.tcl flow/scripts/stream_gds.py $(2) $(3),:: $$(call STAGE_ENV,$(1)) $$(KLAYOUT_STREAM)))
 
 $(eval $(call stage_rule,abstract,$(1),write_views,final,final.odb,$(1)_fast.lib,$(ROUTE_SETUP) $(2),:: $$(call STAGE_ENV,$(1)) VIEW_CORNER=typical $$(call RUN_OPENROAD,$(1)) flow/scripts/write_views.tcl :: $$(call STAGE_ENV,$(1)) VIEW_CORNER=fast $$(call RUN_OPENROAD,$(1)) flow/scripts/write_views.tcl))

@@ -21,22 +21,8 @@
 source [file join [file dirname [info script]] flow_setup.tcl]
 source $script_dir/route_setup.tcl
 
-# The wires are those of the last extraction: the second repair round's
-# where it is a stage of its own (Makefile, SPLIT_REPAIR), else the first
-# round's, as in the B0 ECO; flavour swaps and fill since then keep them.
-set routed 5_3_route_repair
-if { [info exists ::env(REPAIR_STAGES)] && $::env(REPAIR_STAGES) == 2 } {
-  set routed 5_3_route_repair2
-}
-read_views {slow fast}
-read_db $build_dir/5_4_fill.odb
-set_parasitics_model
-foreach role {slow fast} {
-  read_spef -corner $role $build_dir/$routed.spef
-}
-set ::clock_tree_built 1
-read_constraints $project_root/constraints/${block}_func.sdc
-report_corner_slacks "Partition input hold, before"
+source $script_dir/fill_setup.tcl
+open_filled_block "Partition input hold"
 
 # Margin of each partition master: 5% of its view's latest clock tree path
 # at the fast corner, in ps

@@ -15,20 +15,8 @@
 source [file join [file dirname [info script]] flow_setup.tcl]
 source $script_dir/route_setup.tcl
 
-# Time the filled block on the last repair round's extraction
-set routed 5_3_route_repair
-if { [info exists ::env(REPAIR_STAGES)] && $::env(REPAIR_STAGES) == 2 } {
-  set routed 5_3_route_repair2
-}
-read_views {slow fast}
-read_db $build_dir/5_4_fill.odb
-set_parasitics_model
-foreach role {slow fast} {
-  read_spef -corner $role $build_dir/$routed.spef
-}
-set ::clock_tree_built 1
-read_constraints $project_root/constraints/${block}_func.sdc
-report_corner_slacks "SRAM clock flavour, before"
+source $script_dir/fill_setup.tcl
+open_filled_block "SRAM clock flavour"
 
 # Collect each SRAM clock pin's chain, pin side first
 set chip_block [ord::get_db_block]
