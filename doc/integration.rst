@@ -263,7 +263,7 @@ and 3.5 mW for each 256x128 SRAM.
    ================= ======== ============================ ==========================================
    block             limit    measured                     run
    ================= ======== ============================ ==========================================
-   ``nhr_level``     0.75%    0.589% VSS, 0.514% VDD       level_signoff_10
+   ``nhr_level``     0.75%    0.529%                       level_signoff_22 (level_route_13)
    ``nhr_adjacency`` 0.75%    0.266%                       adj_signoff_9 (adjacency_route_14)
    ``wewak_nhr``     2.25%    0.944%                       top_signoff_5 (top_route_3)
    ================= ======== ============================ ==========================================
@@ -290,7 +290,10 @@ Every timing, power and IR figure in the design therefore rests on these
 models and is an estimate. Their inputs need about 50 ps of hold at every
 corner. Their clock pins are scheduled 30 to 40 ps ahead of the mean
 register arrival, and every SRAM input is driven through the address and
-write multiplexer, so that hold is met mostly without buffers. When you
+write multiplexer, so that hold is met mostly without buffers. The
+project's skew target counts the SRAM clock pins with the registers, so
+the adjacency's fill stage narrows the spread of all its clock sinks by
+threshold flavour on the routed tree (``flow/scripts/clock_spread_flavour.tcl``). When you
 replace the models with real views, you must time the block again with
 them.
 
@@ -346,10 +349,9 @@ timing view leaves out (5% of the partition's clock tree path,
 Results by block (the run record B0 hold and transition ECO gives the
 details):
 
-- ``nhr_level``: b0_level_9 changed 772 of 22,027 instances (3.50% by the
-  project's count, 3.66% by sign-off's, no new flip-flop);
-  level_b0_signoff_10, and level_b0_signoff_11 on b0_level_12's
-  byte-identical DEF, give SIGNOFF PASS with setup +6.7 ps at SS, hold
+- ``nhr_level``: b0_level_15 on level_route_13 changed 1.34% of the
+  instances by sign-off's count, with no new flip-flop;
+  level_b0_signoff_11 gives SIGNOFF PASS with setup +7.0 ps at SS, hold
   +5.0 ps at FF and no pin over 120 ps (the flow's own final timing reads
   the worst at 119.9 ps, so there is no margin).
 - ``nhr_adjacency``: b0_adjacency_3 changed 523 instances (2.66%) and
