@@ -41,17 +41,22 @@ neither has a database built from the present tree.
   build/b0` passes (51.0%, SLVT 12.8%, hold buffers 6.11%, insertion
   337.3 ps, skew 55.7 ps), and `make scan-shift-b0` shifts the level's 5
   chains.
-- `nhr_adjacency`: adjacency_route_16 is being built from the present tree
-  (`make abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=8`) with a new
-  clock stage for its insertion and an outline of 16,298 um2 for its
-  utilization (`runs/nhr_adjacency_insertion.rst`). At global routing it
-  reads 339.7 ps of insertion, 73.5 ps of skew with the SRAM pins, setup
-  +12.3 ps at SS, hold +10.0 ps at FF and 54.35%. It is not routed yet, so
-  the adjacency is not signed off on the present tree. Its last complete
-  build, adjacency_route_14, passed sign-off (adj_signoff_9) and missed
-  check_targets' insertion (421.2 ps against 350 ps) and utilization
-  (55.1%). Its B0, b0_adjacency_3, is SIGNOFF OPEN on 130 pins over the
-  B0 transition limit (adj_b0_signoff_2).
+- `nhr_adjacency`: adjacency_route_16 (`make abstract-nhr_adjacency
+  THREADS=6 ROUTE_THREADS=8`) is built from the present tree through both
+  repair rounds after routing, with 0 violations in the router's report:
+  setup +5.8 ps at SS, hold +6.0 ps at FF, no pin over the transition
+  limit. drt::check_drc in a fresh session reads 370 items on that
+  database, and their cause is not found. Its fill, views, sign-off,
+  check_targets and scan shift have not run, so the adjacency is not
+  signed off on the present tree. In a scratch trial on its first repair
+  round, the new clock spread step of the fill stage
+  (`flow/scripts/clock_spread_flavour.tcl`) took the skew with the SRAM
+  pins from 82.0 ps to 77.0 ps, with 346.4 ps of insertion, by
+  check_targets' measure. Its last complete build, adjacency_route_14,
+  passed sign-off (adj_signoff_9) and missed check_targets' insertion
+  (421.2 ps against 350 ps) and utilization (55.1%). Its B0,
+  b0_adjacency_3, is SIGNOFF OPEN on 130 pins over the B0 transition limit
+  (adj_b0_signoff_2).
 - `wewak_nhr`: its last build, top_route_4, stands on an earlier level and
   on adjacency_route_14. It passed sign-off (top_signoff_7) and flat
   timing, with check_targets missing the insertion from the top's source
@@ -108,7 +113,12 @@ clk pin, and its global-route stage repeats long clock wires before the
 flavour balance, repairs in passes on incremental routes and slows early
 SRAM clock pins, as its fill stage does on the routed tree
 (`runs/nhr_adjacency_insertion.rst`, whose trial patch at 58d1b84 these
-changes replace).
+changes replace); the fill stage's flavour steps open the filled block
+through one procedure (`flow/scripts/fill_setup.tcl`), the SRAM step reads
+worst slack in ps as the tool returns it, and the adjacency's fill stage
+ends by narrowing the spread of all its clock sinks by flavour
+(`flow/scripts/clock_spread_flavour.tcl`, `runs/runs.csv` row
+adjacency_route_16_spread).
 
 RTL freeze: the RTL was frozen at commit 382129f. Four changes followed,
 each named with the report or test that called for it
@@ -186,11 +196,10 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
 
 ## Open items
 
-- `nhr_adjacency`: adjacency_route_16 must be routed, repaired, signed off
-  and checked (check_targets, scan shift), and its B0 run. At global
-  routing its insertion (339.7 ps) leaves 10 ps to the 350 ps target, and
-  the routes of adjacency_route_14 added about 10 ps to its global-route
-  figure (`runs/nhr_adjacency_insertion.rst`). No incremental route of the
+- `nhr_adjacency`: adjacency_route_16 must be filled, signed off and
+  checked (check_targets, scan shift), and its B0 run. The 370 items that
+  drt::check_drc reads on its repaired database, against the router's 0,
+  must be explained or mended before its sign-off. No incremental route of the
   adjacency has converged, so its second repair round routes every signal
   net again after any sizing (`runs/nhr_adjacency_route.rst`).
 - `wewak_nhr`: the top must be built on level_route_13's and the new
