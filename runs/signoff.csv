@@ -3,18 +3,18 @@ nhr_adjacency,bench_latency_cycles,45
 nhr_adjacency,bench_lookups_per_cycle,2
 nhr_adjacency,bench_window_end_ns,16503
 nhr_adjacency,bench_window_start_ns,14725
-nhr_adjacency,cell_area_um2,3134.38
-nhr_adjacency,core_area_um2,16042.4
-nhr_adjacency,die_area_um2,16240.5
+nhr_adjacency,cell_area_um2,3049.6
+nhr_adjacency,core_area_um2,16099.1
+nhr_adjacency,die_area_um2,16297.9
 nhr_adjacency,excepted_endpoints,0
 nhr_adjacency,exceptions,4
-nhr_adjacency,hold_slack_ns,0.006604
+nhr_adjacency,hold_slack_ns,0.003694
 nhr_adjacency,period_ns,0.888889
-nhr_adjacency,power_mw,30.9811
-nhr_adjacency,setup_slack_ns,0.008024
+nhr_adjacency,power_mw,30.9818
+nhr_adjacency,setup_slack_ns,0.00794
 nhr_adjacency,synth_cells,13336
 nhr_adjacency,timed_endpoints,16738
-nhr_adjacency,wire_length_um,330101
+nhr_adjacency,wire_length_um,325003
 nhr_adjacency_b0,bench_latency_cycles,45
 nhr_adjacency_b0,bench_lookups_per_cycle,2
 nhr_adjacency_b0,bench_window_end_ns,16503

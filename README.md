@@ -9,17 +9,21 @@ macros, one copy per lane, and are written over APB4. The block is built for
 ASAP7 at 1.125 GHz as four level partitions and an adjacency partition under
 a top.
 
-![Top level after routing on the partitions' locked outlines (top_route_3): the four levels and the adjacency in chain order](runs/wewak_nhr_routed.png)
+![Top level after routing on the present partitions (top_route_5): the four levels and the adjacency in chain order](runs/wewak_nhr_routed.png)
 
 ## Status
 
-No block is signed off on the present RTL as a whole design. The level
+Both partitions are signed off in A0 on the present tree; the top is not.
+The level
 hash changed at c33436c and 3f2c5d9: three Feistel rounds now follow the
 seeded product, so that three and four levels in series with different
 seeds choose their members independently (specification, section Level
 hash; `runs/level_hash_series.rst`). The change reaches the level
-partition only. The adjacency's and the top's RTL are unchanged, but
-neither has a database built from the present tree.
+partition only; the adjacency's and the top's RTL are unchanged. The
+build folder was lost before the session of top_route_5, so the level was
+built again from synthesis at the same thread count, with the same
+figures, and signed off again (level_signoff_23, level_b0_signoff_12,
+without --record, each equal to its record).
 
 - `nhr_level` A0 is signed off on the present tree: level_route_13 (`make
   abstract-nhr_level THREADS=4` at 3f2c5d9), routed without violations,
@@ -41,36 +45,57 @@ neither has a database built from the present tree.
   build/b0` passes (51.0%, SLVT 12.8%, hold buffers 6.11%, insertion
   337.3 ps, skew 55.7 ps), and `make scan-shift-b0` shifts the level's 5
   chains.
-- `nhr_adjacency`: adjacency_route_16 (`make abstract-nhr_adjacency
-  THREADS=6 ROUTE_THREADS=8`) is built from the present tree through both
-  repair rounds after routing, with 0 violations in the router's report:
-  setup +5.8 ps at SS, hold +6.0 ps at FF, no pin over the transition
-  limit. drt::check_drc in a fresh session reads 370 items on that
-  database, and their cause is not found. Its fill, views, sign-off,
-  check_targets and scan shift have not run, so the adjacency is not
-  signed off on the present tree. In a scratch trial on its first repair
-  round, the new clock spread step of the fill stage
-  (`flow/scripts/clock_spread_flavour.tcl`) took the skew with the SRAM
-  pins from 82.0 ps to 77.0 ps, with 346.4 ps of insertion, by
-  check_targets' measure. Its last complete build, adjacency_route_14,
-  passed sign-off (adj_signoff_9) and missed check_targets' insertion
-  (421.2 ps against 350 ps) and utilization (55.1%). Its B0,
-  b0_adjacency_3, is SIGNOFF OPEN on 130 pins over the B0 transition limit
-  (adj_b0_signoff_2).
-- `wewak_nhr`: its last build, top_route_4, stands on an earlier level and
-  on adjacency_route_14. It passed sign-off (top_signoff_7) and flat
-  timing, with check_targets missing the insertion from the top's source
-  (642.6 ps against 595 ps). It must be built again on the present
-  partitions' views, so the top is not signed off on the present RTL. Its
-  B0, b0_top_4, is SIGNOFF OPEN on 3 transition pins and on the
-  adjacency's B0 (top_b0_signoff_1).
+- `nhr_adjacency` A0 is signed off on the present tree: adjacency_route_17
+  (`make abstract-nhr_adjacency THREADS=6 ROUTE_THREADS=8` at 5b33cfc, from
+  synthesis), routed without violations through both repair rounds and
+  the fill stage's clock spread step. adj_signoff_10 (`signoff run
+  signoff/nhr_adjacency.toml -j 3 --record`) is SIGNOFF PASS: setup +7.9 ps
+  at SS and +86.9 ps at FF, hold +13.4 ps at SS and +3.7 ps at FF, IR
+  0.244%, DRC 0. Its routing check passes, so the 370 items that a bare
+  drt::check_drc reads on this layout are none of sign-off's routing items
+  (sign-off's help says that the bare checker also reports false markers
+  at its tiles' edges). `scripts/check_targets` passes every target:
+  utilization 54.4%, SLVT 14.7%, hold buffers 2.24%, insertion 349.2 ps
+  (0.8 ps inside 350 ps), skew with the SRAM clock pins 73.1 ps, B0
+  forecast 2.27%. `make scan-shift` shifts its chains. Its B0 is not
+  built on it: b0_adjacency_3, on the previous tree, is SIGNOFF OPEN on
+  130 pins over the B0 transition limit (adj_b0_signoff_2).
+- `wewak_nhr` A0: top_route_5 (`make route-wewak_nhr THREADS=6
+  TOP_THREADS=12 -o abstract-nhr_level -o abstract-nhr_adjacency` at
+  5b33cfc) is the first top on the present partitions: level_route_13 in
+  all four level instances and adjacency_route_17. It routed without
+  violations. top_signoff_8 (`signoff run signoff/wewak_nhr.toml -j 8`,
+  without --record) is SIGNOFF FAIL, so the top is not signed off:
+  - slack: output setup in function mode at SS is -15.0 ps from
+    `u_level_lag/scan_out[1]` to the port `scan_out[19]`. The level's view
+    takes 877.7 ps from its clock pin to that output. The level keeps the
+    rest of the period for its function-mode scan outputs, and the top's
+    port gives 200 ps outside as well, so the top's 88 ps of wire and
+    buffers between the two have only what the level leaves.
+  - electrical: the port `scan_out[1]` reaches 204.2 ps at SS against the
+    180 ps limit. Its driver stands 150 um from the port, with no repeater.
+  - record: its figures are not yet recorded.
+  Levels, DRC (0), LVS, routing, equivalence and IR (0.812%) pass; setup
+  +241.7 ps at FF, hold +22.9 ps at SS and +8.0 ps at FF. Flat timing
+  (`scripts/flat_timing --jobs 2`) passes: setup +10.5 ps at SS, hold +13.4
+  ps at SS and +7.2 ps at FF. `scripts/check_targets wewak_nhr` passes: the
+  insertion from the top's source is 590.5 ps against 595 ps, which
+  top_route_4 missed at 642.6 ps, and the skew is 81.3 ps. `make
+  scan-shift` shifts the top's 28 chains through the partitions' final
+  netlists. The top's B0, b0_top_4, stands on the earlier partitions
+  (SIGNOFF OPEN, top_b0_signoff_1).
 - Release 1.0 is not recorded: `signoff run --release` allows nothing
   open. `signoff/pending` lists every open item with its figure and cause.
 
 The stamps of the build stages carry the thread count, so a build at
 another count runs the stages again. The present tree's stamps: the
 level's stages and its B0 at `THREADS=4`, the adjacency's at `THREADS=6`
-and `ROUTE_THREADS=8` for its detailed route and repairs. Earlier builds ran the adjacency's repair and
+and `ROUTE_THREADS=8` for its detailed route and repairs, and the top's
+at `TOP_THREADS=12` after a `THREADS=6` synthesis. A make of the top
+with `THREADS=6` also makes the partitions' views at that count and so
+builds them again: give it `-o abstract-nhr_level -o
+abstract-nhr_adjacency` once the partitions are built at their own
+counts. Earlier builds ran the adjacency's repair and
 second repair round at `ROUTE_THREADS=14` and the top at `TOP_THREADS=12`
 after a `THREADS=6` synthesis; the B0 stages take `THREADS_BLOCK` for one
 block (`THREADS_nhr_level=4`, the adjacency's B0 and the top's at 12).
@@ -144,32 +169,30 @@ Figures come from the runs named in `runs/runs.csv` and the records in
 macros have typical-only timing, power and no layout, so every timing,
 power and IR figure here is an estimate. The level's A0 figures come from
 level_route_13 on the present tree (`make abstract-nhr_level THREADS=4` at
-3f2c5d9) and level_signoff_22. The adjacency's
-come from adjacency_route_14 (detailed routing from 5e5c10a, the second
-repair round at 202846b and fill with the supply trim at 45606de) and the
-top's from top_route_4 (the flow at 678a419 on the views of
-adjacency_route_14 and an earlier level, level_route_8, with its fill
-and final stages run again at 899208f); neither is built from the present
-tree.
+3f2c5d9, built again at 5b33cfc with the same figures) and
+level_signoff_22, the adjacency's from adjacency_route_17 and
+adj_signoff_10, and the top's from top_route_5 and top_signoff_8, all at
+5b33cfc on the present tree.
 
-| target | limit | `nhr_level` (level_signoff_22, level_route_13) | `nhr_adjacency` (adj_signoff_9, adjacency_route_14; previous tree) | `wewak_nhr` (top_signoff_7, top_route_4 on the previous level; flat figures from `scripts/flat_timing`) |
+| target | limit | `nhr_level` (level_signoff_22, level_route_13) | `nhr_adjacency` (adj_signoff_10, adjacency_route_17) | `wewak_nhr` (top_signoff_8, top_route_5; flat figures from `scripts/flat_timing`) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS (top_signoff_7) |
-| setup WNS, function, SS / FF | at least 0 | +11.6 / +113.8 ps | +8.0 / +88.7 ps | +23.9 / +267.4 ps (flat +21.1 / +273.5 ps) |
-| hold WNS, function, SS / FF | at least 0 | +25.4 / +9.9 ps | +9.9 / +6.6 ps | +25.6 / +9.9 ps (flat +9.9 / +4.2 ps) |
-| setup WNS, shift, SS / FF | at least 0 | +2,891.7 / +3,147.3 ps | +3,040.5 / +3,234.5 ps | +235.4 / +480.1 ps (flat +231.1 / +460.2 ps) |
-| hold WNS, shift, SS / FF | at least 0 | +25.4 / +9.9 ps | +9.9 / +6.6 ps | +25.6 / +9.9 ps (flat +9.9 / +4.2 ps) |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | FAIL on slack, electrical and record |
+| setup WNS, function, SS / FF | at least 0 | +11.6 / +113.8 ps | +7.9 / +86.9 ps | -15.0 / +241.7 ps (missed at a scan output port; flat +10.5 / +271.7 ps) |
+| hold WNS, function, SS / FF | at least 0 | +25.4 / +9.9 ps | +13.4 / +3.7 ps | +22.9 / +8.0 ps (flat +13.4 / +7.2 ps) |
+| setup WNS, shift, SS / FF | at least 0 | +2,891.7 / +3,147.3 ps | +3,051.1 / +3,218.9 ps | +287.6 / +514.3 ps (flat +284.1 / +492.5 ps) |
+| hold WNS, shift, SS / FF | at least 0 | +25.4 / +9.9 ps | +13.4 / +3.7 ps | +22.9 / +8.0 ps (flat +13.4 / +7.2 ps) |
+| worst data transition | 180 ps | under the limit | under the limit | port scan_out[1] 204.2 ps at SS (missed) |
 | DRC (deck) / router violations | 0 | 0 / 0 | 0 / 0 | 0 / 0 |
-| static IR drop | 0.75% (partitions), 2.25% (top) | 0.529% | 0.266% | 0.944% |
-| insertion delay, SS | 350 ps (partition), 595 ps (top) | 338.3 ps | 421.2 ps (missed) | 642.6 ps (flat, missed) |
-| skew with SRAM clock pins, SS | 80 ps (partition), 100 ps (hierarchy) | 56.8 ps | 77.9 ps | 87.3 ps (flat) |
-| clock-pin transition, TT | at most 60 ps | 35.9 ps | 45.3 ps | 38.5 ps |
-| die area | level 23,300 to 24,300, adjacency 15,600 to 16,300, top at most 164,000 um2 | 23,318 um2 | 16,240 um2 | 157,329 um2 |
-| utilization | 50% / 54% within one point | 50.9% | 55.1% (missed by 0.1 point) | 73.4% (partitions as macros) |
-| cells | about 110,000 in all | 22,472 | 19,645 | 16,375 (114,592 with four levels of level_route_10 and the adjacency) |
-| SLVT share | at most 25% | 12.8% | 15.3% | 10.2% |
-| hold-buffer area | under 10% of cell area | 6.10% | 2.94% | 9.99% |
-| B0 forecast | at most 4% of instances | 0.89% | 2.08% | 2.32% |
+| static IR drop | 0.75% (partitions), 2.25% (top) | 0.529% | 0.244% | 0.812% |
+| insertion delay, SS | 350 ps (partition), 595 ps (top) | 338.3 ps | 349.2 ps | 590.5 ps (flat) |
+| skew with SRAM clock pins, SS | 80 ps (partition), 100 ps (hierarchy) | 56.8 ps | 73.1 ps | 81.3 ps (flat) |
+| clock-pin transition, TT | at most 60 ps | 35.9 ps | 54.7 ps | 39.3 ps |
+| die area | level 23,300 to 24,300, adjacency 15,600 to 16,300, top at most 164,000 um2 | 23,318 um2 | 16,298 um2 | 155,379 um2 |
+| utilization | 50% / 54% within one point | 50.9% | 54.4% | 73.1% (partitions as macros) |
+| cells | about 110,000 in all | 22,472 | 18,787 | 15,065 (123,740 with four levels and the adjacency) |
+| SLVT share | at most 25% | 12.8% | 14.7% | 11.3% |
+| hold-buffer area | under 10% of cell area | 6.10% | 2.24% | 6.57% |
+| B0 forecast | at most 4% of instances | 0.89% | 2.27% | 2.65% |
 | latency per level | at most 10 cycles | 9 | | |
 | throughput / latency | 2 lookups a cycle / 48 cycles | | | 2.0 / 45 (bench) |
 
@@ -196,20 +219,20 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
 
 ## Open items
 
-- `nhr_adjacency`: adjacency_route_16 must be filled, signed off and
-  checked (check_targets, scan shift), and its B0 run. The 370 items that
-  drt::check_drc reads on its repaired database, against the router's 0,
-  must be explained or mended before its sign-off. No incremental route of the
-  adjacency has converged, so its second repair round routes every signal
-  net again after any sizing (`runs/nhr_adjacency_route.rst`).
-- `wewak_nhr`: the top must be built on level_route_13's and the new
-  adjacency's views, then signed off, timed flat, checked and its 28
-  chains shifted, and its B0 run (`make signoff` does so).
-- `wewak_nhr`: the clock from the top's source missed insertion (642.6 ps
-  against 595 ps) in flat timing of top_route_4, where the adjacency's own
-  tree took 421.2 ps of it (`runs/wewak_nhr_route.rst`). The new
-  adjacency's shorter tree is the change expected to meet it; no top has
-  been built on it.
+- `wewak_nhr` A0 (top_route_5, top_signoff_8): output setup -15.0 ps at
+  SS from `u_level_lag/scan_out[1]` to `scan_out[19]`, and the port
+  `scan_out[1]` at 204.2 ps against 180 ps (`signoff/pending`). The first
+  needs a share of the function-mode scan output budget for the top
+  between the level's pin and the port, or a repeated net; the second a
+  repeater or a port beside its driver. The repair rounds after routing
+  did not buffer either net. Once mended, the top is signed off again
+  with `--record`, and its B0 is built on the present partitions.
+- `nhr_adjacency` B0 is not built on adjacency_route_17. No incremental
+  route of the adjacency has converged, so its second repair round routes
+  every signal net again after any sizing (`runs/nhr_adjacency_route.rst`).
+- The adjacency's insertion is 0.8 ps inside its 350 ps target, and its
+  hold at FF +3.7 ps, where flat timing can read a block's hold some ps
+  worse than the block alone (flat timing of top_route_5 reads +7.2 ps).
 - B0 of the adjacency (b0_adjacency_3) misses the 120 ps transition limit
   on 130 pins at SS (worst 162.7 ps). The sizing round's whole route now
   keeps the wires of untouched near-limit nets
@@ -218,11 +241,12 @@ B0 (hold uncertainty 10 ps, transition limit 120 ps, setup as A0):
   that its last sizing round split or moved; the held-back segment needs
   another split, or each round should check its new segments before it
   ends (`runs/b0_eco.rst`).
-- The project's checks of the B0 databases (`make checks-b0`: flat timing
-  and check_targets) and the scan shift of the final netlists (`make
-  scan-shift`, `make scan-shift-b0`) have run only where a block has a
-  database in the present tree: the level's A0 and B0 final netlists shift
-  every chain, and the level's B0 passes check_targets.
+- `make scan-shift` passes on the present A0 netlists of all three blocks.
+  The checks of the B0 databases (`make checks-b0`) and `make
+  scan-shift-b0` have run on the present tree only for the level, which
+  passes both; the adjacency and the top have no B0 database on it.
+- `make signoff` as one command on a clean checkout has not run; its
+  parts ran one by one as named above.
 - The level hash's independence of three and four levels is measured, not
   proven (specification, section Level hash).
 - Macro enables: sign-off's design check rejects a bench that reaches
