@@ -330,3 +330,45 @@ top_route_3. Insertion from the clock source missed (642.6 ps against
 595 ps); skew 87.3 ps, apb_pclk 272.2 ps and 24.1 ps, SLVT 10.2%, hold
 buffers 9.99% (3,150 cells, 229.63 of 2,298.36 um2) and the B0 forecast
 2.32% (380 of 16,375 instances) pass.
+
+top_route_5: the first top on the present partitions
+----------------------------------------------------
+
+``make route-wewak_nhr THREADS=6 TOP_THREADS=12 -o abstract-nhr_level -o
+abstract-nhr_adjacency`` at 5b33cfc placed and routed the top on the views
+of level_route_13 (all four level instances) and adjacency_route_17. A
+first start without the two ``-o`` made the partitions' views at
+``THREADS=6`` and began building the level again; it was stopped
+(``runs/runs.csv``). Detailed route 0 violations (835 s), repair round 1
+137 cells (857 s), round 2 5 flavour swaps and 1 upsize (944 s), each
+round routing every signal net again with 0 violations.
+
+top_signoff_8 (``signoff run signoff/wewak_nhr.toml -j 8``, without
+``--record``) is SIGNOFF FAIL on slack, electrical and record; levels,
+DRC, LVS, routing, equivalence and IR (0.812%) pass. Flat timing and
+check_targets pass; the insertion from the clock source is 590.5 ps
+against 595 ps (top_route_4: 642.6 ps).
+
+The setup miss, from sign-off's function-mode report at SS (ns;
+clock-tree lines left out)::
+
+  0.2618 ^ u_level_lag/clk (nhr_level)
+  0.8777  1.1395 ^ u_level_lag/scan_out[1] (nhr_level)
+  0.0273  1.1668 ^ place5628/Y (BUFx12f_ASAP7_75t_SL)
+  0.0568  1.2235 ^ place2916/Y (BUFx12f_ASAP7_75t_SL)
+  0.0042  1.2277 ^ scan_out[19] (out)
+          1.4377   capture clock at the budget reference register
+ -0.0250  1.4127   clock uncertainty
+ -0.2000  1.2127   output external delay
+         -0.0150   slack (VIOLATED)
+
+The level keeps the rest of the period for its function-mode scan
+outputs, and the top's port keeps 200 ps outside, so the top's 88 ps
+between the level's pin and its port live on the level's unused budget.
+The second endpoint misses by 1.4 ps. The transition miss is the port
+``scan_out[1]`` (0.2042 ns at SS against 0.18), whose driver wire3677
+(BUFx24) stands at x 275.6 um and the port at x 125.5 um. Both ports
+follow ``flow/scripts/top_pins.tcl``, which places the scan ports in
+index order in the middle of the north edge rather than above the
+partitions' chain pins; the repair rounds after routing size and swap
+flavours but do not buffer these nets.
